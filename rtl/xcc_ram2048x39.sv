@@ -1,0 +1,23 @@
+// ============================================================================
+// xcc_ram2048x39.sv : directory SRAM wrapper
+// ============================================================================
+
+module xcc_ram2048x39 (
+  input  logic        clk,
+  input  logic        en,
+  input  logic        wr,
+  input  logic [10:0] addr,
+  input  logic [38:0] wr_data,
+  output logic [38:0] rd_data
+);
+
+  fakeram7_2048x39 u_macro (
+    .clk     (clk),
+    .ce_in   (en),
+    .we_in   (wr),
+    .addr_in (addr),
+    .wd_in   (wr_data),
+    .rd_out  (rd_data)
+  );
+
+endmodule
