@@ -1,0 +1,214 @@
+// ============================================================================
+// xcc_csr.sv : register file behind the register ring
+// ============================================================================
+
+module xcc_csr (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         cmd_toggle,
+  input  logic         cmd_write,
+  input  logic [7:0]   cmd_addr,
+  // Only CONTROL [1:0] and LOGOUT [10:0] take write data
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0]  cmd_wdata,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic         ans_toggle,
+  output logic [7:0]   ans_code,
+  output logic [31:0]  ans_rdata,
+  input  logic         ring_in_reset,
+
+  output logic [1:0]   link_down,
+  output logic         logout_valid,
+  output logic [10:0]  logout_handle,
+  input  logic         logout_ready,
+
+  input  logic         init_done,
+  input  logic         sweep_busy,
+  input  logic [4:0]   miss_in_use,
+  input  logic [6:0]   logins_resident,
+  input  logic         hit_event,
+  input  logic         miss_event,
+  input  logic         abort_event,
+  input  logic         busy_event
+);
+
+  // Register map and answer codes
+  localparam logic [7:0]  ADDR_ID      = 8'h00;
+  localparam logic [7:0]  ADDR_CONTROL = 8'h01;
+  localparam logic [7:0]  ADDR_LOGOUT  = 8'h02;
+  localparam logic [7:0]  ADDR_STATUS  = 8'h03;
+  localparam logic [7:0]  ADDR_HITS    = 8'h04;
+  localparam logic [7:0]  ADDR_MISSES  = 8'h05;
+  localparam logic [7:0]  ADDR_ABORTS  = 8'h06;
+  localparam logic [7:0]  ADDR_BUSIES  = 8'h07;
+
+  localparam logic [31:0] ID_VALUE     = 32'h5843_4301;
+
+  localparam logic [7:0]  CODE_READ    = 8'h81;
+  localparam logic [7:0]  CODE_WRITE   = 8'h82;
+  localparam logic [7:0]  CODE_NONE    = 8'h8f;
+  localparam logic [7:0]  CODE_DROPPED = 8'h00;
+
+  // ==========================================================================
+  // Crossing state
+  // ==========================================================================
+
+  // ring_in_reset and cmd_toggle pass separate synchronizers and can resolve
+  // one cycle apart, so the toggle is trusted only two cycles after
+  // ring_in_reset falls. During those cycles the answer toggle takes the
+  // command toggle, and a command left unanswered is closed with code 0x00,
+  // which the ring node drops.
+  logic [1:0]  ring_reset_hold;
+  logic        quiet;
+  logic        realign;
+  logic        live;
+
+  assign quiet   = ring_in_reset | (|ring_reset_hold);
+  assign realign = rst_n & ~ring_in_reset & (|ring_reset_hold);
+  assign live    = rst_n & ~quiet;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_reset_hold <= 2'b11;
+    end else begin
+      ring_reset_hold <= {ring_reset_hold[0], ring_in_reset};
+    end
+  end
+
+  // ==========================================================================
+  // Command decode
+  // ==========================================================================
+
+  logic        logout_wait;
+  logic        pending;
+  logic        mapped;
+  logic        logout_write;
+  logic        control_write;
+  logic        execute;
+  logic        logout_taken;
+  logic        answer;
+  logic [7:0]  answer_code;
+  logic [31:0] read_value;
+  logic [31:0] status;
+
+  logic [31:0] hits;
+  logic [31:0] misses;
+  logic [31:0] aborts;
+  logic [31:0] busies;
+
+  assign pending       = live & (cmd_toggle != ans_toggle) & ~logout_wait;
+  assign mapped        = cmd_addr[7:3] == 5'd0;
+  assign logout_write  = cmd_write & (cmd_addr == ADDR_LOGOUT);
+  assign control_write = cmd_write & (cmd_addr == ADDR_CONTROL);
+
+  // A LOGOUT waits while an earlier logout is still offered
+  assign execute       = pending & ~(logout_write & logout_valid);
+  assign logout_taken  = live & logout_wait & logout_valid & logout_ready;
+  assign answer        = (execute & ~logout_write) | logout_taken;
+
+  always_comb begin
+    if (logout_taken) begin
+      answer_code = CODE_WRITE;
+    end else if (!mapped) begin
+      answer_code = CODE_NONE;
+    end else if (cmd_write) begin
+      answer_code = CODE_WRITE;
+    end else begin
+      answer_code = CODE_READ;
+    end
+  end
+
+  // ==========================================================================
+  // Read data
+  // ==========================================================================
+
+  assign status = {9'd0, logins_resident, 3'd0, miss_in_use, 6'd0, sweep_busy, init_done};
+
+  always_comb begin
+    case (cmd_addr)
+      ADDR_ID:     read_value = ID_VALUE;
+      ADDR_STATUS: read_value = status;
+      ADDR_HITS:   read_value = hits;
+      ADDR_MISSES: read_value = misses;
+      ADDR_ABORTS: read_value = aborts;
+      ADDR_BUSIES: read_value = busies;
+      default:     read_value = '0;
+    endcase
+  end
+
+  // ==========================================================================
+  // Answer
+  // ==========================================================================
+
+  // The answer registers have no reset. A core reset must leave the toggle
+  // phase as it was, or the ring's last command would run a second time.
+  always_ff @(posedge clk) begin
+    if (realign) begin
+      ans_toggle <= cmd_toggle;
+      if (cmd_toggle != ans_toggle) begin
+        ans_code <= CODE_DROPPED;
+      end
+    end else if (answer) begin
+      ans_toggle <= cmd_toggle;
+      ans_code   <= answer_code;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (execute & ~cmd_write) begin
+      ans_rdata <= read_value;
+    end
+  end
+
+  // ==========================================================================
+  // Link-down and logout requests
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_down    <= 2'b00;
+      logout_valid <= 1'b0;
+      logout_wait  <= 1'b0;
+    end else begin
+      link_down <= (execute & control_write) ? cmd_wdata[1:0] : 2'b00;
+
+      if (execute & logout_write) begin
+        logout_valid <= 1'b1;
+      end else if (logout_ready) begin
+        logout_valid <= 1'b0;
+      end
+
+      if (execute & logout_write) begin
+        logout_wait <= 1'b1;
+      end else if (logout_taken | quiet) begin
+        logout_wait <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (execute & logout_write) begin
+      logout_handle <= cmd_wdata[10:0];
+    end
+  end
+
+  // ==========================================================================
+  // Event counters
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hits   <= '0;
+      misses <= '0;
+      aborts <= '0;
+      busies <= '0;
+    end else begin
+      hits   <= hits + {31'd0, hit_event};
+      misses <= misses + {31'd0, miss_event};
+      aborts <= aborts + {31'd0, abort_event};
+      busies <= busies + {31'd0, busy_event};
+    end
+  end
+
+endmodule
