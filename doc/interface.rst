@@ -218,8 +218,10 @@ controls residency.
 -------------------------------
 
 * A request is taken on a rising edge with ``req_valid`` and ``req_ready``
-  both high. ``req_ready`` is high while the port's four-deep FIFO has room and
-  the block is initialized. ``req_valid`` may not fall before the transfer.
+  both high. ``req_ready`` comes from a register. It is high only while the
+  port's four-deep FIFO has room for every request that could still be taken,
+  and only once the block is initialized, so with three requests held it can
+  be low on alternate edges. ``req_valid`` may not fall before the transfer.
 * Exactly one response is returned for every request taken.
 * Responses of one exchange on one port leave in request order.
 * Responses of different exchanges on one port may pass each other, because a
@@ -392,10 +394,13 @@ reads of WO registers answer 0x82 and 0x81 with zero data.
 7.1 Core reset
 --------------
 
-While ``core_rst_n`` is low, and for one cycle after it rises (the port
-register), the core domain is in reset. ``req_ready`` is low, no response,
-miss request, evict, abort record or fill credit is issued, and every valid
-output is low.
+``core_rst_n`` is registered once at the port, so the core domain is in
+reset from the second edge at which ``core_rst_n`` is sampled low until the
+second edge at which it is sampled high. The registered outputs follow one
+edge later. From then on ``req_ready`` is low, no response, miss request,
+evict, abort record or fill credit is issued, and every valid output is low.
+A request taken on the edge at which the reset reaches the port register is
+dropped without a response.
 
 After the reset the block clears the exchange cache tags and the whole
 directory. ``req_ready`` stays low, and ``dma_fill_ret`` returns no credit,
@@ -409,14 +414,18 @@ DMA engine, on the same clock and reset, must drop its outstanding requests
 and fills and restore its four fill credits. Resident logins are forgotten.
 
 A ring command that has reached the core domain when the core reset comes is
-dropped and not answered. The ring domain restarts its half of the crossing
-with the core.
+dropped and not answered, and is never executed twice. The ring side keeps
+its command toggle through a core reset. After the reset the core side takes
+the ring's toggle as answered, and the ring side drops the command that it
+was waiting on, so that a core reset too short for the ring clock to see
+cannot repeat a command.
 
 7.2 Ring reset
 --------------
 
-While ``ring_rst_n`` is low, and for one cycle after, the ring domain is in
-reset: ``ring_out_val`` and ``ring_in_ret`` are low, and flits on
+From the second edge at which ``ring_rst_n`` is sampled low until the second
+edge at which it is sampled high, the ring domain is in reset, and one edge
+later ``ring_out_val`` and ``ring_in_ret`` are low, and flits on
 ``ring_in`` are ignored. A command in flight is dropped. The core domain sees
 the ring reset through a synchronizer, drops any command it has not yet
 answered, and restarts its half of the crossing. The ring node returns its

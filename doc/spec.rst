@@ -1,0 +1,533 @@
+.. ==========================================================================
+.. spec.rst : exchange and login context cache, core specification
+.. ==========================================================================
+
+==========================================
+Ameiva-XCC context cache: specification
+==========================================
+
+1. Function
+===========
+
+``xcc`` keeps the contexts of FCoE exchanges and remote-port logins for a
+dual-port 100GbE adapter. Four lookup ports (two receive, two transmit) send
+64-bit requests. Each request names a login handle and an exchange ID, and is
+answered with the 128-bit updated exchange context and an 8-bit status. The
+ports, formats, opcodes, status codes and ordering rules are given in
+"Ameiva-XCC context cache: interface". This document describes how the core
+meets them.
+
+The cache has two levels. The first level holds 512 exchange contexts, 4-way
+set-associative over 128 sets, in SRAM. The second level is a directory of
+4,096 records, one per exchange ID, that tells whether an exchange is free,
+was opened and never left the cache, or has a copy in host memory. Logins are
+held in a 64-entry CAM in flops, with their 256-bit contexts in one SRAM.
+Contexts that are not cached are fetched by the DMA engine, and displaced
+contexts are written back through it.
+
+The core is built from the units below.
+
+============ ==========================================================================
+Unit         Contents
+============ ==========================================================================
+xcc_port     four-deep request FIFO and response register, one per lookup port
+xcc_arb      S1: choice between replays, installs, sweep steps and the four port heads
+xcc_login    64-entry login CAM, counts, generation numbers, 64x256 login context SRAM
+xcc_xpipe    S2 to S6: tag and data regfiles, way compare, victim choice, forwarding,
+             update, pseudo-LRU and dirty bits, responses
+xcc_miss     miss entries, parking slots, replay stage, fill buffer, credits, miss
+             request and evict channels
+xcc_dir      directory controller and its two 2048x39 SRAMs, initialization walker
+xcc_flush    generation bumps, sweep sequence, abort queue
+xcc_csr      registers (core clock)
+xcc_ring     register ring node (ring clock)
+xcc_sync     clock domain crossings
+============ ==========================================================================
+
+2. Pipeline
+===========
+
+2.1 Stages
+----------
+
+Every operation passes the same six stages, one per ``core_clk`` cycle, and
+no stage after S1 ever stalls. The request accepted on edge 0 reaches the
+head of its port FIFO in the following cycle. The stages are registered on
+the edges given in the table below, so a hit is answered 7 cycles after it is
+accepted.
+
+===== ===== ===============================================================================
+Edge  Stage Work in the cycle before the edge
+===== ===== ===============================================================================
+1     S1    arbitration; a new lookup takes a parking slot; the operation is registered
+2     S2    login CAM compare (64 x 11 bits), login index and generation; tag read of the
+            set (exchange ID bits [6:0]); pseudo-LRU bits and pinned ways of the set
+3     S3    4-way compare of tag valid, exchange ID bits [11:7] and generation; victim
+            choice for installs; way and tag word registered; login context SRAM read
+4     S4    miss decision (key match, parking, entry allocation); frame length against
+            the login's maximum; data read of the one bank of the registered way;
+            dirty and pseudo-LRU update; tag write prepared; directory queue push
+5     S5    bank data out, forwarded from the two later stages where they hold the
+            same set and way
+6     S6    update: 32-bit additions, with the previous operation's result taken
+            instead of the S5 data when it wrote the same set and way; evict push
+7     out   response registered in the port; data written back to the bank
+===== ===== ===============================================================================
+
+The operations are lookups (new or replayed), exchange installs, login
+installs, tag sweep steps and register logouts. Installs and sweep steps
+produce no response.
+
+2.2 Arbitration
+---------------
+
+S1 takes, in this order: the replay stage of the miss buffer (a replay or an
+install), a flush operation (a tag sweep step, else a register logout), then
+the port heads round-robin. A candidate is held back in these cases:
+
+* its set equals the set of a tag writer in S1, S2 or S3 (set guard);
+* it is a new lookup and no parking slot is free;
+* it is a new lookup from a port whose last lookup parked, while four or fewer
+  parking slots are free;
+* it may push to the directory queue (a CLOSE, or an exchange install) and the
+  queue, counting such operations in S1 to S3, is full.
+
+Tag writers are exchange installs, tag sweep steps and every lookup with the
+CLOSE opcode. A tag word is written on the edge after S4, four edges after
+its writer leaves S1, so an operation to the same set that followed by one to
+three cycles would read the old word or, on the write edge, an undefined one.
+Hits to other sets are not held, so with no CLOSE in the stream one lookup
+issues per cycle.
+
+2.3 Data hazards
+----------------
+
+Each way is one data bank of two two-port regfiles, addressed by set. The S4
+read and the write-back of S6 use separate ports, so every hit reads and
+writes in the same cycle without a bubble, also when all lookups fall into
+one way. The written context stays one more cycle in a second register (the
+write queue of one entry), because a read on the edge that writes the same
+word returns undefined data.
+
+An operation therefore finds its context as follows, where *n ahead* is the
+operation that left S1 n cycles earlier.
+
+============== ====================================================================
+Source         Used when the set and way match and the earlier operation wrote
+============== ====================================================================
+S6 register    1 ahead: chosen in S6 by a match bit computed in S5
+S6 register    2 ahead: chosen in S5 by a match bit computed in S4
+write queue    3 ahead: chosen in S5 by a match bit computed in S4
+bank           otherwise, or 4 and more ahead
+============== ====================================================================
+
+The S6 path is one 2:1 multiplexer, a 32-bit addition and the result
+multiplexer. Back-to-back frames of one exchange therefore update at one per
+cycle.
+
+2.4 Update
+----------
+
+S6 applies the update of "Ameiva-XCC context cache: interface", section 3.2,
+to FRAME, FIRST, CLOSE and to the OPEN that allocated the exchange. READ,
+EXISTS and the answers without a context write the context back unchanged.
+The response status of a served lookup is DONE, or FILLED for a replayed
+lookup, OPENED, CLOSED or EXISTS.
+
+3. Memories
+===========
+
+3.1 Macros
+----------
+
+The core uses 13 SRAM macros through the wrappers ``xcc_rf128x64``,
+``xcc_ram64x256`` and ``xcc_ram2048x39``.
+
+================== ===================== ===== =========================================
+Use                Macro                 Count Access
+================== ===================== ===== =========================================
+tags               fakeregfile_128x64    2     read in S2, write on the edge after S4
+exchange data      fakeregfile_128x64    8     4 banks of 2; read in S4, write after S6
+login contexts     fakeram7_64x256       1     read in S3 (lookups), write in S3 (install)
+directory          fakeram7_2048x39      2     exchange ID bit 11 selects the half
+================== ===================== ===== =========================================
+
+Read data arrives 240 ps after the clock at SS with the 10% derate. Every
+macro output is registered, or passes at most the way compare (tags), the
+length compare (login context) or the bank select and forward multiplexer
+(data) before a flop.
+
+3.2 Tag word
+------------
+
+A regfile word holds two ways, ways 0 and 1 in the first tag regfile and ways
+2 and 3 in the second. Each way takes 32 bits as follows.
+
+========= ========= ============================================================
+Bits      Field     Description
+========= ========= ============================================================
+[31:18]   --        zero
+[17]      valid     way holds an exchange
+[16:12]   xid_high  exchange ID bits [11:7]
+[11:0]    gen       generation of the exchange's login
+========= ========= ============================================================
+
+A tag write rewrites the whole 64-bit word from the copy read in S2. The set
+guard keeps any other write to that set out of the interval.
+
+3.3 Exchange data
+-----------------
+
+A data word is the 128-bit context of "Ameiva-XCC context cache:
+interface", section 3.2, bits [63:0] in the first regfile of the bank and
+bits [127:64] in the second. Dirty bits (512) and pseudo-LRU bits (3 per set)
+are flops.
+
+3.4 Directory record
+--------------------
+
+Each of the 4,096 exchange IDs has one 39-bit record at address bits [10:0]
+of the half that bit 11 selects.
+
+========= ========= ============================================================
+Bits      Field     Description
+========= ========= ============================================================
+[38:37]   state     0 FREE, 1 RESIDENT (opened, never written back), 2 HOST
+[36:25]   gen       generation of the owning login
+[24:0]    slot      host slot, ``{2'b00, handle, xid}``
+========= ========= ============================================================
+
+3.5 Login context
+-----------------
+
+The login context SRAM holds the 256-bit contexts of the resident logins at
+their CAM index. The core reads the maximum frame length, bits [15:0], in S3.
+The link bit [16] is copied into the CAM when the login is installed.
+
+4. Misses
+=========
+
+4.1 Miss entries and parking slots
+----------------------------------
+
+A miss entry stands for one exchange or login being fetched, one exchange
+waiting for its directory record, or one logout waiting for its bump. There
+are ``OUTSTANDING_MISSES`` entries (8 to 24, 16 by default), and the entry
+number is the tag of its DMA requests and fills. Each entry has a key: the
+exchange ID of an exchange entry, the handle of a login or logout entry. An
+exchange entry also has a second key, the victim's exchange ID, while the
+victim's evict is outstanding.
+
+Lookups that cannot be served wait in parking slots, 2 x
+``OUTSTANDING_MISSES`` of them. A new lookup takes a free slot in S1 and
+returns it in S4 unless it parks there. Each entry keeps its waiting lookups
+as a linked list in arrival order. One more list holds the lookups that found
+no free entry.
+
+4.2 Miss decision
+-----------------
+
+S4 decides the outcome of each lookup in the order of the table below. A
+replay ignores a match on its own entry.
+
+===================================================== =================================
+Condition                                             Outcome
+===================================================== =================================
+answer fixed while parked                             that answer
+key of another entry matches (exchange, victim, or    park behind that entry
+login handle)
+opcode 6 to 15                                        BAD_OPCODE
+login not resident, LOGOUT                            LOGGED_OUT, no effect
+login not resident, no login can be evicted           BUSY
+login not resident                                    new login entry, fetch, park
+LOGOUT                                                new logout entry, bump request,
+                                                      park
+length above the maximum (FRAME, FIRST, OPEN, CLOSE)  TOO_LONG
+hit                                                   served from the cache
+replay of the entry that owns this exchange           back to the head of its entry,
+                                                      which reads the directory again
+otherwise                                             new exchange entry, park
+===================================================== =================================
+
+A lookup that needs a new entry while none is free parks in the list of
+lookups without an entry, and is replayed when an entry is free.
+
+4.3 Directory outcomes
+----------------------
+
+An exchange entry reads the record of its exchange for the lookup at the
+head of its list, with that lookup's login generation. The outcomes are given
+below. No lookup fetches or allocates on a generation mismatch.
+
+=============================== ========================== ==========================
+Record                          OPEN                       other opcodes
+=============================== ========================== ==========================
+entry marked by a bump          ABORTED                    ABORTED
+FREE                            allocate (RESIDENT),       UNKNOWN
+                                install zeros, OPENED
+same generation                 EXISTS                     fetch from the host slot
+login's previous generation     ABORTED                    ABORTED
+other generation                EXISTS                     UNKNOWN
+=============================== ========================== ==========================
+
+An allocation raises the login's open-exchange count. The outcome is given
+to the head lookup when it is replayed. The lookups behind it are replayed
+normally and find the exchange, or miss again.
+
+Frees (CLOSE) and evicts are written to the directory through a queue of six
+requests, which the controller serves before any entry read, so a read always
+sees the frees queued before it. A free takes one write cycle. An evict and
+an entry read take three cycles (read, register, evaluate and write).
+
+4.4 Fill and install
+--------------------
+
+The engine answers an exchange fetch with one fill beat and a login fetch
+with two. Beats land in a fill buffer of four beats, one per credit. A credit
+is returned, one per cycle on ``dma_fill_ret``, when the beat is consumed or
+dropped.
+
+A filled entry issues an install through the replay stage. The install
+chooses its victim in S3 from the ways of the set that no live entry has
+pinned: an invalid way first, else the pseudo-LRU way, else the first way not
+pinned. With all four ways pinned the install is retried later. The install
+writes the new tag, reads the victim's data through the forwarding path of
+section 2.3, writes the new context in S6 and pins its way until its entry
+retires. The lookups of the entry then replay in order, the head first.
+
+A hit that was in flight when the victim was chosen is answered before the
+install in the pipeline, and its update is part of the data that the install
+reads, so no way needs to be kept free of in-flight lookups.
+
+4.5 Write-back and evict
+------------------------
+
+A victim whose dirty bit is set is evicted. From the install's S4 on, the
+victim's exchange ID is the second key of the installing entry, so lookups of
+the victim park. The install pushes the victim's context into an evict queue
+of two entries in S6, and a directory evict request changes a RESIDENT record
+of the victim's generation into HOST. The write-back request (kind 2) is sent
+on ``dma_mreq``, and the context is offered on ``dma_evict`` only after that
+request was accepted. When the evict is accepted the second key is dropped
+and the entry's lookups replay. A lookup of the victim then misses and
+fetches the context again.
+
+Installs issue only while the evict queue has room for every install from
+S1 to S6, so an evict never waits for room.
+
+4.6 Replay
+----------
+
+The replay stage is a register that holds the next replay or install. An
+entry has at most one replay between the stage and S4, so a replay that goes
+back to the head of its list cannot be overtaken by the next lookup of the
+same list. An entry retires when its list is empty, no replay or install of
+it is in flight and its evict was accepted. A retiring login entry releases
+the pin on the login that it installed.
+
+5. Login CAM
+============
+
+5.1 Entries
+-----------
+
+Each CAM entry holds the fields below. Handle and link are clock gated and
+load only at an install.
+
+=============== ====== ==========================================================
+Field           Bits   Description
+=============== ====== ==========================================================
+valid           1      entry holds a login
+handle          11     login handle
+link            1      link of the login (context bit 16)
+epoch           6      generation is ``{index, epoch}``
+prev_valid      1      a sweep is pending or running for the previous generation
+prev_epoch      6      epoch of the previous generation
+open count      13     exchanges allocated and not yet closed or swept
+in-use count    6      lookups counted at S2 and not yet answered
+held            1      installed by a login entry that has not retired
+=============== ====== ==========================================================
+
+A lookup counts once, at its first S2 hit, and keeps the count while it is
+parked. It releases it when its response leaves S6.
+
+5.2 Victim choice
+-----------------
+
+A login install in S2 takes the lowest invalid entry, else the lowest entry
+whose open and in-use counts are zero, with no pending sweep and not held. If
+there is none, the fill is dropped, its credits are returned and every lookup
+of the entry is answered BUSY. The install writes the login context SRAM in
+S3 and the entry's lookups replay.
+
+6. Generations and flush
+========================
+
+6.1 Generation numbers
+----------------------
+
+A generation number is 12 bits: the 6-bit CAM index and a 6-bit epoch that
+the entry advances at each install and bump. Numbers of different entries
+never collide, and one entry's current and previous numbers differ. The
+number that a bump leaves behind returns to use only after 64 more installs
+and bumps of that entry, each of which waits for a full sweep. A sweep ends
+only when no miss entry marked by a bump remains, so a marked entry never
+holds a number that is in use again.
+
+6.2 Bumps
+---------
+
+Link-down (CONTROL register), a register logout (LOGOUT register) and the
+LOGOUT opcode request a bump of a login. A request sets the login's pending
+bit with its reason. The flush engine, when idle, scans the 64 entries once
+and takes every pending bump: the epoch advances, the old number becomes the
+previous generation, and the old number is broadcast. The broadcast marks
+every exchange entry and every parked lookup of that generation, and turns
+a waiting logout entry's head into LOGGED_OUT. Bumps requested while a sweep
+runs wait for the next one. A login install clears the pending bit of the
+entry it takes.
+
+The LOGOUT opcode parks behind its own logout entry, keyed by its handle, so
+the lookups of that login that follow it park too. They are replayed after
+the bump and, now with the new generation, are answered ABORTED or UNKNOWN.
+A register logout passes S1 to S4 only to find the CAM index of its handle.
+
+6.3 Drain and sweep
+-------------------
+
+After the scan the engine waits eight cycles, so every operation that read
+the old generation in S2 has left S6, then marks again every previous
+generation, which catches entries and lookups that took it after the bump.
+The sweep then follows.
+
+================= =============================================================
+Step              Work
+================= =============================================================
+bump scan         64 cycles
+drain             8 cycles
+second marking    64 cycles
+tag sweep         512 sweep steps (one per set and way) through S1 to S4
+settle            8 cycles
+directory sweep   4,096 records, 3 cycles each, alternating with other jobs
+retire            waits until no marked miss entry remains, then clears
+                  every previous generation
+================= =============================================================
+
+A sweep step clears the valid bit of a way whose tag holds a previous
+generation. Dirty data of that way is dropped. The directory sweep frees each
+record that is not FREE and holds a previous generation, lowers that login's
+open count and posts one abort record (exchange ID, handle from the slot
+field, reason of the bump). The record's generation names the CAM index in
+its upper six bits, and the sweep compares it with that entry's previous
+generation. A marked fetch is accepted, its credit returned, and it is not
+installed. Its waiting lookups are answered ABORTED.
+
+7. Initialization
+=================
+
+After the core reset the directory controller walks the 2,048 addresses of
+both directory halves together and writes every record FREE, and writes both
+tag regfiles invalid during the first 128 of those cycles. The counts below
+are measured from edge A, the rising edge of ``core_clk`` at which the reset
+register at the port first samples ``core_rst_n`` high.
+
+=============================================== =========
+Event                                           Edge
+=============================================== =========
+first initialization write                      A + 1
+last initialization write, ``init_done`` rises  A + 2,048
+``req_ready`` rises                             A + 2,049
+first request accepted                          A + 2,050
+=============================================== =========
+
+The limit in "Ameiva-XCC context cache: interface", section 7.1, is 2,060
+cycles. No operation issues and no credit is returned before ``init_done``.
+The dirty bits and data regfiles are not initialized, because a way is read
+only while its tag is valid.
+
+8. Clocking and resets
+======================
+
+The core runs on ``core_clk`` alone. ``core_rst_n`` and ``ring_rst_n`` are
+registered once at the port and then used as synchronous, active-low resets
+of their domains. Control flops are reset; datapath flops qualified by a
+valid bit are not. A core reset drops every lookup, miss entry, fill, evict
+and abort record, forgets the resident logins and restarts initialization.
+The DMA engine is reset with the block and restores its four credits.
+
+The clock gates (``xcc_icg``, test enable from ``scan_en``) gate the wide
+registers that load rarely: the port FIFO slots, the parking slots, the
+owner fields of the miss entries, the fill buffer beats, the evict queue and
+the handle and link of the CAM entries.
+
+9. Sizes and margins
+====================
+
+9.1 Throughput and latency
+--------------------------
+
+One lookup issues per cycle on hits, 966.8 million per second, against about
+544 million per second for minimum-size FCoE frames on both ports in both
+directions, a margin of 1.78. The hit latency is 7 cycles (7.24 ns).
+
+9.2 Stage budget
+----------------
+
+The period of 1,034 ps leaves about 850 ps of logic per stage after the 31 ps
+setup uncertainty, clock-to-output, setup and the 5% derate. The table gives
+the longest path of each stage.
+
+===== ===================================================================== ======
+Stage Longest path                                                          Levels
+===== ===================================================================== ======
+S1    port head multiplexer, set guard compare, round-robin, 4:1 select     about 14
+S2    11-bit compare of 64 handles, one-hot AND-OR of index and epoch       about 10
+S3    240 ps SRAM, 18-bit way compare, hit encode, tag word select          about 12
+S4    240 ps SRAM, 16-bit length compare, miss decision, slot link write    about 18
+S5    bank select and forward multiplexer                                   about 4
+S6    bypass multiplexer, 32-bit addition, result multiplexer               about 14
+===== ===================================================================== ======
+
+9.3 Miss buffer
+---------------
+
+With a fetch round trip of L cycles the block sustains ``OUTSTANDING_MISSES``
+/ L misses per cycle: with 16 entries and 200 cycles (207 ns), 0.08 per cycle
+or 77 million per second. The 2 x ``OUTSTANDING_MISSES`` parking slots hold
+one lookup for each of S1 to S3 and the rest for lookups waiting behind
+entries. The port hold-back threshold of four free slots keeps the lookups of
+the other ports flowing at one per cycle while one port streams a pending
+exchange.
+
+9.4 Sweep time
+--------------
+
+A sweep takes about 14,100 cycles (14.6 us) on an idle block: 720 cycles of
+scan, drain and tag sweep, and 4,096 directory records at three cycles each.
+Directory jobs for misses alternate with the sweep's records.
+
+9.5 Cell estimate
+-----------------
+
+A trial mapping of the RTL onto the RVT cells at the slow corner, with
+``OUTSTANDING_MISSES`` at 16, gave 58,602 cells: 13,055 flops, 138 clock gates,
+the 13 macros and about 45,400 combinational cells. The figure is an estimate
+until the flow's synthesis has run. The flops divide between the units as
+follows.
+
+============================================ =======
+Unit                                         Flops
+============================================ =======
+miss buffer (entries, 32 parking slots,       5,423
+fill buffer, evict queue)
+login CAM                                     2,967
+exchange pipeline (stage registers, dirty     1,933
+and pseudo-LRU bits)
+ports, arbiter, directory, flush, registers   2,732
+and ring node
+============================================ =======
+
+10. Floorplan
+=============
+
+The floorplan and sizing are given in a later revision of this section.
