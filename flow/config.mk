@@ -1,0 +1,86 @@
+# ============================================================================
+# config.mk : ORFS settings of xcc, by stage
+# ============================================================================
+
+XCC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME     = xcc
+export DESIGN_NICKNAME = xcc
+export PLATFORM        = asap7
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+export SDC_FILE = $(XCC_ROOT)/constraints/xcc_common.sdc
+
+XCC_MACROS     = fakeram7_64x256 fakeregfile_128x64 fakeram7_2048x39
+XCC_MACRO_LIBS = $(foreach m,$(XCC_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+export ADDITIONAL_LEFS = $(foreach m,$(XCC_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(XCC_MACRO_LIBS)
+
+# RVT comes first, so flops, clock buffers, taps and ties are RVT. LVT and
+# SLVT serve repair, and SLVT must stay at or under 28% of the cells.
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# Repairs see both corners, the SRAMs with their typical view in each.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(XCC_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(XCC_MACRO_LIBS)
+
+# The platform sets DONT_USE_CELLS itself, so the flow's make call passes this
+# list in its place. DFFHQx4 has no scan twin.
+export XCC_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Core from the first synthesis at 54% starting utilization, scan flops
+# included, 3:2 taller than wide:
+#   standard cells   7,747.0 um2   (18,724.0 less 10,977.0 of macro views)
+#   scan flops         958.9 um2   (13,153 flops, SDFH 0.0729 um2 over DFFHQN)
+#   macros          11,139.1 um2   (LEF outlines)
+#   core            19,845.0 / 0.54 = 36,750.0 um2, 156.52 x 234.78 um
+# The core is 2,899 sites by 870 rows (156.546 x 234.9 um), and the die adds
+# 2.052 um at the sides and 3.24 um at top and bottom, 3:2 overall.
+export DIE_AREA  = 0 0 160.65 241.38
+export CORE_AREA = 2.052 3.24 158.598 238.14
+
+export PRE_FLOORPLAN_TCL    = $(XCC_ROOT)/flow/dont_use.tcl
+export POST_FLOORPLAN_TCL   = $(XCC_ROOT)/flow/scan_replace.tcl
+export IO_CONSTRAINTS       = $(XCC_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL  = $(XCC_ROOT)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(XCC_ROOT)/flow/regions.tcl
+export PDN_TCL              = $(XCC_ROOT)/flow/pdn.tcl
+
+# rows stop 2 um short of every macro
+export MACRO_PLACE_HALO  = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(XCC_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         = $(XCC_ROOT)/flow/place_repair.tcl
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ============================================================================
+# Final report
+# ============================================================================
+
+export PRE_FINAL_REPORT_TCL = $(XCC_ROOT)/flow/layer_rc.tcl

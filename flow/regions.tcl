@@ -1,0 +1,110 @@
+# ============================================================================
+# regions.tcl : placement regions for the DMA, miss buffer and rx flops
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+
+set miss_pattern {^u_miss[./]}
+
+proc is_flop {inst} {
+    return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+proc is_repeater {inst} {
+    return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+
+# flops at a port, through repeaters alone
+proc flops_at_port {bterm} {
+    set found {}
+    set nets [list [$bterm getNet]]
+    set direction [$bterm getIoType]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set pin  [[$iterm getMTerm] getName]
+            set input [$iterm isInputSignal]
+            if {$direction eq "INPUT" && $input} {
+                if {[is_flop $inst] && $pin eq "D"} {
+                    lappend found $inst
+                } elseif {[is_repeater $inst]} {
+                    lappend nets [[$inst getFirstOutput] getNet]
+                }
+            } elseif {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+                if {[is_flop $inst]} {
+                    lappend found $inst
+                } elseif {[is_repeater $inst]} {
+                    foreach other [$inst getITerms] {
+                        if {[$other isInputSignal]} {
+                            lappend nets [$other getNet]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# inclusive region: members stay inside, others may enter
+proc make_region {name box members} {
+    set block  [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $name]
+    foreach inst [lsort -unique $members] {
+        $group addInst $inst
+    }
+    utl::info FLW 921 "regions: $name holds [llength [lsort -unique $members]] flops"
+}
+
+# ============================================================================
+# North-east: miss buffer and dma_ flops
+# ============================================================================
+
+# Under the dma_ pins and beside the free upper third of the east edge, so
+# that the ECO move of those pins stays short.
+
+set top_of_directory [$core yMin]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_2048x39"} {
+        set top_of_directory [expr {max($top_of_directory, [[$inst getBBox] yMax])}]
+    }
+}
+set north_east [list [expr {[$die xMax] / 2}] [expr {$top_of_directory + 2 * $dbu}] [$core xMax] [$core yMax]]
+
+set members {}
+foreach inst [$block getInsts] {
+    if {[is_flop $inst] && [regexp $miss_pattern [$inst getName]]} {
+        lappend members $inst
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[string match dma_* [$bterm getName]]} {
+        lappend members {*}[flops_at_port $bterm]
+    }
+}
+make_region north_east $north_east $members
+
+# ============================================================================
+# West edge: rx input flops
+# ============================================================================
+
+set west_edge [list [$core xMin] [$core yMin] [expr {[$core xMin] + 8 * $dbu}] [$core yMax]]
+
+set members {}
+foreach bterm [$block getBTerms] {
+    if {[string match rx*_req_* [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
+        lappend members {*}[flops_at_port $bterm]
+    }
+}
+make_region west_edge $west_edge $members

@@ -1,0 +1,165 @@
+# ============================================================================
+# scan_stitch.tcl : scan chains of xcc, stitched by location
+# ============================================================================
+
+set block [ord::get_db_block]
+set core_chains 15
+set bands_per_chain 4
+
+# ============================================================================
+# First placement
+# ============================================================================
+
+# The pins are fixed, so the flow skips its own first placement. This one
+# gives the flops a place to order them by.
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+
+# ============================================================================
+# Flops by clock
+# ============================================================================
+
+# clock port, back through gates and repeaters
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$inst getFirstInput] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+set core_flops {}
+set ring_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set source [clock_source [$inst findITerm CLK]]
+    lassign [$inst getLocation] x y
+    switch $source {
+        core_clk { lappend core_flops [list $inst $x $y] }
+        ring_clk { lappend ring_flops [list $inst $x $y] }
+        default  { utl::error FLW 931 "scan_stitch: [$inst getName] is clocked from '$source'" }
+    }
+}
+
+# ============================================================================
+# Chain order
+# ============================================================================
+
+# Chains 0 to 14 take the core_clk flops in horizontal strips of equal count,
+# chain 15 the ring_clk flops, so no chain mixes clocks.
+
+# equal runs, the first ones longer by one
+proc split_even {flops count} {
+    set runs {}
+    set total [llength $flops]
+    set start 0
+    for {set run 0} {$run < $count} {incr run} {
+        set length [expr {$total / $count + ($run < $total % $count)}]
+        lappend runs [lrange $flops $start [expr {$start + $length - 1}]]
+        incr start $length
+    }
+    return $runs
+}
+
+# bands of a strip, west to east and back
+proc serpentine {flops bands} {
+    set order {}
+    set turn 0
+    foreach band [split_even [lsort -integer -index 2 $flops] $bands] {
+        if {$turn % 2 == 0} {
+            lappend order {*}[lsort -integer -increasing -index 1 $band]
+        } else {
+            lappend order {*}[lsort -integer -decreasing -index 1 $band]
+        }
+        incr turn
+    }
+    return $order
+}
+
+# A chain must not end on the first stage of a synchronizer, whose output
+# would then reach scan_out. Such a flop trades places with the one before.
+proc keep_off_end {chain} {
+    set last [expr {[llength $chain] - 1}]
+    while {$last > 0 && [string match *first_stage* [[lindex $chain $last 0] getName]]} {
+        set previous [lindex $chain [expr {$last - 1}]]
+        lset chain [expr {$last - 1}] [lindex $chain $last]
+        lset chain $last $previous
+        incr last -1
+    }
+    return $chain
+}
+
+set chains {}
+foreach strip [split_even [lsort -integer -index 2 $core_flops] $core_chains] {
+    lappend chains [keep_off_end [serpentine $strip $bands_per_chain]]
+}
+lappend chains [keep_off_end [serpentine $ring_flops $bands_per_chain]]
+
+# ============================================================================
+# Stitching
+# ============================================================================
+
+# SDFH has QN alone, so each stage of a chain inverts.
+
+proc net_of {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+set record [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set index 0
+foreach chain $chains {
+    if {[llength $chain] == 0} {
+        utl::error FLW 932 "scan_stitch: chain $index is empty"
+    }
+
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$index\]"]
+        $scan_in connect $net
+    }
+    foreach flop $chain {
+        set inst [lindex $flop 0]
+        [$inst findITerm SI] connect $net
+        set net [net_of [$inst findITerm QN] "[$inst getName]_scan"]
+        puts $record "$index [$inst getName]"
+    }
+
+    # scan_out from its tie cell to the last QN
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set tie_net [$scan_out getNet]
+    $scan_out disconnect
+    if {$tie_net ne "NULL" && [$tie_net getITermCount] == 1 && [$tie_net getBTermCount] == 0} {
+        set tie [[lindex [$tie_net getITerms] 0] getInst]
+        if {[string match TIELO* [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $tie_net
+        }
+    }
+    $scan_out connect $net
+
+    utl::info FLW 933 "scan_stitch: chain $index holds [llength $chain] flops"
+    incr index
+}
+close $record

@@ -1,0 +1,51 @@
+#!/bin/bash
+# ============================================================================
+# flow_checks.sh : the flow's checks fail on planted faults
+# ============================================================================
+# usage: tests/flow_checks.sh FLOW_DIR, from the project's root
+
+flow=$1
+work=$flow/tests
+mkdir -p "$work"
+failed=0
+
+# the check must fail and name the fault
+expect_miss() {
+    local name=$1 pattern=$2
+    shift 2
+    if "$@" > "$work/$name.log" 2>&1; then
+        echo "FAIL  $name: the check passed"
+        failed=1
+    elif ! grep -q -- "$pattern" "$work/$name.log"; then
+        echo "FAIL  $name: the check failed without naming the fault ($pattern)"
+        failed=1
+    else
+        echo "pass  $name: $(grep -m1 -- "$pattern" "$work/$name.log")"
+    fi
+}
+
+# A receive pin moved to the east edge
+tests/def_edit.py "$flow/placed.def" "$work/pin_moved.def" move-pin rx0_req_valid
+expect_miss pin_moved "MISS  pin sides: .*rx0_req_valid" \
+    make -s check-floorplan-on FLOORPLAN_DEF="$flow/floorplan.def" DEF="$work/pin_moved.def"
+
+# An exception on a port that the design lacks
+expect_miss unmatched "constraint matches nothing: get_ports rx2_req_valid" \
+    make -s check-placed-on DEF="$flow/placed.def" SDC=tests/cases/xcc_unmatched.sdc
+
+# An output without a delay
+expect_miss unconstrained "MISS check_setup" \
+    make -s check-placed-on DEF="$flow/placed.def" SDC=tests/cases/xcc_unconstrained.sdc
+
+# One directory SRAM placed on the other
+directories=($(grep -o -- '- [^ ]* fakeram7_2048x39 ' "$flow/placed.def" | awk '{print $2}'))
+tests/def_edit.py "$flow/placed.def" "$work/macro_stacked.def" stack-macro "${directories[0]}" "${directories[1]}"
+expect_miss macro_stacked "MISS macro .* overlaps" \
+    make -s check-placed-on DEF="$work/macro_stacked.def" SDC=constraints/xcc_func.sdc
+
+# VSS cut off from the cells
+tests/def_edit.py "$flow/placed.def" "$work/supply_dropped.def" drop-supply VSS
+expect_miss supply_dropped "MISS supply pin .* is not on a GROUND net" \
+    make -s check-placed-on DEF="$work/supply_dropped.def" SDC=constraints/xcc_func.sdc
+
+exit $failed
