@@ -19,6 +19,7 @@ RTL_FILES ?= rtl/xcc_pkg.sv $(filter-out rtl/xcc_pkg.sv,$(sort $(wildcard rtl/*.
 FLOW_SDC  := constraints/xcc_common.sdc
 
 include tools/tools.mk
+include model/model.mk
 
 .PHONY: flow synth floorplan place check-floorplan early equiv test-flow-checks
 

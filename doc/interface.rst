@@ -250,8 +250,9 @@ OPEN and any lookup of the same free xid     arbitration order decides; the lose
 CLOSE then lookup of the same exchange       the lookup is answered UNKNOWN
 lookup of an exchange being evicted          waits until its write-back is accepted, then is
                                              fetched again
-lookup during the logout of its login        answered normally if arbitrated before the
-                                             LOGOUT, else ABORTED or UNKNOWN
+lookup during the logout of its login        a hit arbitrated before the LOGOUT is
+                                             answered normally; a miss, or a lookup
+                                             arbitrated after it, gets ABORTED or UNKNOWN
 fetch in flight when its login is flushed    fill accepted and dropped, credit returned;
                                              its waiting lookups get ABORTED
 login miss with every resident login pinned  BUSY at once; no fetch is issued

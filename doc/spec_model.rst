@@ -1,0 +1,283 @@
+.. ==========================================================================
+.. spec_model.rst : protocol models of the miss and flush logic
+.. ==========================================================================
+
+==========================================
+Ameiva-XCC context cache: protocol models
+==========================================
+
+1. Models
+=========
+
+The miss, fill, write-back, replay and flush protocol of ``xcc`` is checked
+with two Murphi models, run by rumur. Each model is compiled to C and built
+with ``gcc -O2 -mcx16``. Both use rumur's stuck-state deadlock check and a
+liveness property (from every reachable state, a state with no lookup, miss
+entry or sweep outstanding can be reached), so a circular wait fails the run
+even where new requests could still arrive.
+
+1.1 Message model
+-----------------
+
+``model/xcc_msg.m`` follows lookups from the login CAM at S2 to their
+response. A lookup takes its login's generation at S2 and reaches the miss
+logic later, in pipeline order, so a generation bump can fall in between. The
+model holds the login CAM with open and in-use counts, the exchange cache, the
+directory (FREE, RESIDENT, HOST), miss entries with parking and replay, the
+DMA engine (fetch requests by tag, fills under credit, write-back requests
+paired in order with evicts, host memory), the flush logic (bump, marking,
+drain, sweep of tags and records) and the core reset of both sides. Opcodes
+are FRAME, OPEN, CLOSE and LOGOUT. Every message that arrives in a state that
+does not expect it is an error, for example a fill beat for an entry that waits
+for none, or an evict without its write-back request.
+
+1.2 Pipeline model
+------------------
+
+``model/xcc_pipe.m`` is cycle accurate. One rule is one ``core_clk`` edge, and
+every register of S2 to S6, the write queue, the tag and data regfiles, the
+parking slots and the miss state of each exchange are held. A read of a
+regfile word at the edge where it is written gives an undefined word, which
+fails the run if it is used. S1 takes replays first and applies the parking
+reservation. S3 compares tags and parks misses and lookups of a pending
+exchange. S4 reads the hit way's bank and forwards. S5 selects the forwarded
+word. S6 updates with the bypass from the previous result. Installs honour the
+set guard and the way guard and read the victim in the install cycle. Fills
+and evict acceptance are events of the miss buffer at any edge.
+
+2. Size and results
+===================
+
+The models run at the smallest size at which requests collide. The message
+model runs with one way, so two exchanges compete for it. The size of each is
+given below.
+
+=============================== ========= ==========
+Parameter                       Message   Pipeline
+=============================== ========= ==========
+logins (resident slots)         2 (1)     --
+exchange IDs, all in one set    2         3
+ways                            1         2
+miss entries                    2         per exchange
+parking slots                   2         2
+parking reserve                 1         1
+lookups between S2 and response 2         any
+fill credits                    2         --
+generation numbers              4         --
+write queue depth               --        2
+context values (update count)   modulo 2  modulo 2
+=============================== ========= ==========
+
+With the parking reservation, every lookup from S2 to its response holds a
+parking slot or a reservation, so no more lookups than slots can be active. A
+model with three lookups and two slots gave the same 1,439,190 states.
+
+The results of ``make model`` on two threads are listed below.
+
+========== ============ ============= ======== ========== =========
+Model      States       Rules fired   Time     Memory     Result
+========== ============ ============= ======== ========== =========
+xcc_msg    1,439,190    6,189,047     80 s     121 MB     no error
+xcc_pipe   168,685      778,387       12 s     14 MB      no error
+========== ============ ============= ======== ========== =========
+
+The message model with three exchange IDs and two ways did not finish. It
+explored 7,250,000 states in 280 s without an error, which is not a pass.
+
+3. Properties
+=============
+
+The properties below are checked in every reachable state or at the step
+named.
+
+================================= ======== ========================================
+Property                          Model    Checked
+================================= ======== ========================================
+one live copy of an exchange      message  invariant over tags
+live tag has its RESIDENT record  message  invariant
+RESIDENT record has its tag       message  invariant
+context holds the latest update   both     invariant (message), every S6 and
+                                           victim read (pipeline)
+host copy holds the latest update message  invariant, and at every fill
+exchange order                    both     every response (message), every
+                                           update at S6 (pipeline)
+open count matches the records    message  invariant, with previous generations
+no open exchange answered         message  at every UNKNOWN or ABORTED
+UNKNOWN or ABORTED
+fresh generation                  message  at every bump and login install
+fill credits conserved            message  invariant
+parking never overflows           both     at every park
+no undefined regfile word used    pipeline at S3 tag compare and S6 update
+unexpected message                message  fill beat, evict, fetch tag
+no deadlock                       both     stuck states and liveness
+================================= ======== ========================================
+
+4. Rules of the design
+======================
+
+The rules below are part of the specification. Rules 4.1 to 4.5 complete the
+architecture plan's miss and flush description (section 3). Rules 4.6 to 4.15
+settle points where the plan is silent or, as found by the models, not enough.
+
+4.1 Every fetch entry carries a second key for its own victim, held until the
+victim's evict is accepted. Installing a fill never needs another free entry.
+
+4.2 At each directory read the record's generation is compared with the
+login's current generation. On a mismatch the lookup is answered ABORTED (the
+record holds the login's previous generation) or UNKNOWN (any other), without
+a fetch or an allocation. The login's entries are marked flushed at the bump
+and marked again when the drain ends (every entry of the login whose
+generation is not the current one).
+
+4.3 A core reset also resets the DMA engine's side: outstanding fetches and
+write-backs are dropped and the four fill credits are restored.
+
+4.4 A login fill that finds no evictable login is dropped. Its credits are
+returned, its parked lookups are answered BUSY and its entry is freed.
+
+4.5 Each login keeps its previous generation until its sweep ends. The sweep
+frees a stale record and decrements the open count of the login whose
+previous generation the record holds.
+
+4.6 The lookup's own generation is compared with its login's current
+generation at the directory read as well. A lookup that took its generation
+before a bump is answered ABORTED there, without a fetch or an allocation.
+This is the fix of counterexample 5.2.
+
+4.7 A lookup of a login that has a miss entry parks behind that entry until
+its queue has replayed, whatever its S2 CAM result. A lookup whose CAM missed
+at S2 and whose login was installed since then takes the login's current
+generation at the miss logic. This is the fix of counterexample 5.1.
+
+4.8 A miss that finds no free miss entry parks without an entry and replays,
+in arrival order, when an entry frees. While such a lookup waits, every later
+miss waits behind it, and so does every lookup of an exchange that has a
+waiting lookup. This is the fix of counterexample 5.3.
+
+4.9 Parking slots record arrival order. A lookup parks behind any older lookup
+of the same login and exchange that holds a parking slot, parked or replaying,
+on that lookup's entry. Replays of one exchange therefore keep arrival order
+across a second parking. This is the fix of counterexample 5.4.
+
+4.10 An OPEN of a FREE exchange takes a miss entry and installs a zeroed
+context through the fill path, with no fetch. It is answered OPENED at the
+install, and lookups parked behind it replay after it.
+
+4.11 The victim is an invalid way if there is one. Otherwise it is a way whose
+exchange has no lookup in flight and no miss entry, either its own fetch queue
+still replaying or its write-back. A victim of a stale generation is dropped
+without a write-back. A clean victim is dropped and its record becomes HOST.
+
+4.12 A fill's credits return when it is installed or dropped. A login fill
+needs two credits and takes them back to back.
+
+4.13 One sweep runs at a time. A LOGOUT of a resident login waits at S1 while
+any sweep runs, and a login is not evictable while it has a previous
+generation. A LOGOUT of a login that is not resident is answered LOGGED_OUT
+and bumps nothing, because such a login has no open exchange.
+
+4.14 A generation number is free when it is no resident login's current or
+previous generation and no miss entry's. The pool needs at most
+2 x 64 + ``OUTSTANDING_MISSES`` numbers (152 at 24 entries), well within 12
+bits.
+
+4.15 In the pipeline, an install waits while a lookup of its set is in S2 or
+S3, and S1 holds new lookups to that set while an install waits, so a stream
+of hits cannot starve it. An exchange stays keyed until its last replay has
+passed S3, and a new lookup that finds it keyed parks even when its tag hits.
+The victim read uses the bank's read port in the install cycle. Within one set
+the way guard keeps S4 off that bank, but with other sets the install must
+also wait for a cycle in which S4 reads another bank. The model has one set
+and does not cover that wait.
+
+5. Counterexamples
+==================
+
+Each counterexample below was found in a model of the plan as first read, and
+each is a case that the testbench must run. Handles, exchange IDs and the
+order of requests are the model's. The checks name what the model asserted.
+
+5.1 Login installed while a lookup is in flight
+-----------------------------------------------
+
+Login L0 is not resident. FRAME(L0, X1) is taken and misses the CAM, so a
+login fetch is sent. A second FRAME(L0, X1) is taken on another port in the
+next cycle and also misses the CAM at S2. Both login beats return before the
+second lookup reaches the miss logic. Found: the second lookup saw L0
+resident, went on and was answered UNKNOWN before the first. The testbench
+returns the login fill within four cycles of the second request and checks
+that the two responses leave in request order.
+
+5.2 OPEN arbitrated just before LOGOUT
+--------------------------------------
+
+Login L1 is resident and X0 is FREE. OPEN(L1, X0) is followed by LOGOUT(L1)
+in the next cycle. The OPEN reaches the directory after the bump, allocates an
+entry with the old generation and installs a zeroed context at once, before
+the drain ends and the entries are marked again. Found: a tag and a record of
+a dead generation, OPENED for it, and an open count that the sweep can miss.
+The testbench sends OPEN and LOGOUT of one login on consecutive cycles and
+checks that the OPEN is answered ABORTED, that no abort record or later hit
+refers to X0, and that the login can be evicted afterwards.
+
+5.3 Lookup passes a miss that waits for an entry
+------------------------------------------------
+
+Every miss entry is busy (fetches that the DMA engine holds back). OPEN(L1,
+X0) misses and finds no free entry. FRAME(L1, X0) follows. Found: the FRAME
+was answered UNKNOWN before the OPEN was answered OPENED. The testbench holds
+``OUTSTANDING_MISSES`` fetches, sends OPEN then FRAME of one exchange,
+releases the fetches and checks OPENED then DONE or FILLED, in order.
+
+5.4 Replay passes a miss that waits for an entry
+------------------------------------------------
+
+Login L1 is not resident. OPEN(L1, X0) and FRAME(L1, X0) both park behind the
+login fetch. After the login install the OPEN replays first, finds every
+entry busy and waits. Found: the FRAME then replayed from the login queue and
+was answered UNKNOWN before the OPEN. The testbench runs case 5.3 with L1 not
+resident at the start and checks the same order.
+
+The pipeline model found no fault in the plan's pipeline rules.
+
+6. Fault runs
+=============
+
+Each model carries a constant ``FAULT``, zero in ``make model``.
+``make model-faults`` builds one copy per fault and passes only when each copy
+fails. The results are listed below.
+
+===== ======== ================================================= ===================================== ========
+Fault Model    Fault                                             Caught by                             States
+===== ======== ================================================= ===================================== ========
+1     message  victim exchange not keyed in the miss buffer      fill returns a stale context          16,463
+2     message  DMA engine's side kept over a core reset          fill beat for an entry that waits     96
+                                                                 for none
+3     message  lookup generation not compared at directory read  OPEN installs with a dead generation  935
+4     message  sweep does not decrement the open count           open count matches the records        5,327
+1     pipeline set guard off in S2 and S3                        tag read of a word written at the     76
+                                                                 same edge
+2     pipeline no forwarding at S4                               update reads an undefined word        894
+3     pipeline way guard off in S4 to S6 and the queue           victim read misses an update          2,060
+4     pipeline parked lookups never replay                       liveness violated                     136
+===== ======== ================================================= ===================================== ========
+
+7. Not covered
+==============
+
+The message model leaves out link-down and logout by register (the same bump
+without a lookup in the pipeline), READ and FIRST (the path of FRAME),
+TOO_LONG and BAD_OPCODE, back-pressure on the miss request and abort queues
+(both take a transfer at once, while evicts are accepted at any later point),
+login context data, the register ring, and more than two exchange IDs and one
+way. The pipeline model leaves out logins, generations, the directory, flush
+and reset, the limit on miss entries, more than one set, the DMA channels
+(a fill and an evict acceptance are single events) and the port FIFOs. The
+RTL testbench covers these.
+
+8. Running
+==========
+
+``make model`` runs both models and fails on an error, a deadlock, a liveness
+violation or a run longer than 300 s. ``make model-faults`` runs the faulted
+copies. Logs are kept in ``build/model``. Neither target runs in CI.
