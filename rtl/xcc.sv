@@ -177,8 +177,7 @@ module xcc #(
   // ==========================================================================
 
   op_t               s1_op;
-  op_t               s2_view;
-  op_t               s3_view;
+  op_t               s3_op;
   op_t               stage_op;
   op_t               flush_op;
   logic              stage_take;
@@ -206,8 +205,6 @@ module xcc #(
     .slot_free_index (slot_free_index),
     .slot_take       (slot_take),
     .dir_space       (dir_space),
-    .s2_view         (s2_view),
-    .s3_view         (s3_view),
     .s1_op           (s1_op)
   );
 
@@ -344,8 +341,7 @@ module xcc #(
     .clk                 (core_clk),
     .rst_n               (core_rst_q),
     .s1_op               (s1_op),
-    .s2_view             (s2_view),
-    .s3_view             (s3_view),
+    .s3_op               (s3_op),
     .s1_link             (s1_link),
     .s2_hit              (s2_hit),
     .s2_index            (s2_index),
@@ -442,6 +438,7 @@ module xcc #(
     .stage_take         (stage_take),
     .s1_set             (s1_op.req.xid[6:0]),
     .s1_pinned          (s1_pinned),
+    .s3_op              (s3_op),
     .sm_op              (sm_op),
     .sm_login_hit       (sm_login_hit),
     .sm_gen             (sm_gen),

@@ -27,10 +27,6 @@ module xcc_arb
   output logic                 slot_take,
   input  logic [2:0]           dir_space,
 
-  // later stages, for the set guard
-  input  op_t                  s2_view,
-  input  op_t                  s3_view,
-
   output op_t                  s1_op
 );
 
@@ -41,46 +37,81 @@ module xcc_arb
   // A tag write lands four edges after its op leaves S1, so an op to the
   // same set must not follow a writer by fewer than four cycles. Otherwise
   // its tag read returns the old word, or an unknown one on the write edge.
-  function automatic logic blocked(input logic [6:0] set, input op_t a, input op_t b, input op_t c);
-    blocked = (a.valid & a.writer & (a.req.xid[6:0] == set)) |
-              (b.valid & b.writer & (b.req.xid[6:0] == set)) |
-              (c.valid & c.writer & (c.req.xid[6:0] == set));
-  endfunction
+  // The sets and writer bits of S2 and S3 are kept here in copies of the
+  // stage registers, apart from the wide fan-out of those stages.
+  logic [6:0] writer_set2;
+  logic [6:0] writer_set3;
+  logic       writer2;
+  logic       writer3;
+  logic       pushes2;
+  logic [1:0] dir_later;
+  logic       dir_room;
 
   function automatic logic queues_dir(input op_t op);
     queues_dir = op.valid & ((op.kind == KIND_XINSTALL) | (op.kind == KIND_LOOKUP && op.req.opcode == OP_CLOSE));
   endfunction
 
-  logic [1:0] dir_flight;
-  logic       dir_room;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writer2   <= 1'b0;
+      writer3   <= 1'b0;
+      pushes2   <= 1'b0;
+      dir_later <= '0;
+    end else begin
+      writer2   <= s1_op.valid & s1_op.writer;
+      writer3   <= writer2;
+      pushes2   <= queues_dir(s1_op);
+      dir_later <= 2'(queues_dir(s1_op)) + 2'(pushes2);
+    end
+  end
 
-  assign dir_flight = 2'(queues_dir(s1_op)) + 2'(queues_dir(s2_view)) + 2'(queues_dir(s3_view));
-  assign dir_room   = dir_space > {1'b0, dir_flight};
+  always_ff @(posedge clk) begin
+    writer_set2 <= s1_op.req.xid[6:0];
+    writer_set3 <= writer_set2;
+  end
+
+  logic       writer1;
+  logic [6:0] writer_set1;
+
+  assign writer1     = s1_op.valid & s1_op.writer;
+  assign writer_set1 = s1_op.req.xid[6:0];
+
+  // Directory pushes in S2 and S3 are counted one cycle ahead, from the ops
+  // that move there at the next edge.
+  assign dir_room = queues_dir(s1_op) ? (dir_space > 3'(dir_later) + 3'd1) : (dir_space > 3'(dir_later));
 
   // ==========================================================================
   // Candidates
   // ==========================================================================
 
-  req_t [3:0] head_req;
-  logic [3:0] head_ok;
-  logic       stage_ok;
-  logic       flush_ok;
+  // candidates 0 to 3 are the port heads, 4 the replay stage, 5 the flush op
+  req_t [3:0]      head_req;
+  logic [5:0][6:0] candidate_set;
+  logic [5:0]      guarded;
+  logic [3:0]      head_ok;
+  logic            stage_ok;
+  logic            flush_ok;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      head_req[p] = unpack_req(head_data[p]);
-      head_ok[p]  = head_valid[p] & slot_available & ~(slot_low & port_parked[p]) &
-                    ~blocked(head_req[p].xid[6:0], s1_op, s2_view, s3_view) &
-                    ((head_req[p].opcode != OP_CLOSE) | dir_room);
+      head_req[p]      = unpack_req(head_data[p]);
+      candidate_set[p] = head_req[p].xid[6:0];
+    end
+    candidate_set[4] = stage_op.req.xid[6:0];
+    candidate_set[5] = flush_op.req.xid[6:0];
+    for (int c = 0; c < 6; c++) begin
+      guarded[c] = (writer1 & (writer_set1 == candidate_set[c])) | (writer2 & (writer_set2 == candidate_set[c])) |
+                   (writer3 & (writer_set3 == candidate_set[c]));
+    end
+    for (int p = 0; p < 4; p++) begin
+      head_ok[p] = head_valid[p] & slot_available & ~(slot_low & port_parked[p]) & ~guarded[p] &
+                   ((head_req[p].opcode != OP_CLOSE) | dir_room);
     end
   end
 
-  assign stage_ok = stage_op.valid &
-                    ~((stage_op.kind != KIND_LINSTALL) & blocked(stage_op.req.xid[6:0], s1_op, s2_view, s3_view)) &
+  assign stage_ok = stage_op.valid & ~((stage_op.kind != KIND_LINSTALL) & guarded[4]) &
                     (~queues_dir(stage_op) | dir_room);
-
-  assign flush_ok = flush_op.valid &
-                    ~((flush_op.kind == KIND_SWEEP) & blocked(flush_op.req.xid[6:0], s1_op, s2_view, s3_view));
+  assign flush_ok = flush_op.valid & ~((flush_op.kind == KIND_SWEEP) & guarded[5]);
 
   // ==========================================================================
   // Round-robin over the ports

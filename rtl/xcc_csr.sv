@@ -197,17 +197,32 @@ module xcc_csr (
   // Event counters
   // ==========================================================================
 
+  // The events are registered before they count, because two of them come
+  // from input ports and the counters are 32 bits wide.
+  logic hit_seen;
+  logic miss_seen;
+  logic abort_seen;
+  logic busy_seen;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hits   <= '0;
-      misses <= '0;
-      aborts <= '0;
-      busies <= '0;
+      hit_seen   <= 1'b0;
+      miss_seen  <= 1'b0;
+      abort_seen <= 1'b0;
+      busy_seen  <= 1'b0;
+      hits       <= '0;
+      misses     <= '0;
+      aborts     <= '0;
+      busies     <= '0;
     end else begin
-      hits   <= hits + {31'd0, hit_event};
-      misses <= misses + {31'd0, miss_event};
-      aborts <= aborts + {31'd0, abort_event};
-      busies <= busies + {31'd0, busy_event};
+      hit_seen   <= hit_event;
+      miss_seen  <= miss_event;
+      abort_seen <= abort_event;
+      busy_seen  <= busy_event;
+      hits       <= hits + {31'd0, hit_seen};
+      misses     <= misses + {31'd0, miss_seen};
+      aborts     <= aborts + {31'd0, abort_seen};
+      busies     <= busies + {31'd0, busy_seen};
     end
   end
 

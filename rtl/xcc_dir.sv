@@ -83,7 +83,27 @@ module xcc_dir
   logic [2:0]             queue_count;
   logic                   queue_pop;
 
+  logic                   head_evict;
+  logic [11:0]            head_xid;
+  logic [11:0]            head_gen;
+  logic [5:0]             head_index;
+
   assign space = 3'(DEPTH) - queue_count;
+
+  always_comb begin
+    head_evict = 1'b0;
+    head_xid   = '0;
+    head_gen   = '0;
+    head_index = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (queue_head == 3'(k)) begin
+        head_evict = queue_evict[k];
+        head_xid   = queue_xid[k];
+        head_gen   = queue_gen[k];
+        head_index = queue_index[k];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -142,8 +162,8 @@ module xcc_dir
       if (sweep_active && sweep_turn) begin
         start_sweep = 1'b1;
       end else if (queue_count != '0) begin
-        start_free  = ~queue_evict[queue_head];
-        start_evict = queue_evict[queue_head];
+        start_free  = ~head_evict;
+        start_evict = head_evict;
       end else if (request) begin
         start_read = 1'b1;
       end else if (sweep_active) begin
@@ -170,7 +190,7 @@ module xcc_dir
 
   always_comb begin
     if (start_free || start_evict) begin
-      access_xid = queue_xid[queue_head];
+      access_xid = head_xid;
     end else if (start_read) begin
       access_xid = request_xid;
     end else if (start_sweep) begin
@@ -269,7 +289,7 @@ module xcc_dir
     if (phase == PHASE_IDLE) begin
       job_xid    <= access_xid;
       job_entry  <= request_entry;
-      job_gen    <= start_evict ? queue_gen[queue_head] : request_gen;
+      job_gen    <= start_evict ? head_gen : request_gen;
       job_handle <= request_handle;
       job_open   <= request_open;
       if (start_read) begin
@@ -282,10 +302,24 @@ module xcc_dir
     end
   end
 
-  // read data registered before the compares
+  // The read data is registered with its compares. The stale check reads
+  // the login CAM in the cycle before the evaluation, which no bump or
+  // retirement can fall into while the directory sweep runs.
+  logic [38:0] read_record;
+  logic        gen_match;
+  logic        record_stale;
+  logic        own_stale;
+  logic        flushed;
+
+  assign read_record = job_xid[11] ? read_data1 : read_data0;
+  assign stale_gen   = read_record[36:25];
+
   always_ff @(posedge clk) begin
     if (phase == PHASE_WAIT) begin
-      record <= job_xid[11] ? read_data1 : read_data0;
+      record       <= read_record;
+      gen_match    <= read_record[36:25] == job_gen;
+      record_stale <= stale;
+      own_stale    <= stale & (read_record[36:31] == job_gen[11:6]);
     end
   end
 
@@ -293,17 +327,10 @@ module xcc_dir
   // Evaluation
   // ==========================================================================
 
-  logic gen_match;
-  logic own_stale;
-  logic flushed;
-
   assign record_state = record[38:37];
   assign record_gen   = record[36:25];
   assign record_slot  = record[24:0];
-  assign stale_gen    = record_gen;
-  assign gen_match    = record_gen == job_gen;
-  assign own_stale    = stale & (record_gen[11:6] == job_gen[11:6]);
-  assign flushed      = entry_flushed[job_entry[$clog2(OUTSTANDING_MISSES)-1:0]];
+  assign flushed      = |(entry_flushed & (OUTSTANDING_MISSES'(1) << job_entry));
 
   always_comb begin
     eval_write    = 1'b0;
@@ -318,7 +345,7 @@ module xcc_dir
     abort_valid   = 1'b0;
     if (start_free) begin
       open_valid = 1'b1;
-      open_index = queue_index[queue_head];
+      open_index = head_index;
     end
     if (phase == PHASE_EVAL) begin
       case (job)
@@ -353,7 +380,7 @@ module xcc_dir
           end
         end
         default: begin
-          if (record_state != REC_FREE && stale) begin
+          if (record_state != REC_FREE && record_stale) begin
             eval_done   = abort_ready;
             eval_write  = abort_ready;
             abort_valid = abort_ready;

@@ -232,37 +232,48 @@ module xcc_flush
   // Abort queue
   // ==========================================================================
 
+  // The queue shifts towards its head, so abt_valid and abt_data come
+  // straight from flops.
   logic [ABORT_DEPTH-1:0][31:0] abort_store;
-  logic [1:0]                   abort_head;
-  logic [1:0]                   abort_tail;
   logic [2:0]                   abort_count;
   logic                         abort_pop;
+  logic [31:0]                  abort_record;
 
-  assign abort_ready = abort_count != 3'(ABORT_DEPTH);
-  assign abort_pop   = abt_valid & abt_ready;
-  assign abt_valid   = abort_count != '0;
-  assign abt_data    = abort_store[abort_head];
-  assign abort_event = abort_pop;
+  assign abort_ready  = abort_count != 3'(ABORT_DEPTH);
+  assign abort_pop    = abt_valid & abt_ready;
+  assign abt_data     = abort_store[0];
+  assign abort_event  = abort_pop;
+  assign abort_record = {abort_xid, abort_handle, sweep_reason[abort_index], 7'd0};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      abort_head  <= '0;
-      abort_tail  <= '0;
       abort_count <= '0;
+      abt_valid   <= 1'b0;
     end else begin
-      if (abort_valid) begin
-        abort_tail <= abort_tail + 2'd1;
-      end
-      if (abort_pop) begin
-        abort_head <= abort_head + 2'd1;
-      end
       abort_count <= abort_count + 3'(abort_valid) - 3'(abort_pop);
+      abt_valid   <= abort_valid | (abort_count > 3'd1) | ((abort_count == 3'd1) & ~abt_ready);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (abort_valid) begin
-      abort_store[abort_tail] <= {abort_xid, abort_handle, sweep_reason[abort_index], 7'd0};
+  for (genvar k = 0; k < ABORT_DEPTH; k++) begin : g_abort
+    logic [31:0] behind;
+
+    if (k == ABORT_DEPTH - 1) begin : g_last
+      assign behind = '0;
+    end else begin : g_inner
+      assign behind = abort_store[k + 1];
+    end
+
+    always_ff @(posedge clk) begin
+      if (abort_pop) begin
+        if (abort_valid && abort_count == 3'(k + 1)) begin
+          abort_store[k] <= abort_record;
+        end else if (abort_count > 3'(k + 1)) begin
+          abort_store[k] <= behind;
+        end
+      end else if (abort_valid && abort_count == 3'(k)) begin
+        abort_store[k] <= abort_record;
+      end
     end
   end
 

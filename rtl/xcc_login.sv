@@ -108,38 +108,41 @@ module xcc_login
   // Login install victim
   // ==========================================================================
 
-  logic [LOGINS-1:0] evictable;
+  logic [LOGINS-1:0] open_zero;
+  logic [LOGINS-1:0] inuse_zero;
   logic [LOGINS-1:0] room;
+  logic [LOGINS-1:0] install_select;
+  logic              any_invalid;
   logic              install;
   logic              install_found;
   logic [5:0]        install_index;
+  logic [5:0]        install_epoch;
 
-  always_comb begin
-    for (int i = 0; i < LOGINS; i++) begin
-      evictable[i] = (open_count[i] == '0) & (inuse_count[i] == '0) & ~prev_valid[i] & ~held[i];
-      room[i]      = ~valid[i] | evictable[i];
+  // The lowest set bit of a vector as a one-hot, by a prefix OR of log depth.
+  function automatic logic [LOGINS-1:0] lowest_one(input logic [LOGINS-1:0] vector);
+    logic [LOGINS-1:0] below;
+    below = {vector[LOGINS-2:0], 1'b0};
+    for (int span = 1; span < LOGINS; span = span * 2) begin
+      below = below | (below << span);
     end
-  end
+    lowest_one = vector & ~below;
+  endfunction
+
+  // Zero flags of the counts are kept in flops, so the search starts from
+  // registers.
+  assign room          = ~valid | (open_zero & inuse_zero & ~prev_valid & ~held);
+  assign any_invalid   = ~(&valid);
+  assign install_found = |room;
 
   // invalid entries first, then the lowest evictable one
-  logic [LOGINS-1:0] install_select;
-
-  assign install_found = |room;
+  assign install_select = any_invalid ? lowest_one(~valid) : lowest_one(room);
 
   always_comb begin
     install_index = '0;
-    for (int i = LOGINS - 1; i >= 0; i--) begin
-      if (room[i]) begin
-        install_index = 6'(i);
-      end
-    end
-    for (int i = LOGINS - 1; i >= 0; i--) begin
-      if (!valid[i]) begin
-        install_index = 6'(i);
-      end
-    end
+    install_epoch = '0;
     for (int i = 0; i < LOGINS; i++) begin
-      install_select[i] = install_index == 6'(i);
+      install_index = install_index | ({6{install_select[i]}} & 6'(i));
+      install_epoch = install_epoch | ({6{install_select[i]}} & epoch[i]);
     end
   end
 
@@ -152,8 +155,10 @@ module xcc_login
   // ==========================================================================
 
   logic count_up;
+  logic first_count;
 
-  assign count_up = s1_op.valid & (s1_op.kind == KIND_LOOKUP) & (|match) & ~s1_op.counted;
+  assign first_count = s1_op.valid & (s1_op.kind == KIND_LOOKUP) & ~s1_op.counted;
+  assign count_up    = first_count & (|match);
 
   always_ff @(posedge clk) begin
     s2_hit        <= lookup & (|match);
@@ -161,7 +166,7 @@ module xcc_login
     s2_install_ok <= install;
     if (s1_op.kind == KIND_LINSTALL) begin
       s2_index <= install_index;
-      s2_gen   <= {install_index, epoch[install_index] + 6'd1};
+      s2_gen   <= {install_index, install_epoch + 6'd1};
     end else begin
       s2_index <= hit_index;
       s2_gen   <= {hit_index, hit_epoch};
@@ -197,7 +202,7 @@ module xcc_login
 
     assign write_entry = install & install_select[i];
     assign bump_entry  = bump_select[i];
-    assign inc_inuse   = count_up & match[i];
+    assign inc_inuse   = first_count & match[i];
     assign dec_inuse   = inuse_select[i];
     assign change_open = open_select[i];
 
@@ -252,17 +257,47 @@ module xcc_login
       end
     end
 
-    // counts are qualified by valid and start at zero on each install
+    // Counts are qualified by valid and start at zero on each install. Both
+    // neighbours of each count are formed from the flops, so the late
+    // increment and decrement only select.
+    logic [5:0]  inuse_plus;
+    logic [5:0]  inuse_minus;
+    logic [12:0] open_plus;
+    logic [12:0] open_minus;
+
+    assign inuse_plus  = inuse_count[i] + 6'd1;
+    assign inuse_minus = inuse_count[i] - 6'd1;
+    assign open_plus   = open_count[i] + 13'd1;
+    assign open_minus  = open_count[i] - 13'd1;
+
     always_ff @(posedge clk) begin
       if (write_entry) begin
         inuse_count[i] <= '0;
         open_count[i]  <= '0;
       end else begin
-        if (inc_inuse != dec_inuse) begin
-          inuse_count[i] <= inuse_count[i] + {{5{dec_inuse}}, 1'b1};
+        if (inc_inuse && !dec_inuse) begin
+          inuse_count[i] <= inuse_plus;
+        end else if (dec_inuse && !inc_inuse) begin
+          inuse_count[i] <= inuse_minus;
         end
         if (change_open) begin
-          open_count[i] <= open_count[i] + {{12{~dir_open_up}}, 1'b1};
+          open_count[i] <= dir_open_up ? open_plus : open_minus;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_entry) begin
+        inuse_zero[i] <= 1'b1;
+        open_zero[i]  <= 1'b1;
+      end else begin
+        if (inc_inuse && !dec_inuse) begin
+          inuse_zero[i] <= 1'b0;
+        end else if (dec_inuse && !inc_inuse) begin
+          inuse_zero[i] <= inuse_count[i] == 6'd1;
+        end
+        if (change_open) begin
+          open_zero[i] <= dir_open_up ? 1'b0 : (open_count[i] == 13'd1);
         end
       end
     end
@@ -311,7 +346,7 @@ module xcc_login
       resident <= '0;
     end else begin
       any_room <= |room;
-      if (install && !valid[install_index]) begin
+      if (install && any_invalid) begin
         resident <= resident + 7'd1;
       end
     end

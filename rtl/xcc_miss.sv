@@ -21,6 +21,9 @@ module xcc_miss
   input  logic [6:0]           s1_set,
   output logic [3:0]           s1_pinned,
 
+  // S3 operation, one stage ahead of the decision
+  input  op_t                  s3_op,
+
   // S4 decision
   input  op_t                  sm_op,
   input  logic                 sm_login_hit,
@@ -93,14 +96,12 @@ module xcc_miss
   output logic                 miss_event
 );
 
-  localparam int N      = OUTSTANDING_MISSES;
-  localparam int QUEUES = N + 1;
-  localparam int WAITING = N;
-  localparam int SLOTS  = 2 * N;
-  localparam int SLOT_LOW = 4;
+  localparam int N           = OUTSTANDING_MISSES;
+  localparam int QUEUES      = N + 1;
+  localparam int WAITING     = N;
+  localparam int SLOTS       = 2 * N;
+  localparam int SLOT_LOW    = 4;
   localparam int EVICT_DEPTH = 2;
-  localparam int ENTRY_BITS  = $clog2(N);
-  localparam int SLOT_BITS   = $clog2(SLOTS);
 
   localparam logic [1:0] RESULT_FETCH   = 2'd0;
   localparam logic [1:0] RESULT_ALLOC   = 2'd1;
@@ -118,6 +119,16 @@ module xcc_miss
   localparam logic [2:0] STATE_REPLAY  = 3'd4;
   localparam logic [2:0] STATE_BUMP    = 3'd5;
 
+  // The lowest set bit of a vector as a one-hot, by a prefix OR of log depth
+  function automatic logic [SLOTS-1:0] lowest_one(input logic [SLOTS-1:0] vector);
+    logic [SLOTS-1:0] below;
+    below = {vector[SLOTS-2:0], 1'b0};
+    for (int span = 1; span < SLOTS; span = span * 2) begin
+      below = below | (below << span);
+    end
+    lowest_one = vector & ~below;
+  endfunction
+
   // ==========================================================================
   // Storage
   // ==========================================================================
@@ -125,6 +136,7 @@ module xcc_miss
   // entries
   logic [N-1:0]            valid;
   logic [N-1:0][1:0]       kind;
+  logic [N-1:0]            exchange;
   logic [N-1:0][2:0]       state;
   logic [N-1:0][11:0]      key;
   logic [N-1:0][11:0]      gen;
@@ -169,19 +181,15 @@ module xcc_miss
   // Parking slot allocation
   // ==========================================================================
 
-  logic [5:0] busy_slots;
-
+  logic [5:0]       busy_slots;
   logic [SLOTS-1:0] slot_free_select;
+
+  assign slot_free_select = lowest_one(~slot_busy);
 
   always_comb begin
     slot_free_index = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (!slot_busy[s]) begin
-        slot_free_index = SLOT_W'(s);
-      end
-    end
     for (int s = 0; s < SLOTS; s++) begin
-      slot_free_select[s] = slot_free_index == SLOT_W'(s);
+      slot_free_index = slot_free_index | ({SLOT_W{slot_free_select[s]}} & SLOT_W'(s));
     end
   end
 
@@ -189,123 +197,248 @@ module xcc_miss
   assign slot_low       = busy_slots >= 6'(SLOTS - SLOT_LOW);
 
   // ==========================================================================
+  // S3: key compare one stage ahead
+  // ==========================================================================
+
+  // Keys are compared with the op in S3 and registered. At the same edge the
+  // op in S4 may create an entry or name a victim, so those two cases compare
+  // the new key instead.
+  logic [N-1:0] xch_match;
+  logic [N-1:0] login_match;
+  logic [N-1:0] victim_match;
+  logic [N-1:0] create;
+  logic [N-1:0] victim_load;
+  logic [1:0]   allocate_kind;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      if (create[i]) begin
+        xch_match[i]   <= (allocate_kind == ENTRY_XCH) & (sm_op.req.xid == s3_op.req.xid);
+        login_match[i] <= (allocate_kind != ENTRY_XCH) & (sm_op.req.handle == s3_op.req.handle);
+      end else begin
+        xch_match[i]   <= (kind[i] == ENTRY_XCH) & (key[i] == s3_op.req.xid);
+        login_match[i] <= (kind[i] != ENTRY_XCH) & (key[i][10:0] == s3_op.req.handle);
+      end
+      if (victim_load[i]) begin
+        victim_match[i] <= install_victim == s3_op.req.xid;
+      end else begin
+        victim_match[i] <= victim[i] == s3_op.req.xid;
+      end
+    end
+  end
+
+  // Lookups of one exchange form a chain in arrival order across the
+  // queues: a new lookup follows the newest held lookup of its exchange,
+  // and a replay follows the lookup that arrived before it while that one
+  // is still held. The target is found in S3 and corrected for the S4 op,
+  // which may release the target, re-park it, or become the newest itself.
+  logic [SLOTS-1:0]              slot_held;
+  logic [SLOTS-1:0]              slot_tail;
+  logic [SLOTS-1:0]              slot_prev_valid;
+  logic [SLOTS-1:0][SLOT_W-1:0]  slot_prev;
+  logic [SLOTS-1:0][ENTRY_W-1:0] slot_queue;
+  logic [SLOTS-1:0]              s3_slot_one;
+  logic [SLOTS-1:0]              tail_hit;
+  logic [SLOTS-1:0]              prev_one;
+  logic [SLOTS-1:0]              target;
+  logic [SLOTS-1:0]              target_next;
+  logic [QUEUES-1:0]             target_queue;
+  logic [QUEUES-1:0]             follow_queue_next;
+  logic                          prev_valid;
+  logic [SLOT_W-1:0]             prev_slot;
+  logic                          new_tail;
+  logic                          follow_valid;
+  logic [SLOT_W-1:0]             follow_slot;
+  logic [QUEUES-1:0]             follow_queue;
+  logic [SLOTS-1:0]              sm_slot_select;
+  logic [QUEUES-1:0]             park_select;
+  logic                          park;
+  logic                          slot_release;
+
+  always_comb begin
+    prev_valid = 1'b0;
+    prev_slot  = '0;
+    for (int t = 0; t < SLOTS; t++) begin
+      s3_slot_one[t] = s3_op.slot == SLOT_W'(t);
+      tail_hit[t]    = slot_held[t] & slot_tail[t] & (slot_req[t].xid == s3_op.req.xid);
+      if (s3_slot_one[t]) begin
+        prev_valid = slot_prev_valid[t];
+        prev_slot  = slot_prev[t];
+      end
+    end
+    for (int t = 0; t < SLOTS; t++) begin
+      prev_one[t] = prev_valid & (prev_slot == SLOT_W'(t));
+    end
+    target = (s3_op.replay ? prev_one : tail_hit) & slot_held;
+    target_queue = '0;
+    for (int t = 0; t < SLOTS; t++) begin
+      if (target[t]) begin
+        target_queue = target_queue | (QUEUES'(1) << slot_queue[t]);
+      end
+    end
+  end
+
+  assign new_tail    = park & ~sm_op.replay & ~s3_op.replay & (sm_op.req.xid == s3_op.req.xid);
+  assign target_next = new_tail ? sm_slot_select : (target & ~(sm_slot_select & {SLOTS{slot_release}}));
+  assign follow_queue_next = (new_tail | (park & |(target & sm_slot_select))) ? park_select : target_queue;
+
+  always_ff @(posedge clk) begin
+    follow_valid <= |target_next;
+    follow_queue <= follow_queue_next;
+    follow_slot  <= '0;
+    for (int t = 0; t < SLOTS; t++) begin
+      if (target_next[t]) begin
+        follow_slot <= SLOT_W'(t);
+      end
+    end
+  end
+
+  // ==========================================================================
   // S4: key match
   // ==========================================================================
 
-  logic              lookup;
-  logic [N-1:0]      match;
-  logic [N-1:0]      other;
-  logic              own_entry;
+  logic               lookup;
+  logic [QUEUES-1:0]  sm_entry_select;
+  logic [N-1:0]       match;
+  logic [N-1:0]       other;
+  logic [N-1:0]       other_select;
+  logic [N-1:0]       free_select;
+  logic               own_match;
   logic [ENTRY_W-1:0] other_index;
-  logic              any_other;
-  logic              free_found;
   logic [ENTRY_W-1:0] free_index;
+  logic               any_other;
+  logic               free_found;
+  logic               entry_free;
+  logic               blocked;
 
-  assign lookup    = sm_op.valid & (sm_op.kind == KIND_LOOKUP);
-  assign own_entry = sm_op.replay & (sm_op.entry < ENTRY_W'(N));
+  assign lookup = sm_op.valid & (sm_op.kind == KIND_LOOKUP);
 
   always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      sm_entry_select[q] = sm_op.entry == ENTRY_W'(q);
+    end
     for (int i = 0; i < N; i++) begin
-      match[i] = valid[i] & ((kind[i] == ENTRY_XCH && key[i] == sm_op.req.xid) |
-                             (victim_valid[i] && victim[i] == sm_op.req.xid) |
-                             (kind[i] != ENTRY_XCH && key[i][10:0] == sm_op.req.handle));
-      other[i] = match[i] & ~(sm_op.replay & (sm_op.entry == ENTRY_W'(i)));
+      match[i] = valid[i] & (xch_match[i] | (victim_valid[i] & victim_match[i]) |
+                             (login_match[i] & (~sm_op.replay | ~sm_login_hit)));
+      other[i] = match[i] & ~(sm_op.replay & sm_entry_select[i]);
     end
   end
+
+  // a replay goes back to the head of its own entry when that entry owns
+  // its exchange
+  assign own_match    = sm_op.replay & |(sm_entry_select[N-1:0] & xch_match);
+  assign other_select = N'(lowest_one(SLOTS'(other)));
+  assign free_select  = N'(lowest_one(SLOTS'(~valid)));
+  assign any_other    = |other;
+  assign free_found   = ~(&valid);
+
+  assign blocked = any_other;
+
+  // While lookups wait for a free entry, a lookup that needs one joins them,
+  // so that it cannot overtake an earlier lookup of its exchange. Only the
+  // replay from that list takes a free entry then.
+  assign entry_free = free_found & (((count[WAITING] == '0) & ~replay_flight[WAITING]) |
+                                    (sm_op.replay & sm_entry_select[WAITING]));
 
   always_comb begin
     other_index = '0;
     free_index  = '0;
-    for (int i = N - 1; i >= 0; i--) begin
-      if (other[i]) begin
-        other_index = ENTRY_W'(i);
-      end
-      if (!valid[i]) begin
-        free_index = ENTRY_W'(i);
-      end
+    for (int i = 0; i < N; i++) begin
+      other_index = other_index | ({ENTRY_W{other_select[i]}} & ENTRY_W'(i));
+      free_index  = free_index | ({ENTRY_W{free_select[i]}} & ENTRY_W'(i));
     end
   end
-
-  assign any_other  = |other;
-  assign free_found = ~(&valid);
 
   // ==========================================================================
   // S4: decision
   // ==========================================================================
 
+  // The length check needs the login context SRAM, which arrives late in the
+  // cycle, so every outcome is formed first and the length only selects.
   logic               updates;
+  logic               login_miss;
+  logic               logout;
+  logic               bad_opcode;
+  logic               follow;
+  logic               join_other;
+  logic               settled;
+  logic               late;
+  logic               length_stop;
+  logic               early_answer;
+  logic               early_allocate;
   logic               allocate;
-  logic [1:0]         allocate_kind;
   logic               rehead;
-  logic [ENTRY_W-1:0] park_queue;
+  logic [7:0]         early_status;
 
   assign updates = (sm_op.req.opcode == OP_FRAME) | (sm_op.req.opcode == OP_FIRST) |
                    (sm_op.req.opcode == OP_OPEN) | (sm_op.req.opcode == OP_CLOSE);
 
+  assign login_miss  = ~sm_login_hit;
+  assign logout      = sm_op.req.opcode == OP_LOGOUT;
+  assign bad_opcode  = sm_op.req.opcode > OP_LOGOUT;
+  assign length_stop = sm_too_long & updates;
+
+  assign follow     = lookup & ~sm_op.forced & follow_valid;
+  assign join_other = lookup & ~sm_op.forced & ~follow & blocked;
+
+  // settled: neither answered by the stage nor parked behind others;
+  // late: reaches the length check
+  assign settled        = lookup & ~sm_op.forced & ~follow & ~blocked & ~bad_opcode;
+  assign late           = settled & ~login_miss & ~logout;
+  assign early_answer   = (lookup & sm_op.forced) | (lookup & ~sm_op.forced & ~follow & ~blocked & bad_opcode) |
+                          (settled & login_miss & (logout | ~login_room));
+  assign early_allocate = settled & ((login_miss & ~logout & login_room) | (~login_miss & logout));
+
   always_comb begin
-    sm_park       = 1'b0;
-    sm_answer     = 1'b0;
-    sm_status     = ST_DONE;
-    allocate      = 1'b0;
-    allocate_kind = ENTRY_XCH;
-    rehead        = 1'b0;
-    park_queue    = other_index;
-    if (!lookup) begin
-      sm_park = 1'b0;
-    end else if (sm_op.forced) begin
-      sm_answer = 1'b1;
-      sm_status = sm_op.fstatus;
-    end else if (any_other) begin
-      sm_park = 1'b1;
-    end else if (sm_op.req.opcode > OP_LOGOUT) begin
-      sm_answer = 1'b1;
-      sm_status = ST_BAD_OPCODE;
-    end else if (!sm_login_hit && sm_op.req.opcode == OP_LOGOUT) begin
-      sm_answer = 1'b1;
-      sm_status = ST_LOGGED_OUT;
-    end else if (!sm_login_hit && !login_room) begin
-      sm_answer = 1'b1;
-      sm_status = ST_BUSY;
-    end else if (!sm_login_hit) begin
-      sm_park       = 1'b1;
-      allocate      = 1'b1;
-      allocate_kind = ENTRY_LOGIN;
-    end else if (sm_op.req.opcode == OP_LOGOUT) begin
-      sm_park       = 1'b1;
-      allocate      = 1'b1;
-      allocate_kind = ENTRY_BUMP;
-    end else if (sm_too_long && updates) begin
-      sm_answer = 1'b1;
-      sm_status = ST_TOO_LONG;
-    end else if (sm_hit) begin
-      sm_park = 1'b0;
-    end else if (own_entry && kind[sm_op.entry] == ENTRY_XCH && key[sm_op.entry] == sm_op.req.xid) begin
-      sm_park    = 1'b1;
-      rehead     = 1'b1;
-      park_queue = sm_op.entry;
+    if (sm_op.forced) begin
+      early_status = sm_op.fstatus;
+    end else if (bad_opcode) begin
+      early_status = ST_BAD_OPCODE;
+    end else if (logout) begin
+      early_status = ST_LOGGED_OUT;
     end else begin
-      sm_park  = 1'b1;
-      allocate = 1'b1;
-    end
-    if (allocate) begin
-      park_queue = free_found ? free_index : ENTRY_W'(WAITING);
+      early_status = ST_BUSY;
     end
   end
+
+  always_comb begin
+    if (login_miss) begin
+      allocate_kind = ENTRY_LOGIN;
+    end else if (logout) begin
+      allocate_kind = ENTRY_BUMP;
+    end else begin
+      allocate_kind = ENTRY_XCH;
+    end
+  end
+
+  assign sm_answer = early_answer | (late & length_stop);
+  assign sm_status = late ? ST_TOO_LONG : early_status;
+  assign sm_park   = follow | join_other | early_allocate | (late & ~length_stop & ~sm_hit);
+  assign allocate  = early_allocate | (late & ~length_stop & ~sm_hit & ~own_match);
+  assign rehead    = late & ~length_stop & ~sm_hit & own_match;
 
   logic              new_entry;
-  logic              park;
-  logic              slot_release;
   logic              park_front;
-  logic [QUEUES-1:0] park_select;
+  logic [ENTRY_W-1:0] park_queue;
+
+  assign park         = lookup & sm_park;
+  assign slot_release = lookup & ~sm_park;
+  assign park_front   = rehead;
+  assign new_entry    = allocate & entry_free;
+  assign sm_bump      = new_entry & (allocate_kind == ENTRY_BUMP);
 
   always_comb begin
+    for (int i = 0; i < N; i++) begin
+      create[i]      = new_entry & free_select[i];
+      park_select[i] = create[i] | (rehead & sm_entry_select[i]) | (join_other & other_select[i]) |
+                       (follow & follow_queue[i]);
+    end
+    park_select[WAITING] = (follow & follow_queue[WAITING]) | (allocate & ~entry_free);
+    park_queue = '0;
     for (int q = 0; q < QUEUES; q++) begin
-      park_select[q] = park & (park_queue == ENTRY_W'(q));
+      park_queue = park_queue | ({ENTRY_W{park_select[q]}} & ENTRY_W'(q));
     end
   end
-
-  assign new_entry = allocate & free_found;
-  assign sm_bump   = new_entry & (allocate_kind == ENTRY_BUMP);
 
   // ==========================================================================
   // Replay stage
@@ -313,14 +446,17 @@ module xcc_miss
 
   logic [N-1:0]       install_ready;
   logic [QUEUES-1:0]  replay_ready;
+  logic [QUEUES-1:0]  stage_select;
   logic               stage_load;
   logic               stage_install;
-  logic [ENTRY_W-1:0] stage_entry;
   logic               stage_found;
+  logic               stage_exchange;
+  logic [ENTRY_W-1:0] stage_entry;
+  logic [SLOT_W-1:0]  stage_slot;
+  logic [SLOTS-1:0]   stage_slot_one;
   logic [2:0]         evict_count;
   logic [2:0]         evict_flight;
   logic               evict_room;
-  logic [SLOT_W-1:0]  stage_slot;
 
   assign evict_room = (evict_count + evict_flight) < 3'(EVICT_DEPTH);
 
@@ -333,27 +469,85 @@ module xcc_miss
     replay_ready[WAITING] = (count[WAITING] != '0) & ~replay_flight[WAITING] & free_found;
   end
 
+  // installs first, then replays, the lowest entry of each
+  assign stage_install = |install_ready;
+  assign stage_found   = stage_install | (|replay_ready);
+  assign stage_select  = stage_install ? QUEUES'(lowest_one(SLOTS'(install_ready))) :
+                                         QUEUES'(lowest_one(SLOTS'(replay_ready)));
+  assign stage_load    = (~stage_op.valid | stage_take) & stage_found;
+
   always_comb begin
-    stage_found   = 1'b0;
-    stage_install = 1'b0;
-    stage_entry   = '0;
-    for (int q = QUEUES - 1; q >= 0; q--) begin
-      if (replay_ready[q]) begin
-        stage_found = 1'b1;
-        stage_entry = ENTRY_W'(q);
+    stage_entry = '0;
+    stage_slot  = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      stage_entry = stage_entry | ({ENTRY_W{stage_select[q]}} & ENTRY_W'(q));
+      stage_slot  = stage_slot | ({SLOT_W{stage_select[q]}} & head[q]);
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      stage_slot_one[s] = stage_slot == SLOT_W'(s);
+    end
+  end
+
+  // fields of the chosen entry and of the slot at the head of its list
+  logic [1:0]  pick_beat0;
+  logic [1:0]  pick_beat1;
+  logic [11:0] pick_gen;
+  logic [10:0] pick_handle;
+  logic [11:0] pick_key;
+  logic        pick_alloc;
+  logic        pick_status_valid;
+  logic [7:0]  pick_status;
+  logic        pick_all_busy;
+  req_t        pick_req;
+  logic [1:0]  pick_port;
+  logic        pick_counted;
+  logic        pick_flushed;
+
+  always_comb begin
+    stage_exchange    = 1'b0;
+    pick_beat0        = '0;
+    pick_beat1        = '0;
+    pick_gen          = '0;
+    pick_handle       = '0;
+    pick_key          = '0;
+    pick_alloc        = 1'b0;
+    pick_status_valid = 1'b0;
+    pick_status       = '0;
+    pick_all_busy     = 1'b0;
+    for (int i = 0; i < N; i++) begin
+      if (stage_select[i]) begin
+        stage_exchange    = stage_exchange | (kind[i] == ENTRY_XCH);
+        pick_beat0        = pick_beat0 | beat0[i];
+        pick_beat1        = pick_beat1 | beat1[i];
+        pick_gen          = pick_gen | gen[i];
+        pick_handle       = pick_handle | handle[i];
+        pick_key          = pick_key | key[i];
+        pick_alloc        = pick_alloc | (stage_install ? zero_install[i] : head_alloc[i]);
+        pick_status_valid = pick_status_valid | head_status_valid[i];
+        pick_status       = pick_status | head_status[i];
+        pick_all_busy     = pick_all_busy | all_busy[i];
       end
     end
-    for (int i = N - 1; i >= 0; i--) begin
-      if (install_ready[i]) begin
-        stage_found   = 1'b1;
-        stage_install = 1'b1;
-        stage_entry   = ENTRY_W'(i);
+    pick_req     = '0;
+    pick_port    = '0;
+    pick_counted = 1'b0;
+    pick_flushed = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (stage_slot_one[s]) begin
+        pick_req     = pick_req | slot_req[s];
+        pick_port    = pick_port | slot_port[s];
+        pick_counted = pick_counted | slot_counted[s];
+        pick_flushed = pick_flushed | slot_flushed[s];
       end
     end
   end
 
-  assign stage_load = (~stage_op.valid | stage_take) & stage_found;
-  assign stage_slot = head[stage_entry];
+  // A failed login install answers BUSY only to lookups of that login. A
+  // lookup of another login can wait in the same list behind an earlier
+  // lookup of its exchange.
+  logic pick_busy;
+
+  assign pick_busy = pick_all_busy & (pick_req.handle == pick_key[10:0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -371,47 +565,39 @@ module xcc_miss
     if (stage_load) begin
       stage_op.entry <= stage_entry;
       stage_op.slot  <= stage_slot;
-      stage_op.port  <= slot_port[stage_slot];
+      stage_op.port  <= pick_port;
       if (stage_install) begin
-        stage_op.beat0       <= beat0[stage_entry];
-        stage_op.beat1       <= beat1[stage_entry];
-        stage_op.gen         <= gen[stage_entry];
-        stage_op.kind        <= (kind[stage_entry] == ENTRY_XCH) ? KIND_XINSTALL : KIND_LINSTALL;
+        stage_op.beat0       <= pick_beat0;
+        stage_op.beat1       <= pick_beat1;
+        stage_op.gen         <= pick_gen;
+        stage_op.kind        <= stage_exchange ? KIND_XINSTALL : KIND_LINSTALL;
         stage_op.req.opcode  <= OP_READ;
-        stage_op.req.handle  <= handle[stage_entry];
-        stage_op.req.xid     <= key[stage_entry];
+        stage_op.req.handle  <= pick_handle;
+        stage_op.req.xid     <= pick_key;
         stage_op.req.seq     <= '0;
         stage_op.req.length  <= '0;
         stage_op.replay      <= 1'b0;
         stage_op.counted     <= 1'b0;
         stage_op.forced      <= 1'b0;
         stage_op.fstatus     <= ST_DONE;
-        stage_op.alloc       <= zero_install[stage_entry[ENTRY_BITS-1:0]];
-        stage_op.writer      <= kind[stage_entry] == ENTRY_XCH;
+        stage_op.alloc       <= pick_alloc;
+        stage_op.writer      <= stage_exchange;
       end else begin
         stage_op.kind    <= KIND_LOOKUP;
-        stage_op.req     <= slot_req[stage_slot];
+        stage_op.req     <= pick_req;
         stage_op.replay  <= 1'b1;
-        stage_op.counted <= slot_counted[stage_slot[SLOT_BITS-1:0]];
-        stage_op.writer  <= slot_req[stage_slot].opcode == OP_CLOSE;
-        stage_op.alloc   <= 1'b0;
-        stage_op.forced  <= 1'b0;
-        stage_op.fstatus <= ST_DONE;
-        if (stage_entry < ENTRY_W'(N)) begin
-          stage_op.alloc <= head_alloc[stage_entry[ENTRY_BITS-1:0]];
-          if (head_status_valid[stage_entry[ENTRY_BITS-1:0]]) begin
-            stage_op.forced  <= 1'b1;
-            stage_op.fstatus <= head_status[stage_entry];
-          end else if (all_busy[stage_entry[ENTRY_BITS-1:0]]) begin
-            stage_op.forced  <= 1'b1;
-            stage_op.fstatus <= ST_BUSY;
-          end else if (slot_flushed[stage_slot[SLOT_BITS-1:0]]) begin
-            stage_op.forced  <= 1'b1;
-            stage_op.fstatus <= ST_ABORTED;
-          end
-        end else if (slot_flushed[stage_slot[SLOT_BITS-1:0]]) begin
-          stage_op.forced  <= 1'b1;
+        stage_op.counted <= pick_counted;
+        stage_op.writer  <= pick_req.opcode == OP_CLOSE;
+        stage_op.alloc   <= pick_alloc;
+        stage_op.forced  <= pick_status_valid | pick_busy | pick_flushed;
+        if (pick_status_valid) begin
+          stage_op.fstatus <= pick_status;
+        end else if (pick_busy) begin
+          stage_op.fstatus <= ST_BUSY;
+        end else if (pick_flushed) begin
           stage_op.fstatus <= ST_ABORTED;
+        end else begin
+          stage_op.fstatus <= ST_DONE;
         end
       end
     end
@@ -425,18 +611,25 @@ module xcc_miss
   // Fill buffer and credits
   // ==========================================================================
 
-  logic [3:0]         beat_busy;
-  logic [1:0]         beat_free;
-  logic               fill_hit;
-  logic               fill_drop;
-  logic               fill_keep;
-  logic [ENTRY_W-1:0] fill_entry;
-  logic [3:0]         beat_release;
-  logic [N-1:0]       drop_ready;
-  logic               drop_found;
-  logic [ENTRY_W-1:0] drop_entry;
-  logic [2:0]         credits;
-  logic [2:0]         credit_add;
+  // Every beat is written to a free place of the buffer at the edge that
+  // brings it, with an enable that needs no decode of its tag. Its tag is
+  // judged one cycle later, and a beat that no entry waits for is released
+  // then. A tag of OUTSTANDING_MISSES or more names no entry and is dropped.
+  logic [3:0]   beat_busy;
+  logic [1:0]   beat_free;
+  logic         beat_seen;
+  logic [4:0]   beat_seen_tag;
+  logic [1:0]   beat_seen_place;
+  logic [N-1:0] fill_tagged;
+  logic [N-1:0] fill_select;
+  logic         fill_hit;
+  logic         fill_flushed;
+  logic         fill_drop;
+  logic [3:0]   beat_release;
+  logic [N-1:0] drop_ready;
+  logic [N-1:0] drop_select;
+  logic [2:0]   credits;
+  logic [2:0]   credit_add;
 
   always_comb begin
     beat_free = 2'd3;
@@ -447,45 +640,61 @@ module xcc_miss
     end
   end
 
-  assign fill_entry = ENTRY_W'(fill_tag);
-  assign fill_hit   = fill_valid & (fill_tag < 5'(N)) & valid[fill_entry[ENTRY_BITS-1:0]] & (state[fill_entry] == STATE_FETCH);
-  assign fill_drop  = fill_valid & ~(fill_hit & ~(kind[fill_entry] == ENTRY_XCH && flushed[fill_entry[ENTRY_BITS-1:0]]));
-  assign fill_keep  = fill_valid & ~fill_drop;
-
-  // an install that has not issued is dropped once its entry is flushed
-  always_comb begin
-    drop_found = 1'b0;
-    drop_entry = '0;
-    for (int i = N - 1; i >= 0; i--) begin
-      drop_ready[i] = valid[i] & (kind[i] == ENTRY_XCH) & (state[i] == STATE_INSTALL) &
-                      flushed[i] & ~install_flight[i];
-      if (drop_ready[i]) begin
-        drop_found = 1'b1;
-        drop_entry = ENTRY_W'(i);
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_seen <= 1'b0;
+    end else begin
+      beat_seen <= fill_valid;
     end
   end
 
-  logic [ENTRY_W-1:0] login_entry;
+  always_ff @(posedge clk) begin
+    beat_seen_tag   <= fill_tag;
+    beat_seen_place <= beat_free;
+  end
 
-  assign login_entry = sm_op.entry;
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      fill_tagged[i] = beat_seen & (beat_seen_tag == 5'(i));
+      fill_select[i] = fill_tagged[i] & valid[i] & (state[i] == STATE_FETCH);
+    end
+  end
+
+  assign fill_hit     = |fill_select;
+  assign fill_flushed = |(fill_select & flushed & exchange);
+  assign fill_drop    = beat_seen & ~(fill_hit & ~fill_flushed);
+
+  // an install that has not issued is dropped once its entry is flushed
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      drop_ready[i] = valid[i] & (kind[i] == ENTRY_XCH) & (state[i] == STATE_INSTALL) &
+                      flushed[i] & ~install_flight[i];
+    end
+  end
+
+  assign drop_select = N'(lowest_one(SLOTS'(drop_ready)));
 
   always_comb begin
     beat_release = '0;
     if (fill_release) begin
       beat_release[fill_release_beat] = 1'b1;
     end
-    if (drop_found && !zero_install[drop_entry[ENTRY_BITS-1:0]]) begin
-      beat_release[beat0[drop_entry]] = 1'b1;
+    if (fill_drop) begin
+      beat_release[beat_seen_place] = 1'b1;
     end
-    if (login_done) begin
-      beat_release[beat0[login_entry]] = 1'b1;
-      beat_release[beat1[login_entry]] = 1'b1;
+    for (int i = 0; i < N; i++) begin
+      if (drop_select[i] && !zero_install[i]) begin
+        beat_release[beat0[i]] = 1'b1;
+      end
+      if (login_done && sm_entry_select[i]) begin
+        beat_release[beat0[i]] = 1'b1;
+        beat_release[beat1[i]] = 1'b1;
+      end
     end
   end
 
   assign credit_add = 3'(beat_release[0]) + 3'(beat_release[1]) + 3'(beat_release[2]) +
-                      3'(beat_release[3]) + 3'(fill_drop);
+                      3'(beat_release[3]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -494,7 +703,7 @@ module xcc_miss
       fill_return <= 1'b0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        if (fill_keep && beat_free == 2'(b)) begin
+        if (fill_valid && beat_free == 2'(b)) begin
           beat_busy[b] <= 1'b1;
         end else if (beat_release[b]) begin
           beat_busy[b] <= 1'b0;
@@ -510,7 +719,7 @@ module xcc_miss
 
     xcc_icg u_icg (
       .clk         (clk),
-      .enable      (fill_keep & (beat_free == 2'(b))),
+      .enable      (fill_valid & (beat_free == 2'(b))),
       .test_enable (scan_en),
       .gated_clk   (beat_clk)
     );
@@ -528,45 +737,77 @@ module xcc_miss
   // Evict queue
   // ==========================================================================
 
+  // The queue shifts towards its head, so the evict channel comes straight
+  // from the flops of the first place.
   logic [EVICT_DEPTH-1:0][127:0]        evict_store;
   logic [EVICT_DEPTH-1:0][11:0]         evict_store_xid;
   logic [EVICT_DEPTH-1:0][ENTRY_W-1:0]  evict_store_entry;
-  logic                                 evict_head;
-  logic                                 evict_tail;
-  logic [1:0]                           writeback_state;
+  logic                                 mreq_load;
+  logic                                 mreq_writeback;
+  logic                                 writeback_wait;
+  logic                                 writeback_start;
+  logic                                 writeback_sent;
   logic                                 evict_accept;
-  logic [ENTRY_W-1:0]                   evict_done_entry;
+  logic [N-1:0]                         evict_select;
 
-  assign evict_valid      = (evict_count != '0) & (writeback_state == 2'd2);
-  assign evict_data       = evict_store[evict_head];
-  assign evict_accept     = evict_valid & evict_ready;
-  assign evict_done_entry = evict_store_entry[evict_head];
+  assign evict_data      = evict_store[0];
+  assign evict_accept    = evict_valid & evict_ready;
+  assign writeback_start = (evict_count != '0) & ~writeback_wait & ~evict_valid;
+  assign writeback_sent  = mreq_valid & mreq_ready & mreq_writeback;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      evict_select[i] = evict_accept & (evict_store_entry[0] == ENTRY_W'(i));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      evict_count  <= '0;
-      evict_flight <= '0;
-      evict_head   <= 1'b0;
-      evict_tail   <= 1'b0;
+      evict_count    <= '0;
+      evict_flight   <= '0;
+      writeback_wait <= 1'b0;
+      evict_valid    <= 1'b0;
     end else begin
       evict_count  <= evict_count + 3'(evict_push) - 3'(evict_accept);
-      evict_flight <= evict_flight + 3'(stage_load && stage_install && kind[stage_entry] == ENTRY_XCH) -
+      evict_flight <= evict_flight + 3'(stage_load && stage_install && stage_exchange) -
                       3'(install_retire);
-      if (evict_push) begin
-        evict_tail <= ~evict_tail;
+      if (mreq_load && writeback_start) begin
+        writeback_wait <= 1'b1;
+      end else if (writeback_sent) begin
+        writeback_wait <= 1'b0;
       end
-      if (evict_accept) begin
-        evict_head <= ~evict_head;
+      if (writeback_sent) begin
+        evict_valid <= 1'b1;
+      end else if (evict_ready) begin
+        evict_valid <= 1'b0;
       end
     end
   end
 
   for (genvar v = 0; v < EVICT_DEPTH; v++) begin : g_evict
-    logic store_clk;
+    logic               store_clk;
+    logic               shift;
+    logic               load;
+    logic [127:0]       behind_context;
+    logic [11:0]        behind_xid;
+    logic [ENTRY_W-1:0] behind_entry;
+
+    if (v == EVICT_DEPTH - 1) begin : g_last
+      assign behind_context = '0;
+      assign behind_xid     = '0;
+      assign behind_entry   = '0;
+    end else begin : g_inner
+      assign behind_context = evict_store[v + 1];
+      assign behind_xid     = evict_store_xid[v + 1];
+      assign behind_entry   = evict_store_entry[v + 1];
+    end
+
+    assign shift = evict_accept & (evict_count > 3'(v + 1));
+    assign load  = evict_push & (evict_count == 3'(v) + 3'(evict_accept));
 
     xcc_icg u_icg (
       .clk         (clk),
-      .enable      (evict_push & (evict_tail == 1'(v))),
+      .enable      (shift | load),
       .test_enable (scan_en),
       .gated_clk   (store_clk)
     );
@@ -576,9 +817,15 @@ module xcc_miss
     logic [ENTRY_W-1:0] stored_entry;
 
     always_ff @(posedge store_clk) begin
-      stored_context <= evict_context;
-      stored_xid     <= evict_xid;
-      stored_entry   <= evict_entry;
+      if (evict_count > 3'(v + 1)) begin
+        stored_context <= behind_context;
+        stored_xid     <= behind_xid;
+        stored_entry   <= behind_entry;
+      end else begin
+        stored_context <= evict_context;
+        stored_xid     <= evict_xid;
+        stored_entry   <= evict_entry;
+      end
     end
 
     assign evict_store[v]       = stored_context;
@@ -590,120 +837,141 @@ module xcc_miss
   // Miss requests
   // ==========================================================================
 
+  logic [N-1:0]       fetch_select;
   logic               fetch_found;
   logic [ENTRY_W-1:0] fetch_entry;
-  logic               mreq_load;
-  logic               mreq_writeback;
-  logic [127:0]       head_context;
+  logic               fetch_exchange;
+  logic [10:0]        fetch_handle;
+  logic [11:0]        fetch_key;
+  logic               fetch_sent;
+
+  assign fetch_select = N'(lowest_one(SLOTS'(valid & fetch_pending)));
+  assign fetch_found  = |(valid & fetch_pending);
 
   always_comb begin
-    fetch_found = 1'b0;
-    fetch_entry = '0;
-    for (int i = N - 1; i >= 0; i--) begin
-      if (valid[i] && fetch_pending[i]) begin
-        fetch_found = 1'b1;
-        fetch_entry = ENTRY_W'(i);
+    fetch_entry    = '0;
+    fetch_exchange = 1'b0;
+    fetch_handle   = '0;
+    fetch_key      = '0;
+    for (int i = 0; i < N; i++) begin
+      if (fetch_select[i]) begin
+        fetch_entry    = fetch_entry | ENTRY_W'(i);
+        fetch_exchange = fetch_exchange | (kind[i] == ENTRY_XCH);
+        fetch_handle   = fetch_handle | handle[i];
+        fetch_key      = fetch_key | key[i];
       end
     end
   end
 
-  assign head_context = evict_store[evict_head];
-  assign mreq_load    = ~mreq_valid | mreq_ready;
-  assign miss_event   = mreq_valid & mreq_ready & ~mreq_writeback;
+  assign mreq_load  = ~mreq_valid | mreq_ready;
+  assign miss_event = mreq_valid & mreq_ready & ~mreq_writeback;
+  assign fetch_sent = mreq_load & ~writeback_start & fetch_found;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mreq_valid      <= 1'b0;
-      mreq_writeback  <= 1'b0;
-      writeback_state <= '0;
-    end else begin
-      if (mreq_load) begin
-        if (evict_count != '0 && writeback_state == 2'd0) begin
-          mreq_valid      <= 1'b1;
-          mreq_writeback  <= 1'b1;
-          writeback_state <= 2'd1;
-        end else begin
-          mreq_valid     <= fetch_found;
-          mreq_writeback <= 1'b0;
-        end
-      end
-      if (mreq_valid && mreq_ready && mreq_writeback) begin
-        writeback_state <= 2'd2;
-      end else if (evict_accept) begin
-        writeback_state <= 2'd0;
-      end
+      mreq_valid     <= 1'b0;
+      mreq_writeback <= 1'b0;
+    end else if (mreq_load) begin
+      mreq_valid     <= writeback_start | fetch_found;
+      mreq_writeback <= writeback_start;
     end
   end
 
   // write-back slot is {2'b00, handle, xid}, with the handle from the context
   always_ff @(posedge clk) begin
     if (mreq_load) begin
-      if (evict_count != '0 && writeback_state == 2'd0) begin
-        mreq_data <= {MREQ_WRITE_BACK, 5'(evict_store_entry[evict_head]), 2'b00, head_context[115:105],
-                      evict_store_xid[evict_head], evict_store_xid[evict_head], 20'd0};
-      end else if (kind[fetch_entry] == ENTRY_XCH) begin
-        mreq_data <= {MREQ_FETCH_XCH, 5'(fetch_entry), 2'b00, handle[fetch_entry], key[fetch_entry],
-                      key[fetch_entry], 20'd0};
+      if (writeback_start) begin
+        mreq_data <= {MREQ_WRITE_BACK, 5'(evict_store_entry[0]), 2'b00, evict_store[0][115:105],
+                      evict_store_xid[0], evict_store_xid[0], 20'd0};
+      end else if (fetch_exchange) begin
+        mreq_data <= {MREQ_FETCH_XCH, 5'(fetch_entry), 2'b00, fetch_handle, fetch_key, fetch_key, 20'd0};
       end else begin
-        mreq_data <= {MREQ_FETCH_LOGIN, 5'(fetch_entry), 14'd0, key[fetch_entry][10:0], 12'd0, 20'd0};
+        mreq_data <= {MREQ_FETCH_LOGIN, 5'(fetch_entry), 14'd0, fetch_key[10:0], 12'd0, 20'd0};
       end
     end
   end
-
-  logic fetch_sent;
-
-  assign fetch_sent = mreq_load & ~(evict_count != '0 && writeback_state == 2'd0) & fetch_found;
 
   // ==========================================================================
   // Directory requests
   // ==========================================================================
 
+  // The request is held in a register, so the directory SRAM address comes
+  // from flops. The entry held there is left out of the next choice.
+  logic [N-1:0] dir_wanted;
+  logic [N-1:0] dir_pick;
+  logic [N-1:0] dir_request_select;
+
   always_comb begin
-    dir_request       = 1'b0;
-    dir_request_entry = '0;
-    for (int i = N - 1; i >= 0; i--) begin
-      if (valid[i] && state[i] == STATE_DIR && !dir_busy[i]) begin
-        dir_request       = 1'b1;
-        dir_request_entry = ENTRY_W'(i);
+    for (int i = 0; i < N; i++) begin
+      dir_wanted[i] = valid[i] & (state[i] == STATE_DIR) & ~dir_busy[i] & ~(dir_request & dir_request_select[i]);
+    end
+  end
+
+  assign dir_pick = N'(lowest_one(SLOTS'(dir_wanted)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dir_request <= 1'b0;
+    end else if (!dir_request || dir_take) begin
+      dir_request <= |dir_wanted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!dir_request || dir_take) begin
+      dir_request_select <= dir_pick;
+      dir_request_entry  <= '0;
+      dir_request_xid    <= '0;
+      dir_request_gen    <= '0;
+      dir_request_handle <= '0;
+      dir_request_open   <= 1'b0;
+      for (int i = 0; i < N; i++) begin
+        if (dir_pick[i]) begin
+          dir_request_entry  <= ENTRY_W'(i);
+          dir_request_xid    <= key[i];
+          dir_request_gen    <= gen[i];
+          dir_request_handle <= handle[i];
+          dir_request_open   <= open_op[i];
+        end
       end
     end
   end
 
-  assign dir_request_xid    = key[dir_request_entry];
-  assign dir_request_gen    = gen[dir_request_entry];
-  assign dir_request_handle = handle[dir_request_entry];
-  assign dir_request_open   = open_op[dir_request_entry[ENTRY_BITS-1:0]];
-  assign entry_flushed      = flushed & valid;
+  assign entry_flushed = flushed & valid;
 
   // ==========================================================================
   // Entry retirement
   // ==========================================================================
 
-  logic [N-1:0]       retire_ready;
-  logic [N-1:0]       retire;
-  logic               login_retire;
-  logic [ENTRY_W-1:0] login_retire_entry;
+  logic [N-1:0] retire_ready;
+  logic [N-1:0] login_ready;
+  logic [N-1:0] login_retire_select;
+  logic [N-1:0] retire;
+  logic         login_retire;
 
   always_comb begin
-    login_retire       = 1'b0;
-    login_retire_entry = '0;
-    for (int i = N - 1; i >= 0; i--) begin
+    for (int i = 0; i < N; i++) begin
       retire_ready[i] = valid[i] & (state[i] == STATE_REPLAY) & (count[i] == '0) & ~replay_flight[i] &
                         ~install_flight[i] & ~park_select[i];
-      if (retire_ready[i] && kind[i] == ENTRY_LOGIN) begin
-        login_retire       = 1'b1;
-        login_retire_entry = ENTRY_W'(i);
-      end
-    end
-    for (int i = 0; i < N; i++) begin
-      retire[i] = retire_ready[i] & ((kind[i] != ENTRY_LOGIN) | (login_retire_entry == ENTRY_W'(i)));
+      login_ready[i]  = retire_ready[i] & (kind[i] == ENTRY_LOGIN);
     end
   end
 
+  // one login entry retires per cycle, because each releases one login
+  assign login_retire_select = N'(lowest_one(SLOTS'(login_ready)));
+  assign login_retire        = |login_ready;
+  assign retire              = (retire_ready & ~login_ready) | login_retire_select;
+
   // The login installed by a login entry stays pinned until the lookups
   // that waited for it have replayed.
-  assign held_clear       = login_retire;
-  assign held_clear_index = login_slot[login_retire_entry];
+  assign held_clear = login_retire;
+
+  always_comb begin
+    held_clear_index = '0;
+    for (int i = 0; i < N; i++) begin
+      held_clear_index = held_clear_index | ({6{login_retire_select[i]}} & login_slot[i]);
+    end
+  end
 
   // ==========================================================================
   // Entry updates
@@ -725,39 +993,29 @@ module xcc_miss
 
   assign s1_pinned = {|pin_match_way3, |pin_match_way2, |pin_match_way1, |pin_match_way0};
 
-  logic [QUEUES-1:0] sm_entry_select;
-  logic [QUEUES-1:0] stage_select;
-  logic [N-1:0]      result_select;
-  logic [N-1:0]      fill_select;
-  logic [N-1:0]      evict_select;
+  logic [N-1:0] result_select;
 
   always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      sm_entry_select[q] = sm_op.entry == ENTRY_W'(q);
-      stage_select[q]    = stage_entry == ENTRY_W'(q);
-    end
     for (int i = 0; i < N; i++) begin
       result_select[i] = dir_result & (dir_result_entry == ENTRY_W'(i));
-      fill_select[i]   = fill_hit & (fill_entry == ENTRY_W'(i));
-      evict_select[i]  = evict_accept & (evict_done_entry == ENTRY_W'(i));
     end
   end
 
   for (genvar i = 0; i < N; i++) begin : g_entry
     logic entry_clk;
-    logic create;
     logic owner;
     logic install_report;
     logic login_report;
     logic marked;
     logic result;
 
-    assign create         = new_entry & (free_index == ENTRY_W'(i));
-    assign owner          = create | (rehead & sm_entry_select[i]);
+    assign owner          = create[i] | (rehead & sm_entry_select[i]);
     assign install_report = install_done & sm_entry_select[i];
     assign login_report   = login_done & sm_entry_select[i];
     assign marked         = mark_valid & valid[i] & (gen[i] == mark_gen);
     assign result         = result_select[i];
+    assign victim_load[i] = install_report & install_ok & install_dirty;
+    assign exchange[i]    = kind[i] == ENTRY_XCH;
 
     // owner fields load at creation and when a replay takes over the entry
     xcc_icg u_icg (
@@ -777,7 +1035,7 @@ module xcc_miss
       stored_gen    <= sm_gen;
       stored_handle <= sm_op.req.handle;
       stored_open   <= sm_op.req.opcode == OP_OPEN;
-      if (create) begin
+      if (create[i]) begin
         stored_kind <= allocate_kind;
         stored_key  <= (allocate_kind == ENTRY_XCH) ? sm_op.req.xid : {1'b0, sm_op.req.handle};
       end
@@ -792,7 +1050,7 @@ module xcc_miss
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         valid[i] <= 1'b0;
-      end else if (create) begin
+      end else if (create[i]) begin
         valid[i] <= 1'b1;
       end else if (retire[i]) begin
         valid[i] <= 1'b0;
@@ -810,16 +1068,16 @@ module xcc_miss
         end else if (install_report || login_report) begin
           install_flight[i] <= 1'b0;
         end
-        if (dir_take && dir_request_entry == ENTRY_W'(i)) begin
+        if (dir_take && dir_request_select[i]) begin
           dir_busy[i] <= 1'b1;
         end else if (result || owner) begin
           dir_busy[i] <= 1'b0;
         end
-        if (create) begin
+        if (create[i]) begin
           fetch_pending[i] <= allocate_kind == ENTRY_LOGIN;
         end else if (result && dir_result_kind == RESULT_FETCH) begin
           fetch_pending[i] <= 1'b1;
-        end else if (fetch_sent && fetch_entry == ENTRY_W'(i)) begin
+        end else if (fetch_sent && fetch_select[i]) begin
           fetch_pending[i] <= 1'b0;
         end
       end
@@ -827,7 +1085,7 @@ module xcc_miss
 
     // state and the answers kept for the head of the queue
     always_ff @(posedge clk) begin
-      if (create) begin
+      if (create[i]) begin
         case (allocate_kind)
           ENTRY_LOGIN: state[i] <= STATE_FETCH;
           ENTRY_BUMP:  state[i] <= STATE_BUMP;
@@ -888,18 +1146,18 @@ module xcc_miss
             head_status[i]       <= ST_ABORTED;
           end else if (kind[i] == ENTRY_XCH) begin
             state[i]        <= STATE_INSTALL;
-            beat0[i]        <= beat_free;
+            beat0[i]        <= beat_seen_place;
             zero_install[i] <= 1'b0;
           end else if (!first_beat[i]) begin
-            beat0[i]      <= beat_free;
+            beat0[i]      <= beat_seen_place;
             first_beat[i] <= 1'b1;
           end else begin
-            beat1[i] <= beat_free;
+            beat1[i] <= beat_seen_place;
             state[i] <= STATE_INSTALL;
           end
         end
 
-        if (drop_found && drop_entry == ENTRY_W'(i)) begin
+        if (drop_select[i]) begin
           state[i]             <= STATE_REPLAY;
           head_status_valid[i] <= 1'b1;
           head_status[i]       <= ST_ABORTED;
@@ -941,20 +1199,27 @@ module xcc_miss
   // Queue updates
   // ==========================================================================
 
-  assign park         = lookup & sm_park;
-  assign slot_release = lookup & ~sm_park;
-  assign park_front   = rehead;
-
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue
     logic              pop;
     logic              push;
     logic [5:0]        remaining;
+    logic [SLOT_W-1:0] head_next;
     logic [SLOT_W-1:0] next_head;
 
     assign pop       = stage_pop & stage_select[q];
     assign push      = park_select[q];
     assign remaining = count[q] - 6'(pop);
-    assign next_head = pop ? slot_next[head[q]] : head[q];
+
+    always_comb begin
+      head_next = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (head[q] == SLOT_W'(s)) begin
+          head_next = slot_next[s];
+        end
+      end
+    end
+
+    assign next_head = pop ? head_next : head[q];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -986,14 +1251,28 @@ module xcc_miss
   // Slot updates
   // ==========================================================================
 
-  logic [SLOT_W-1:0] link_slot;
+  // A lookup parked at the back is linked behind the old tail of its queue.
+  // Its place, and the old head for one parked at the front, are taken from
+  // the queue by its one-hot select.
   logic              link_write;
+  logic [SLOT_W-1:0] link_slot;
   logic [SLOT_W-1:0] front_next;
+  logic              queue_left;
 
-  // a lookup parked at the back is linked behind the old tail
-  assign link_write = park & ~park_front & (count[park_queue] - 6'(stage_pop && stage_entry == park_queue) != '0);
-  assign link_slot  = tail[park_queue];
-  assign front_next = head[park_queue];
+  always_comb begin
+    link_slot  = '0;
+    front_next = '0;
+    queue_left = 1'b0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (park_select[q]) begin
+        link_slot  = link_slot | tail[q];
+        front_next = front_next | head[q];
+        queue_left = queue_left | ((count[q] - 6'(stage_pop & stage_select[q])) != '0);
+      end
+    end
+  end
+
+  assign link_write = park & ~park_front & queue_left;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1003,14 +1282,13 @@ module xcc_miss
     end
   end
 
-  logic [SLOTS-1:0] sm_slot_select;
   logic [SLOTS-1:0] stage_slot_select;
   logic [SLOTS-1:0] link_select;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       sm_slot_select[s]    = sm_op.slot == SLOT_W'(s);
-      stage_slot_select[s] = stage_pop & (stage_slot == SLOT_W'(s));
+      stage_slot_select[s] = stage_pop & stage_slot_one[s];
       link_select[s]       = link_write & (link_slot == SLOT_W'(s));
     end
   end
@@ -1018,12 +1296,16 @@ module xcc_miss
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic slot_clk;
     logic store;
+    logic write;
 
+    // Each lookup owns its slot from S1 to S4, so the slot is written at
+    // every S4 of its lookup, and only the parking decides what it means.
     assign store = park & sm_slot_select[s];
+    assign write = lookup & sm_slot_select[s];
 
     xcc_icg u_icg (
       .clk         (clk),
-      .enable      (store),
+      .enable      (write),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -1045,6 +1327,40 @@ module xcc_miss
     assign slot_counted[s] = stored_counted;
     assign slot_gen[s]     = stored_gen;
 
+    // chain of the lookups of one exchange
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_held[s]       <= 1'b0;
+        slot_tail[s]       <= 1'b0;
+        slot_prev_valid[s] <= 1'b0;
+      end else begin
+        if (write) begin
+          slot_held[s] <= park;
+        end
+        if (write && !sm_op.replay) begin
+          slot_tail[s] <= park;
+        end else if (write && !park) begin
+          slot_tail[s] <= 1'b0;
+        end else if (follow && !sm_op.replay && follow_slot == SLOT_W'(s)) begin
+          slot_tail[s] <= 1'b0;
+        end
+        if (write && !sm_op.replay) begin
+          slot_prev_valid[s] <= follow;
+        end else if (slot_release && slot_prev[s] == sm_op.slot) begin
+          slot_prev_valid[s] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write && !sm_op.replay) begin
+        slot_prev[s] <= follow_slot;
+      end
+      if (park && sm_slot_select[s]) begin
+        slot_queue[s] <= park_queue;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_busy[s]   <= 1'b0;
@@ -1064,9 +1380,12 @@ module xcc_miss
     end
 
     always_ff @(posedge clk) begin
+      // A LOGOUT that waits behind an earlier one is not aborted by its bump:
+      // it replays with the new generation and bumps again.
       if (store) begin
         slot_flushed[s] <= 1'b0;
-      end else if (mark_valid && slot_parked[s] && slot_counted[s] && slot_gen[s] == mark_gen) begin
+      end else if (mark_valid && slot_parked[s] && slot_counted[s] && slot_gen[s] == mark_gen &&
+                   slot_req[s].opcode != OP_LOGOUT) begin
         slot_flushed[s] <= 1'b1;
       end
       if (store && park_front) begin

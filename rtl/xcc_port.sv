@@ -106,9 +106,19 @@ module xcc_port (
 
   // count holds the requests stored before the last edge. req_ready for the
   // next edge assumes that the current edge takes a request whenever
-  // req_ready is high, because req_valid may not feed any logic.
-  assign count_next = count + {2'b00, taken} - {2'b00, head_pop};
-  assign ready_next = init_done & ((count_next + {2'b00, req_ready}) < 3'(DEPTH));
+  // req_ready is high, because req_valid may not feed any logic. The pop
+  // comes late from arbitration, so both outcomes are formed beforehand.
+  logic [2:0] count_kept;
+  logic [2:0] count_popped;
+  logic       ready_kept;
+  logic       ready_popped;
+
+  assign count_kept   = count + {2'b00, taken};
+  assign count_popped = count_kept - 3'd1;
+  assign ready_kept   = init_done & ((count_kept + {2'b00, req_ready}) < 3'(DEPTH));
+  assign ready_popped = init_done & ((count_popped + {2'b00, req_ready}) < 3'(DEPTH));
+  assign count_next   = head_pop ? count_popped : count_kept;
+  assign ready_next   = head_pop ? ready_popped : ready_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -123,7 +133,7 @@ module xcc_port (
         read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
       end
       count     <= count_next;
-      stored    <= count_next != '0;
+      stored    <= head_pop ? (count_popped != '0) : (count_kept != '0);
       req_ready <= ready_next;
     end
   end

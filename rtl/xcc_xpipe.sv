@@ -8,10 +8,9 @@ module xcc_xpipe
   input  logic                 clk,
   input  logic                 rst_n,
 
-  // S1 operation and guard view
+  // S1 operation, and the op in S3 for the miss buffer
   input  op_t                  s1_op,
-  output op_t                  s2_view,
-  output op_t                  s3_view,
+  output op_t                  s3_op,
 
   // login CAM results and context SRAM
   output logic                 s1_link,
@@ -123,7 +122,7 @@ module xcc_xpipe
     r2_pinned           <= s1_pinned;
   end
 
-  assign s2_view = r2;
+  assign s3_op = r2;
 
   // ==========================================================================
   // Tag regfiles
@@ -249,8 +248,6 @@ module xcc_xpipe
     r3_found            <= victim_found;
     r3_login_ok         <= s2_install_ok;
   end
-
-  assign s3_view = r3;
 
   // ==========================================================================
   // S3: login context SRAM
