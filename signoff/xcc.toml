@@ -1,0 +1,65 @@
+# ============================================================================
+# xcc.toml : sign-off configuration of xcc
+# ============================================================================
+
+include = "signoff/xcc.limits.toml"
+design  = "design.json"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/xcc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xcc_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit ships no model of fakeram7_64x256 and a regfile model with the
+# wrong ports, so all three macros are simulated from the project's models.
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["rtl/models/fakeram7_2048x39.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched into chains after floorplan and global placement"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings between core_clk and ring_clk
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*cmd_toggle*", "*ans_toggle*"]
+reason = "toggle handshake of one register command at a time, two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*core_rst_q*", "*ring_rst_q*"]
+reason = "each domain's registered reset, seen by the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*cmd_write*", "*cmd_addr*", "*cmd_wdata*", "*ans_code*", "*ans_rdata*"]
+reason = "command and answer words held stable while the toggles differ and read only after the synchronized toggle"
