@@ -63,10 +63,11 @@ Edge  Stage Work in the cycle before the edge
 2     S2    login CAM compare (64 x 11 bits), login index and generation; tag read of the
             set (exchange ID bits [6:0]); pseudo-LRU bits and pinned ways of the set
 3     S3    4-way compare of tag valid, exchange ID bits [11:7] and generation; victim
-            choice for installs; way and tag word registered; login context SRAM read
-4     S4    miss decision (key match, parking, entry allocation); frame length against
-            the login's maximum; data read of the one bank of the registered way;
-            dirty and pseudo-LRU update; tag write prepared; directory queue push
+            choice for installs; way, tag word and dirty bits registered; login context
+            SRAM read; miss buffer keys and exchange chain compared and registered
+4     S4    miss decision (parking, entry allocation); frame length against the
+            login's maximum; data read of the one bank of the registered way; dirty
+            and pseudo-LRU update; tag write prepared; directory queue push
 5     S5    bank data out, forwarded from the two later stages where they hold the
             same set and way
 6     S6    update: 32-bit additions, with the previous operation's result taken
@@ -92,8 +93,10 @@ the port heads round-robin. A candidate is held back in these cases:
 * it may push to the directory queue (a CLOSE, or an exchange install) and the
   queue, counting such operations in S1 to S3, is full.
 
-Tag writers are exchange installs, tag sweep steps and every lookup with the
-CLOSE opcode. A tag word is written on the edge after S4, four edges after
+Tag writers are exchange installs, tag sweep steps, every lookup with the
+CLOSE opcode and a replayed OPEN that withdraws its allocation (section 4.3).
+The arbiter keeps its own copies of the set and writer bit of the operations
+in S2 and S3, so the guard does not load the wide stage registers. A tag word is written on the edge after S4, four edges after
 its writer leaves S1, so an operation to the same set that followed by one to
 three cycles would read the old word or, on the write edge, an undefined one.
 Hits to other sets are not held, so with no CLOSE in the stream one lookup
@@ -154,8 +157,9 @@ directory          fakeram7_2048x39      2     exchange ID bit 11 selects the ha
 
 Read data arrives 240 ps after the clock at SS with the 10% derate. Every
 macro output is registered, or passes at most the way compare (tags), the
-length compare (login context) or the bank select and forward multiplexer
-(data) before a flop.
+length compare (login context), the bank select and forward multiplexer
+(data) or the generation compares and login CAM checks (directory) before a
+flop.
 
 3.2 Tag word
 ------------
@@ -222,20 +226,40 @@ Lookups that cannot be served wait in parking slots, 2 x
 ``OUTSTANDING_MISSES`` of them. A new lookup takes a free slot in S1 and
 returns it in S4 unless it parks there. Each entry keeps its waiting lookups
 as a linked list in arrival order. One more list holds the lookups that found
-no free entry.
+no free entry. While that list holds a lookup, or one is replayed from it, a
+lookup that needs a new entry joins the list, and only the replay from the
+list takes a free entry.
+
+The lookups of one exchange ID are also chained in arrival order, whatever
+login they name and whatever list they wait in. A lookup is held from the S4
+at which it parks until the S4 at which it is answered, so a replay in flight
+stays held. Each slot records whether it holds the newest held lookup of its
+exchange, the slot of the lookup of that exchange that arrived just before it,
+and the list it waits in. The chain is what keeps the responses of one
+exchange in request order when its lookups wait in different lists, for
+example behind a login fetch and behind an exchange fetch, or in the list
+without an entry.
 
 4.2 Miss decision
 -----------------
 
 S4 decides the outcome of each lookup in the order of the table below. A
-replay ignores a match on its own entry.
+replay ignores a match on its own entry. The keys of the entries and the
+exchange chain are compared with the operation in S3 and registered, and the
+comparison is corrected at the edge for an entry that the S4 operation
+creates or a victim that it names.
 
 ===================================================== =================================
 Condition                                             Outcome
 ===================================================== =================================
+new lookup, and a lookup of its exchange is held      park behind the newest one, in
+                                                      its list
+replay, and the lookup of its exchange that arrived   park behind it, in its list
+before it is held
 answer fixed while parked                             that answer
 key of another entry matches (exchange, victim, or    park behind that entry
-login handle)
+login handle; the handle only for a new lookup or
+a login miss)
 opcode 6 to 15                                        BAD_OPCODE
 login not resident, LOGOUT                            LOGGED_OUT, no effect
 login not resident, no login can be evicted           BUSY
@@ -244,25 +268,40 @@ LOGOUT                                                new logout entry, bump req
                                                       park
 length above the maximum (FRAME, FIRST, OPEN, CLOSE)  TOO_LONG
 hit                                                   served from the cache
+head that allocated its exchange                      ABORTED, allocation withdrawn
+                                                      (section 4.3)
 replay of the entry that owns this exchange           back to the head of its entry,
                                                       which reads the directory again
 otherwise                                             new exchange entry, park
 ===================================================== =================================
 
-A lookup that needs a new entry while none is free parks in the list of
-lookups without an entry, and is replayed when an entry is free.
+A lookup that needs a new entry while none is free, or while the list of
+lookups without an entry is in use, parks in that list and is replayed when
+an entry is free. A replay whose login hits in S2 is not keyed by a login
+entry's handle, because it is older than every lookup that joined that entry
+after it: otherwise the head of an exchange entry could return behind the
+login entry that it first waited in, and the login entry's replays and the
+list without an entry could pass lookups back and forth without end.
+
+A login fill that finds no evictable login answers BUSY to the lookups of
+that login in the entry's list. A lookup of another login that waits in the
+list behind an earlier lookup of its exchange replays normally.
 
 4.3 Directory outcomes
 ----------------------
 
 An exchange entry reads the record of its exchange for the lookup at the
 head of its list, with that lookup's login generation. The outcomes are given
-below. No lookup fetches or allocates on a generation mismatch.
+below, in order. No lookup fetches or allocates on a generation mismatch. The
+lookup's own generation is not live when it is no longer the current one of a
+resident login, or when a bump of that login is requested and not yet taken,
+so an OPEN taken just before the LOGOUT of its login allocates nothing.
 
 =============================== ========================== ==========================
 Record                          OPEN                       other opcodes
 =============================== ========================== ==========================
 entry marked by a bump          ABORTED                    ABORTED
+lookup's generation not live    ABORTED                    ABORTED
 FREE                            allocate (RESIDENT),       UNKNOWN
                                 install zeros, OPENED
 same generation                 EXISTS                     fetch from the host slot
@@ -274,18 +313,37 @@ An allocation raises the login's open-exchange count. The outcome is given
 to the head lookup when it is replayed. The lookups behind it are replayed
 normally and find the exchange, or miss again.
 
-Frees (CLOSE) and evicts are written to the directory through a queue of six
-requests, which the controller serves before any entry read, so a read always
-sees the frees queued before it. A free takes one write cycle. An evict and
-an entry read take three cycles (read, register, evaluate and write).
+A bump can still land between the allocation and the head's answer. The head
+is then marked at the replay stage, or its replay misses because its
+generation changed. In both cases it is answered ABORTED and withdraws the
+allocation like a CLOSE: it frees the record, which lowers the open count, and
+clears the tag of its zero install if it still hits. So an OPEN answered
+ABORTED never leaves a record for the sweep, and an OPEN answered OPENED is
+aborted by the sweep with a record.
+
+The read data is registered together with its compares (generation match,
+stale, live, entry marked), which are made from the SRAM output in the
+cycle after the read. A bump that lands at the next edge is caught by the
+live check, which sees the pending request.
+
+Frees (CLOSE and withdrawn allocations) and evicts are written to the
+directory through a queue of six requests, which the controller serves before
+any entry read, so a read always sees the frees queued before it. A free
+takes one write cycle. An evict and an entry read take three cycles (read,
+register, evaluate and write). An entry's read request is held in a register
+before the controller takes it, so the SRAM address comes from flops.
 
 4.4 Fill and install
 --------------------
 
 The engine answers an exchange fetch with one fill beat and a login fetch
-with two. Beats land in a fill buffer of four beats, one per credit. A credit
-is returned, one per cycle on ``dma_fill_ret``, when the beat is consumed or
-dropped.
+with two. Beats land in a fill buffer of four beats, one per credit. Each beat
+is written to a free place at the edge that brings it, with an enable that
+does not depend on its tag, and the tag is judged one cycle later. A beat for
+an entry that waits for no fill, or for a flushed exchange entry, is dropped
+then. A ``fill_tag`` of ``OUTSTANDING_MISSES`` or more names no entry and is
+an engine error; the beat is dropped like any other. A credit is returned,
+one per cycle on ``dma_fill_ret``, when the beat is consumed or dropped.
 
 A filled entry issues an install through the replay stage. The install
 chooses its victim in S3 from the ways of the set that no live entry has
@@ -302,10 +360,15 @@ reads, so no way needs to be kept free of in-flight lookups.
 4.5 Write-back and evict
 ------------------------
 
-A victim whose dirty bit is set is evicted. From the install's S4 on, the
+A victim whose dirty bit is set is evicted, unless its tag holds a previous
+generation that a sweep has still to clear; such a victim is dropped without
+a write-back, and the directory sweep frees its record. The dirty bits of the
+set are read in S3 and registered with the way, corrected for the write of
+the operation in S4 at the same edge. From the install's S4 on, the
 victim's exchange ID is the second key of the installing entry, so lookups of
 the victim park. The install pushes the victim's context into an evict queue
-of two entries in S6, and a directory evict request changes a RESIDENT record
+of two entries in S6, which shifts towards its head so that the evict channel
+is driven from flops, and a directory evict request changes a RESIDENT record
 of the victim's generation into HOST. The write-back request (kind 2) is sent
 on ``dma_mreq``, and the context is offered on ``dma_evict`` only after that
 request was accepted. When the evict is accepted the second key is dropped
@@ -313,7 +376,8 @@ and the entry's lookups replay. A lookup of the victim then misses and
 fetches the context again.
 
 Installs issue only while the evict queue has room for every install from
-S1 to S6, so an evict never waits for room.
+S1 to S6, so an evict never waits for room. That room is kept in a flop,
+formed from the next counts.
 
 4.6 Replay
 ----------
@@ -345,20 +409,24 @@ prev_valid      1      a sweep is pending or running for the previous generation
 prev_epoch      6      epoch of the previous generation
 open count      13     exchanges allocated and not yet closed or swept
 in-use count    6      lookups counted at S2 and not yet answered
+open zero       1      open count is zero
+in-use zero     1      in-use count is zero
 held            1      installed by a login entry that has not retired
 =============== ====== ==========================================================
 
 A lookup counts once, at its first S2 hit, and keeps the count while it is
-parked. It releases it when its response leaves S6.
+parked. It releases it when its response leaves S6. The two zero flags are
+updated with the counts, so the victim search starts from flops.
 
 5.2 Victim choice
 -----------------
 
 A login install in S2 takes the lowest invalid entry, else the lowest entry
-whose open and in-use counts are zero, with no pending sweep and not held. If
-there is none, the fill is dropped, its credits are returned and every lookup
-of the entry is answered BUSY. The install writes the login context SRAM in
-S3 and the entry's lookups replay.
+whose open and in-use counts are zero, with no pending sweep and not held.
+Each choice is a one-hot of the lowest set bit, found by a prefix OR of six
+levels. If there is none, the fill is dropped, its credits are returned and
+the lookups of that login in the entry's list are answered BUSY. The install
+writes the login context SRAM in S3 and the entry's lookups replay.
 
 6. Generations and flush
 ========================
@@ -390,7 +458,10 @@ entry it takes.
 The LOGOUT opcode parks behind its own logout entry, keyed by its handle, so
 the lookups of that login that follow it park too. They are replayed after
 the bump and, now with the new generation, are answered ABORTED or UNKNOWN.
-A register logout passes S1 to S4 only to find the CAM index of its handle.
+A second LOGOUT of the login is the exception: the bump does not mark it, it
+replays with the new generation, requests a bump of its own, which waits for
+the running sweep, and is answered LOGGED_OUT. A register logout passes S1 to
+S4 only to find the CAM index of its handle.
 
 6.3 Drain and sweep
 -------------------
@@ -420,7 +491,9 @@ open count and posts one abort record (exchange ID, handle from the slot
 field, reason of the bump). The record's generation names the CAM index in
 its upper six bits, and the sweep compares it with that entry's previous
 generation. A marked fetch is accepted, its credit returned, and it is not
-installed. Its waiting lookups are answered ABORTED.
+installed. Its waiting lookups are answered ABORTED. Abort records wait in a
+queue of four, which shifts towards its head so that ``abt_valid`` and
+``abt_data`` are driven from flops.
 
 7. Initialization
 =================
@@ -475,18 +548,34 @@ directions, a margin of 1.78. The hit latency is 7 cycles (7.24 ns).
 
 The period of 1,034 ps leaves about 850 ps of logic per stage after the 31 ps
 setup uncertainty, clock-to-output, setup and the 5% derate. The table gives
-the longest path of each stage.
+the longest path of each stage. Work that a stage cannot fit is done one
+stage early and registered: the miss buffer's key and chain compares and the
+dirty bits of the set in S3, the directory compares in the cycle after the
+directory read. The login count zero flags and both neighbours of each count
+are kept ready, so a late increment or decrement only selects.
 
 ===== ===================================================================== ======
 Stage Longest path                                                          Levels
 ===== ===================================================================== ======
 S1    port head multiplexer, set guard compare, round-robin, 4:1 select     about 14
-S2    11-bit compare of 64 handles, one-hot AND-OR of index and epoch       about 10
+S2    11-bit compare of 64 handles, one-hot AND-OR of index and epoch;      about 14
+      login victim search from the zero flags into the install write
 S3    240 ps SRAM, 18-bit way compare, hit encode, tag word select          about 12
-S4    240 ps SRAM, 16-bit length compare, miss decision, slot link write    about 18
+S4    240 ps SRAM, 16-bit length compare, outcome select, slot link write   about 14
 S5    bank select and forward multiplexer                                   about 4
 S6    bypass multiplexer, 32-bit addition, result multiplexer               about 14
 ===== ===================================================================== ======
+
+Every output port is driven from a flop, and every input port feeds at most
+a few gates before a flop: fill beats are written to the buffer with an
+enable that needs no tag decode, the event counters take registered event
+pulses, and ``req_ready`` is formed for both outcomes of the late FIFO pop.
+
+Synthesis at the slow corner, with ``OUTSTANDING_MISSES`` at 16, meets the
+period by its estimate of the layout. A run at a 900 ps period meets it too,
+so at least 130 ps of that estimate remain at 1,034 ps. The latest paths at
+900 ps are the S6 bypass into the 32-bit addition, the login victim search
+into the S2 generation, and the replay stage's choice of its next operation.
 
 9.3 Miss buffer
 ---------------
@@ -509,21 +598,22 @@ Directory jobs for misses alternate with the sweep's records.
 9.5 Cell estimate
 -----------------
 
-A trial mapping of the RTL onto the RVT cells at the slow corner, with
-``OUTSTANDING_MISSES`` at 16, gave 58,602 cells: 13,055 flops, 138 clock gates,
-the 13 macros and about 45,400 combinational cells. The figure is an estimate
-until the flow's synthesis has run. The flops divide between the units as
+Synthesis of the RTL at the slow corner, with ``OUTSTANDING_MISSES`` at 16,
+gives 57,525 cells: 13,893 flops, 138 clock gates, the 13 macros and about
+43,480 combinational cells. At 24 entries it gives 70,959 cells. The figures
+are estimates until the layout. The flops divide between the units as
 follows.
 
 ============================================ =======
 Unit                                         Flops
 ============================================ =======
-miss buffer (entries, 32 parking slots,       5,423
-fill buffer, evict queue)
-login CAM                                     2,967
-exchange pipeline (stage registers, dirty     1,933
+miss buffer (entries, 32 parking slots with   6,032
+their exchange chain, fill buffer, evict
+queue)
+login CAM                                     3,101
+exchange pipeline (stage registers, dirty     1,955
 and pseudo-LRU bits)
-ports, arbiter, directory, flush, registers   2,732
+ports, arbiter, directory, flush, registers   2,805
 and ring node
 ============================================ =======
 

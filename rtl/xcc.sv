@@ -13,7 +13,10 @@ module xcc #(
 
   // scan
   input  logic           scan_en,
+  // The scan chains are stitched in the layout, which connects scan_in
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [15:0]    scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [15:0]    scan_out,
 
   // receive port 0
@@ -246,6 +249,9 @@ module xcc #(
   logic              dir_stale;
   logic [11:0]       tag_stale_gen;
   logic              tag_stale;
+  logic [11:0]       dir_live_gen;
+  logic              dir_live;
+  logic [63:0]       bump_pending;
   logic              login_room;
   logic [6:0]        logins_resident;
 
@@ -288,6 +294,9 @@ module xcc #(
     .stale_a          (dir_stale),
     .stale_gen_b      (tag_stale_gen),
     .stale_b          (tag_stale),
+    .live_gen         (dir_live_gen),
+    .bump_pending     (bump_pending),
+    .live             (dir_live),
     .any_room         (login_room),
     .resident         (logins_resident)
   );
@@ -541,6 +550,8 @@ module xcc #(
     .open_index     (dir_open_index),
     .stale_gen      (dir_stale_gen),
     .stale          (dir_stale),
+    .live_gen       (dir_live_gen),
+    .live           (dir_live),
     .sweep_start    (sweep_start),
     .sweep_done     (sweep_done),
     .abort_valid    (dir_abort_valid),
@@ -578,6 +589,7 @@ module xcc #(
     .bump_valid            (bump_valid),
     .bump_index            (bump_index),
     .query_index           (query_index),
+    .bump_pending          (bump_pending),
     .query_valid           (query_valid),
     .query_gen             (query_gen),
     .query_prev_valid      (query_prev_valid),

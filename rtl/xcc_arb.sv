@@ -39,46 +39,56 @@ module xcc_arb
   // its tag read returns the old word, or an unknown one on the write edge.
   // The sets and writer bits of S2 and S3 are kept here in copies of the
   // stage registers, apart from the wide fan-out of those stages.
-  logic [6:0] writer_set2;
-  logic [6:0] writer_set3;
+  logic       writer1;
   logic       writer2;
   logic       writer3;
-  logic       pushes2;
-  logic [1:0] dir_later;
-  logic       dir_room;
-
-  function automatic logic queues_dir(input op_t op);
-    queues_dir = op.valid & ((op.kind == KIND_XINSTALL) | (op.kind == KIND_LOOKUP && op.req.opcode == OP_CLOSE));
-  endfunction
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      writer2   <= 1'b0;
-      writer3   <= 1'b0;
-      pushes2   <= 1'b0;
-      dir_later <= '0;
-    end else begin
-      writer2   <= s1_op.valid & s1_op.writer;
-      writer3   <= writer2;
-      pushes2   <= queues_dir(s1_op);
-      dir_later <= 2'(queues_dir(s1_op)) + 2'(pushes2);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    writer_set2 <= s1_op.req.xid[6:0];
-    writer_set3 <= writer_set2;
-  end
-
-  logic       writer1;
   logic [6:0] writer_set1;
+  logic [6:0] writer_set2;
+  logic [6:0] writer_set3;
 
   assign writer1     = s1_op.valid & s1_op.writer;
   assign writer_set1 = s1_op.req.xid[6:0];
 
-  // Directory pushes in S2 and S3 are counted one cycle ahead, from the ops
-  // that move there at the next edge.
-  assign dir_room = queues_dir(s1_op) ? (dir_space > 3'(dir_later) + 3'd1) : (dir_space > 3'(dir_later));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writer2 <= 1'b0;
+      writer3 <= 1'b0;
+    end else begin
+      writer2 <= writer1;
+      writer3 <= writer2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    writer_set2 <= writer_set1;
+    writer_set3 <= writer_set2;
+  end
+
+  // Lookups that write a tag (CLOSE, or an aborted OPEN that withdraws its
+  // allocation) and exchange installs push to the directory queue. Pushes
+  // in S2 and S3 are counted one cycle ahead, from the ops that move there
+  // at the next edge.
+  function automatic logic queues_dir(input logic valid, input logic [2:0] kind, input logic writer);
+    queues_dir = valid & ((kind == KIND_XINSTALL) | (kind == KIND_LOOKUP && writer));
+  endfunction
+
+  logic       pushes1;
+  logic       pushes2;
+  logic [1:0] dir_later;
+  logic       dir_room;
+
+  assign pushes1  = queues_dir(s1_op.valid, s1_op.kind, s1_op.writer);
+  assign dir_room = pushes1 ? (dir_space > 3'(dir_later) + 3'd1) : (dir_space > 3'(dir_later));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pushes2   <= 1'b0;
+      dir_later <= '0;
+    end else begin
+      pushes2   <= pushes1;
+      dir_later <= 2'(pushes1) + 2'(pushes2);
+    end
+  end
 
   // ==========================================================================
   // Candidates
@@ -110,7 +120,7 @@ module xcc_arb
   end
 
   assign stage_ok = stage_op.valid & ~((stage_op.kind != KIND_LINSTALL) & guarded[4]) &
-                    (~queues_dir(stage_op) | dir_room);
+                    (~queues_dir(stage_op.valid, stage_op.kind, stage_op.writer) | dir_room);
   assign flush_ok = flush_op.valid & ~((flush_op.kind == KIND_SWEEP) & guarded[5]);
 
   // ==========================================================================

@@ -43,6 +43,8 @@ module xcc_dir
   output logic [5:0]           open_index,
   output logic [11:0]          stale_gen,
   input  logic                 stale,
+  output logic [11:0]          live_gen,
+  input  logic                 live,
 
   // sweep and abort records
   input  logic                 sweep_start,
@@ -302,17 +304,21 @@ module xcc_dir
     end
   end
 
-  // The read data is registered with its compares. The stale check reads
-  // the login CAM in the cycle before the evaluation, which no bump or
-  // retirement can fall into while the directory sweep runs.
+  // The read data is registered with its compares, and the checks of the
+  // login CAM and the miss entry are made in the same cycle. A bump that
+  // lands at the next edge is caught by the live check, which sees its
+  // pending request, and the directory sweep runs while no bump or
+  // retirement can happen.
   logic [38:0] read_record;
   logic        gen_match;
   logic        record_stale;
   logic        own_stale;
+  logic        current;
   logic        flushed;
 
   assign read_record = job_xid[11] ? read_data1 : read_data0;
   assign stale_gen   = read_record[36:25];
+  assign live_gen    = job_gen;
 
   always_ff @(posedge clk) begin
     if (phase == PHASE_WAIT) begin
@@ -320,6 +326,8 @@ module xcc_dir
       gen_match    <= read_record[36:25] == job_gen;
       record_stale <= stale;
       own_stale    <= stale & (read_record[36:31] == job_gen[11:6]);
+      current      <= live;
+      flushed      <= |(entry_flushed & (OUTSTANDING_MISSES'(1) << job_entry));
     end
   end
 
@@ -330,7 +338,6 @@ module xcc_dir
   assign record_state = record[38:37];
   assign record_gen   = record[36:25];
   assign record_slot  = record[24:0];
-  assign flushed      = |(entry_flushed & (OUTSTANDING_MISSES'(1) << job_entry));
 
   always_comb begin
     eval_write    = 1'b0;
@@ -353,6 +360,8 @@ module xcc_dir
           result = 1'b1;
           if (flushed) begin
             result_kind = RESULT_FLUSHED;
+          end else if (!current) begin
+            result_status = ST_ABORTED;
           end else if (record_state == REC_FREE && job_open) begin
             result_kind = RESULT_ALLOC;
             eval_write  = 1'b1;

@@ -25,6 +25,7 @@ module xcc_flush
   output logic           bump_valid,
   output logic [5:0]     bump_index,
   output logic [5:0]     query_index,
+  output logic [63:0]    bump_pending,
   input  logic           query_valid,
   input  logic [11:0]    query_gen,
   input  logic           query_prev_valid,
@@ -113,9 +114,10 @@ module xcc_flush
     end
   end
 
-  assign bump_valid  = take_bump;
-  assign bump_index  = scan;
-  assign query_index = scan;
+  assign bump_pending = pending;
+  assign bump_valid   = take_bump;
+  assign bump_index   = scan;
+  assign query_index  = scan;
 
   // The bump marks entries and slots of the old generation at once, and the
   // walk after the drain marks again whatever parked in between.

@@ -10,7 +10,9 @@ module xcc_login
   input  logic           scan_en,
 
   // S2 compare and login install
+  // verilator lint_off UNUSEDSIGNAL
   input  op_t            s1_op,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic           s1_link,
   output logic           s2_hit,
   output logic [5:0]     s2_index,
@@ -53,6 +55,9 @@ module xcc_login
   output logic           stale_a,
   input  logic [11:0]    stale_gen_b,
   output logic           stale_b,
+  input  logic [11:0]    live_gen,
+  input  logic [63:0]    bump_pending,
+  output logic           live,
 
   // status
   output logic           any_room,
@@ -307,7 +312,10 @@ module xcc_login
   // Context SRAM
   // ==========================================================================
 
+  // Only the maximum frame length is read; the rest is held for the host
+  // verilator lint_off UNUSEDSIGNAL
   logic [255:0] sram_read_data;
+  // verilator lint_on UNUSEDSIGNAL
 
   xcc_ram64x256 u_sram (
     .clk     (clk),
@@ -335,6 +343,10 @@ module xcc_login
   // bits name the CAM entry that owns it.
   assign stale_a = prev_valid[stale_gen_a[11:6]] & (prev_epoch[stale_gen_a[11:6]] == stale_gen_a[5:0]);
   assign stale_b = prev_valid[stale_gen_b[11:6]] & (prev_epoch[stale_gen_b[11:6]] == stale_gen_b[5:0]);
+
+  // A generation is live while it is the current one of a resident login
+  // and no bump of that login is pending.
+  assign live = valid[live_gen[11:6]] & (epoch[live_gen[11:6]] == live_gen[5:0]) & ~bump_pending[live_gen[11:6]];
 
   // ==========================================================================
   // Status

@@ -21,11 +21,13 @@ module xcc_miss
   input  logic [6:0]           s1_set,
   output logic [3:0]           s1_pinned,
 
-  // S3 operation, one stage ahead of the decision
+  // S3 operation, one stage ahead of the decision, and the S4 operation
+  // verilator lint_off UNUSEDSIGNAL
   input  op_t                  s3_op,
+  input  op_t                  sm_op,
+  // verilator lint_on UNUSEDSIGNAL
 
   // S4 decision
-  input  op_t                  sm_op,
   input  logic                 sm_login_hit,
   input  logic [11:0]          sm_gen,
   input  logic                 sm_hit,
@@ -309,7 +311,6 @@ module xcc_miss
   logic               any_other;
   logic               free_found;
   logic               entry_free;
-  logic               blocked;
 
   assign lookup = sm_op.valid & (sm_op.kind == KIND_LOOKUP);
 
@@ -332,8 +333,6 @@ module xcc_miss
   assign any_other    = |other;
   assign free_found   = ~(&valid);
 
-  assign blocked = any_other;
-
   // While lookups wait for a free entry, a lookup that needs one joins them,
   // so that it cannot overtake an earlier lookup of its exchange. Only the
   // replay from that list takes a free entry then.
@@ -353,13 +352,17 @@ module xcc_miss
   // S4: decision
   // ==========================================================================
 
-  // The length check needs the login context SRAM, which arrives late in the
-  // cycle, so every outcome is formed first and the length only selects.
+  // The outcomes are taken in this order: follow an earlier lookup of the
+  // exchange, the answer fixed while parked, a matching entry, then the
+  // request itself. The length check needs the login context SRAM, which
+  // arrives late in the cycle, so every outcome is formed first and the
+  // length only selects.
   logic               updates;
   logic               login_miss;
   logic               logout;
   logic               bad_opcode;
   logic               follow;
+  logic               forced;
   logic               join_other;
   logic               settled;
   logic               late;
@@ -378,16 +381,14 @@ module xcc_miss
   assign bad_opcode  = sm_op.req.opcode > OP_LOGOUT;
   assign length_stop = sm_too_long & updates;
 
-  assign follow     = lookup & ~sm_op.forced & follow_valid;
-  assign join_other = lookup & ~sm_op.forced & ~follow & blocked;
-
-  // settled: neither answered by the stage nor parked behind others;
-  // late: reaches the length check
-  assign settled        = lookup & ~sm_op.forced & ~follow & ~blocked & ~bad_opcode;
-  assign late           = settled & ~login_miss & ~logout;
-  assign early_answer   = (lookup & sm_op.forced) | (lookup & ~sm_op.forced & ~follow & ~blocked & bad_opcode) |
-                          (settled & login_miss & (logout | ~login_room));
-  assign early_allocate = settled & ((login_miss & ~logout & login_room) | (~login_miss & logout));
+  assign follow         = lookup & follow_valid;
+  assign forced         = lookup & ~follow & sm_op.forced;
+  assign join_other     = lookup & ~follow & ~sm_op.forced & any_other;
+  assign settled        = lookup & ~follow & ~sm_op.forced & ~any_other;
+  assign late           = settled & ~bad_opcode & ~login_miss & ~logout;
+  assign early_answer   = forced | (settled & bad_opcode) |
+                          (settled & ~bad_opcode & login_miss & (logout | ~login_room));
+  assign early_allocate = settled & ~bad_opcode & ((login_miss & ~logout & login_room) | (~login_miss & logout));
 
   always_comb begin
     if (sm_op.forced) begin
@@ -411,11 +412,17 @@ module xcc_miss
     end
   end
 
-  assign sm_answer = early_answer | (late & length_stop);
-  assign sm_status = late ? ST_TOO_LONG : early_status;
-  assign sm_park   = follow | join_other | early_allocate | (late & ~length_stop & ~sm_hit);
-  assign allocate  = early_allocate | (late & ~length_stop & ~sm_hit & ~own_match);
-  assign rehead    = late & ~length_stop & ~sm_hit & own_match;
+  // A head that allocated its exchange and then misses lost it to a bump
+  // between its install and its replay. It is answered ABORTED and withdraws
+  // the allocation, as at the stage.
+  logic lost;
+
+  assign lost      = late & ~length_stop & ~sm_hit & sm_op.alloc;
+  assign sm_answer = early_answer | (late & length_stop) | lost;
+  assign sm_status = ~late ? early_status : (length_stop ? ST_TOO_LONG : ST_ABORTED);
+  assign sm_park   = follow | join_other | early_allocate | (late & ~length_stop & ~sm_hit & ~sm_op.alloc);
+  assign allocate  = early_allocate | (late & ~length_stop & ~sm_hit & ~sm_op.alloc & ~own_match);
+  assign rehead    = late & ~length_stop & ~sm_hit & ~sm_op.alloc & own_match;
 
   logic              new_entry;
   logic              park_front;
@@ -456,9 +463,9 @@ module xcc_miss
   logic [SLOTS-1:0]   stage_slot_one;
   logic [2:0]         evict_count;
   logic [2:0]         evict_flight;
+  logic [2:0]         evict_count_next;
+  logic [2:0]         evict_flight_next;
   logic               evict_room;
-
-  assign evict_room = (evict_count + evict_flight) < 3'(EVICT_DEPTH);
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
@@ -545,9 +552,31 @@ module xcc_miss
   // A failed login install answers BUSY only to lookups of that login. A
   // lookup of another login can wait in the same list behind an earlier
   // lookup of its exchange.
-  logic pick_busy;
+  logic       pick_busy;
+  logic       pick_forced;
+  logic [7:0] pick_fstatus;
+  logic       withdraw;
 
-  assign pick_busy = pick_all_busy & (pick_req.handle == pick_key[10:0]);
+  assign pick_busy   = pick_all_busy & (pick_req.handle == pick_key[10:0]);
+  assign pick_forced = pick_status_valid | pick_busy | pick_flushed;
+
+  always_comb begin
+    if (pick_status_valid) begin
+      pick_fstatus = pick_status;
+    end else if (pick_busy) begin
+      pick_fstatus = ST_BUSY;
+    end else if (pick_flushed) begin
+      pick_fstatus = ST_ABORTED;
+    end else begin
+      pick_fstatus = ST_DONE;
+    end
+  end
+
+  // A head that allocated its exchange and is then aborted by a bump
+  // withdraws the allocation: it frees the record and clears the tag of its
+  // zero install like a CLOSE, so no abort record names an exchange whose
+  // OPEN was refused.
+  assign withdraw = pick_alloc & pick_forced & (pick_fstatus == ST_ABORTED);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -587,18 +616,10 @@ module xcc_miss
         stage_op.req     <= pick_req;
         stage_op.replay  <= 1'b1;
         stage_op.counted <= pick_counted;
-        stage_op.writer  <= pick_req.opcode == OP_CLOSE;
+        stage_op.writer  <= (pick_req.opcode == OP_CLOSE) | withdraw;
         stage_op.alloc   <= pick_alloc;
-        stage_op.forced  <= pick_status_valid | pick_busy | pick_flushed;
-        if (pick_status_valid) begin
-          stage_op.fstatus <= pick_status;
-        end else if (pick_busy) begin
-          stage_op.fstatus <= ST_BUSY;
-        end else if (pick_flushed) begin
-          stage_op.fstatus <= ST_ABORTED;
-        end else begin
-          stage_op.fstatus <= ST_DONE;
-        end
+        stage_op.forced  <= pick_forced;
+        stage_op.fstatus <= pick_fstatus;
       end
     end
   end
@@ -755,6 +776,12 @@ module xcc_miss
   assign writeback_start = (evict_count != '0) & ~writeback_wait & ~evict_valid;
   assign writeback_sent  = mreq_valid & mreq_ready & mreq_writeback;
 
+  // Room for every install from S1 to S6 is kept in a flop, formed from the
+  // next counts, so the replay stage's choice starts from registers.
+  assign evict_count_next  = evict_count + 3'(evict_push) - 3'(evict_accept);
+  assign evict_flight_next = evict_flight + 3'(stage_load && stage_install && stage_exchange) -
+                             3'(install_retire);
+
   always_comb begin
     for (int i = 0; i < N; i++) begin
       evict_select[i] = evict_accept & (evict_store_entry[0] == ENTRY_W'(i));
@@ -765,12 +792,13 @@ module xcc_miss
     if (!rst_n) begin
       evict_count    <= '0;
       evict_flight   <= '0;
+      evict_room     <= 1'b1;
       writeback_wait <= 1'b0;
       evict_valid    <= 1'b0;
     end else begin
-      evict_count  <= evict_count + 3'(evict_push) - 3'(evict_accept);
-      evict_flight <= evict_flight + 3'(stage_load && stage_install && stage_exchange) -
-                      3'(install_retire);
+      evict_count  <= evict_count_next;
+      evict_flight <= evict_flight_next;
+      evict_room   <= (evict_count_next + evict_flight_next) < 3'(EVICT_DEPTH);
       if (mreq_load && writeback_start) begin
         writeback_wait <= 1'b1;
       end else if (writeback_sent) begin
@@ -1381,8 +1409,9 @@ module xcc_miss
 
     always_ff @(posedge clk) begin
       // A LOGOUT that waits behind an earlier one is not aborted by its bump:
-      // it replays with the new generation and bumps again.
-      if (store) begin
+      // it replays with the new generation and bumps again. A replay that
+      // parks again keeps its mark.
+      if (store && !sm_op.replay) begin
         slot_flushed[s] <= 1'b0;
       end else if (mark_valid && slot_parked[s] && slot_counted[s] && slot_gen[s] == mark_gen &&
                    slot_req[s].opcode != OP_LOGOUT) begin

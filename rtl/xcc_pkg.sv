@@ -87,6 +87,8 @@ package xcc_pkg;
   // Tag word of one way: valid, exchange ID bits [11:7], login generation
   localparam int TAG_VALID = 17;
 
+  // bits [4:0] of a request are reserved
+  // verilator lint_off UNUSEDSIGNAL
   function automatic req_t unpack_req(input logic [63:0] data);
     unpack_req.opcode = data[63:60];
     unpack_req.handle = data[59:49];
@@ -94,6 +96,7 @@ package xcc_pkg;
     unpack_req.seq    = data[36:21];
     unpack_req.length = data[20:5];
   endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
   function automatic logic [31:0] make_tag(input logic valid, input logic [4:0] xid_high,
                                            input logic [11:0] gen);

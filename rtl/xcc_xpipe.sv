@@ -269,6 +269,7 @@ module xcc_xpipe
   logic       answer;
   logic       modify;
   logic       closing;
+  logic       withdrawn;
   logic       install;
   logic       installed;
   logic       victim_dirty;
@@ -286,12 +287,13 @@ module xcc_xpipe
   assign sm_counted   = r3_counted;
   assign sm_too_long  = r3.req.length > s3_max_length;
 
-  assign served  = lookup & ~sm_park & ~sm_answer & r3_hit;
-  assign exists  = served & (r3.req.opcode == OP_OPEN) & ~r3.alloc;
-  assign answer  = lookup & ~sm_park & (sm_answer | exists);
-  assign closing = served & (r3.req.opcode == OP_CLOSE);
-  assign modify  = served & (r3.req.opcode == OP_FRAME || r3.req.opcode == OP_FIRST ||
-                             r3.req.opcode == OP_CLOSE || (r3.req.opcode == OP_OPEN && r3.alloc));
+  assign served    = lookup & ~sm_park & ~sm_answer & r3_hit;
+  assign exists    = served & (r3.req.opcode == OP_OPEN) & ~r3.alloc;
+  assign answer    = lookup & ~sm_park & (sm_answer | exists);
+  assign closing   = served & (r3.req.opcode == OP_CLOSE);
+  assign withdrawn = answer & r3.alloc & (sm_status == ST_ABORTED);
+  assign modify    = served & (r3.req.opcode == OP_FRAME || r3.req.opcode == OP_FIRST ||
+                               r3.req.opcode == OP_CLOSE || (r3.req.opcode == OP_OPEN && r3.alloc));
 
   always_comb begin
     if (sm_answer) begin
@@ -314,9 +316,27 @@ module xcc_xpipe
   // ==========================================================================
 
   logic [SETS-1:0][3:0] dirty;
+  logic [3:0]           set_dirty;
+  logic [3:0]           r3_dirty;
+
+  // The dirty bits of the set are read in S3 and registered with the way,
+  // corrected for the write of the op in S4 at the same edge, so the victim
+  // check needs no 512:1 multiplexer.
+  always_comb begin
+    set_dirty = dirty[r2.req.xid[6:0]];
+    if ((modify || installed) && r3_set == r2.req.xid[6:0]) begin
+      set_dirty[r3_way] = modify | r3.alloc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r3_dirty <= set_dirty;
+  end
 
   assign installed    = install & r3_found;
-  assign victim_dirty = installed & r3_tag[TAG_VALID] & dirty[r3_set][r3_way];
+  // A victim of a stale generation is dropped without a write-back; the
+  // directory sweep frees its record.
+  assign victim_dirty = installed & r3_tag[TAG_VALID] & r3_dirty[r3_way] & ~stale;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -351,7 +371,7 @@ module xcc_xpipe
 
   assign stale_gen   = r3_tag[11:0];
   assign sweep_clear = r3.valid & (r3.kind == KIND_SWEEP) & r3_tag[TAG_VALID] & stale;
-  assign tag_change  = installed | closing | sweep_clear;
+  assign tag_change  = installed | closing | (withdrawn & r3_hit) | sweep_clear;
   assign new_tag     = installed ? make_tag(1'b1, r3.req.xid[11:7], r3_gen) : (r3_tag & ~(32'd1 << TAG_VALID));
 
   always_ff @(posedge clk) begin
@@ -383,7 +403,7 @@ module xcc_xpipe
   assign login_ok    = r3_login_ok;
   assign login_index = r3_index;
 
-  assign dir_push       = closing | victim_dirty;
+  assign dir_push       = closing | withdrawn | victim_dirty;
   assign dir_push_evict = install;
   assign dir_push_xid   = install ? install_victim : r3.req.xid;
   assign dir_push_gen   = r3_tag[11:0];
@@ -491,7 +511,9 @@ module xcc_xpipe
   // S5: data out and forwarding
   // ==========================================================================
 
+  // verilator lint_off UNUSEDSIGNAL
   op_t          r5;
+  // verilator lint_on UNUSEDSIGNAL
   logic         r5_respond;
   logic         r5_answer;
   logic         r5_modify;
