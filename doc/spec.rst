@@ -595,14 +595,30 @@ A sweep takes about 14,100 cycles (14.6 us) on an idle block: 720 cycles of
 scan, drain and tag sweep, and 4,096 directory records at three cycles each.
 Directory jobs for misses alternate with the sweep's records.
 
-9.5 Cell estimate
------------------
+9.5 Sizing
+----------
 
-Synthesis of the RTL at the slow corner, with ``OUTSTANDING_MISSES`` at 16,
-gives 57,525 cells: 13,893 flops, 138 clock gates, the 13 macros and about
-43,480 combinational cells. At 24 entries it gives 70,959 cells. The figures
-are estimates until the layout. The flops divide between the units as
-follows.
+``OUTSTANDING_MISSES`` was set from the first synthesis of the complete RTL
+(commit 8c12132), run at 8, 16 and 24 entries at the slow corner. The
+counts include the 13 macros and the clock gates.
+
+==================== ========== ========== ======================================
+OUTSTANDING_MISSES   Cells      Registers  Run
+==================== ========== ========== ======================================
+8                    41,668     10,937     first synthesis, 8c12132
+16                   51,382     13,153     first synthesis, 8c12132
+24                   62,024     15,369     first synthesis, 8c12132
+16                   57,525     13,893     synthesis of 9e04d05
+8                    46,430     11,413     synthesis of 9e04d05
+==================== ========== ========== ======================================
+
+Sixteen entries came nearest to 50,000 cells, so the planned value stands.
+Each step of eight entries adds about 10,000 cells, mostly miss entries and
+their two parking slots each. The timing work and the exchange-order fixes
+that followed added about 6,100 cells (12%), so at 9e04d05 eight entries
+would come nearer to 50,000. The value was not changed, because it sets the
+miss rate that the block sustains (section 9.3) and the plan's figure is 16.
+The flops divide between the units as follows, at 9e04d05.
 
 ============================================ =======
 Unit                                         Flops
@@ -620,4 +636,64 @@ and ring node
 10. Floorplan
 =============
 
-The floorplan and sizing are given in a later revision of this section.
+10.1 Outline
+------------
+
+The core is sized for 54% starting utilization with the scan flops counted,
+3:2 taller than wide. The derivation below uses the synthesis of 9e04d05.
+
+================================ ============ ====================================
+Item                             Area um2     Source
+================================ ============ ====================================
+standard cells                   8,496.7      19,473.7 less 10,977.0 of macro views
+scan flops                       1,012.8      13,893 flops, SDFHx1 over DFFHQNx1
+macros                           11,139.1     LEF outlines of the 13 macros
+total                            20,648.6
+core at 54%                      38,238.1     159.68 um by 239.49 um
+================================ ============ ====================================
+
+The core is 2,957 sites by 887 rows, and the die, 163.782 um by 245.97 um,
+adds 2.052 um at the sides and 3.24 um at the top and bottom.
+
+10.2 Macros
+-----------
+
+The macros are placed by a script that finds them by their master, in the
+order of the data flow. The two directory SRAMs stand upright in a band along
+the east edge, flush with the south edge, pins facing west, with a channel
+between them. The ten regfiles form two facing columns of five in the
+centre, pins toward a logic channel that holds S3 to S6. The west column is
+mirrored. Each column has a tag regfile at its south end and two ways of
+data above it, each way's two regfiles as neighbours. The login SRAM sits
+under the south end of the channel, pins west. Every macro has a 2 um halo,
+which leaves room for the hold buffers on its pins.
+
+10.3 Pins and regions
+---------------------
+
+The following table gives the edge of each interface.
+
+=============== ====================================== =========
+Interface       Edge                                   Layer
+=============== ====================================== =========
+rx0, rx1        west                                   M4
+tx0, tx1        east, lower two thirds                 M6
+dma             north, east half                       M5, M7
+abt, ring, scan south, west of the directory band       M5
+clocks, resets  south, centre                          M5
+=============== ====================================== =========
+
+The upper third of the east edge carries no pin and no supply metal on M4 or
+M6, so that a later revision can move the ``dma_`` bus there. The ``dma_``
+flops sit in a placement region in the north-east, under their pins and
+beside that free stretch. The flops that take ``rx`` requests sit in a
+region along the west edge, with no logic between pin and flop.
+
+10.4 Power grid
+---------------
+
+M1 and M2 carry the rails, M5 and M6 the straps, and M8 and M9 a mesh whose
+M9 straps are the block's supply pins. M7 carries no supply, so signals use
+M1 to M7. The SRAM supply pins on M4 are joined from the M5 straps. The vias
+between M6 and M7 and between M8 and M9 are given a wider cut pitch than the
+default, which breaks the kit's cut spacing.

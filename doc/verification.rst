@@ -12,8 +12,10 @@ Ameiva-XCC context cache: verification
 The top-level testbench ``xcc_tb`` (``tb/xcc_tb.sv``) drives the design ``xcc``
 at its ports, with default parameters, and checks every output against the
 reference model ``xcc_ref`` (``tb/xcc_ref.sv``). Both are written from
-"Ameiva-XCC context cache: interface" and "Ameiva-XCC context cache:
-specification". The bench reads no internal signal of the design.
+"Ameiva-XCC context cache: interface", "Ameiva-XCC context cache:
+specification", "Ameiva-XCC context cache: ports, register ring and
+crossings" and "Ameiva-XCC context cache: protocol models". The bench reads no
+internal signal of the design.
 
 The model holds the architectural state only: for each exchange ID its state
 (free, open, flushed), owner login and 128-bit context, and for each login its
@@ -28,8 +30,9 @@ The bench contains the following parts:
   ``req_valid`` held until the transfer;
 * a DMA engine with host memory (exchange contexts by host slot, login
   contexts by handle), a random fill latency, fills returned in any order, four
-  fill credits restored by each core reset, and random back-pressure on
-  ``dma_mreq``, ``dma_evict`` and ``abt_ready``;
+  fill credits restored by each core reset, random back-pressure on
+  ``dma_mreq``, ``dma_evict`` and ``abt_ready``, and fetches or evicts held
+  back on command;
 * an upstream and a downstream ring node on ``ring_clk`` (node ``0x10``), with
   credits in both directions and packets for other nodes mixed in;
 * a reset sequencer for each domain, and a watchdog that ends a run at a cycle
@@ -37,6 +40,8 @@ The bench contains the following parts:
 
 Stimulus comes from the bench's own xorshift generator, seeded from the run
 name, so every simulator and every start state gives the same requests.
+Logins 1900 to 1907 allow frames of 65,535 bytes. Every eighth login allows
+1,024 bytes and the others 2,112.
 
 2. Checks
 =========
@@ -61,21 +66,49 @@ evicts               paired in order with write-back requests, never offered bef
 valid/ready channels ``dma_mreq``, ``dma_evict`` and ``abt_`` held unchanged until taken
 fill credits         never more than four returned
 abort records        one for each exchange flushed by a logout or link-down, with its
-                     handle and reason, and none for any other exchange
+                     handle and reason, and none for any other exchange, also none for
+                     an exchange whose OPEN was answered ABORTED
 ring link            credits both ways (at most four flits held by either side); bop and
                      eop framing; answers in command order with code, address, length
                      and read data; foreign packets forwarded unchanged and in order
 core reset           every valid output low from the third edge at which ``core_rst_n``
-                     is sampled low until ``req_ready`` rises; ``req_ready`` low, no credit returned, until
-                     initialization ends, at most 2,060 cycles after the reset port
-                     register samples ``core_rst_n`` high; all four ports ready together
+                     is sampled low, and from the second edge after a reset of one
+                     cycle, until ``req_ready`` rises; ``req_ready`` low, no credit
+                     returned, until initialization ends, at most 2,060 cycles after
+                     the reset port register samples ``core_rst_n`` high; all four
+                     ports ready together; no ``ring_in_ret`` from the sixth ring edge
+                     with ``core_rst_n`` low until it rises
 ring reset           ``ring_out_val`` and ``ring_in_ret`` low through the reset; no
                      answer to a command sent before it
 registers            counters HITS, MISSES, ABORTS and BUSIES equal to the DONE
                      responses, fetches, abort records and BUSY responses since the core
                      reset; STATUS initialized, no sweep, no miss entry, resident logins
-                     between the logins with open exchanges and 64
+                     between the logins with open exchanges and 64; STATUS read during
+                     initialization zero in every field
 ==================== =====================================================================
+
+Some sections add checks of their own, which are listed in the following
+table.
+
+=================================== ===========================================================
+Section                             Check
+=================================== ===========================================================
+M1 to M4                            the later lookup answered after the earlier one, and
+                                    served (DONE, FILLED or CLOSED), never UNKNOWN
+every miss entry busy               the OPEN not answered while 16 fetches are held, and a
+                                    hit of another exchange answered meanwhile
+held evicts                         no lookup of a victim answered while its evict is held,
+                                    then FILLED from the written-back context
+pseudo-LRU rounds                   a victim is never one of the two exchanges used last in
+                                    its set
+first lookup of a login             a login fetch for handles 0 and 2047, which were never
+                                    resident, whatever their CAM entries held before the reset
+registers under traffic             each counter between its value when the command was sent
+                                    and two above its value when the answer arrived; STATUS
+                                    initialized, with at least as many miss entries in use as
+                                    fetches held
+sweep with a marked fetch held      STATUS bit 1 set 3,000 cycles after the last abort record
+=================================== ===========================================================
 
 A lookup whose response fails a check leaves its exchange unchecked for the
 rest of the run, so that one fault is reported once and not through every
@@ -97,6 +130,10 @@ requests to one exchange on several ports               any order, applied once 
 a lookup of a login whose flush is in flight            the normal answer if taken before the bump,
                                                         else ABORTED or UNKNOWN, and never a
                                                         normal answer after either
+a miss taken before the login's LOGOUT is answered      ABORTED, with nothing allocated; an OPEN
+                                                        answered OPENED is aborted by the sweep
+                                                        with its record
+a lookup taken before the sweep frees its exchange      ABORTED or UNKNOWN
 a flush by register (CONTROL, LOGOUT)                   the bump may come at any time after the
                                                         command, until the first abort record of
                                                         that reason
@@ -104,100 +141,232 @@ BUSY                                                    only for a login with no
                                                         while 64 other logins are pinned (an open
                                                         exchange, a lookup in flight or answered
                                                         within 64 cycles, or a sweep within 32,000)
-a ring command that meets a core reset                  answered or dropped
+a ring command that meets a core reset                  answered or dropped, except one whose
+                                                        flits were all sent while the ring node
+                                                        sees the core in reset, which is answered
 ======================================================= ===========================================
 
 4. Runs
 =======
 
 Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
-``BENCH FAIL``. The runs, what each covers, and the review findings and
-cases that it covers are given in the following table.
+``BENCH FAIL``. Only workload and latency print ``FIGURE`` lines. The runs
+and their content are given in the following table.
 
-=========== ================================================================= ================
-Run         Content                                                           Covers
-=========== ================================================================= ================
-workload    exchanges 0 to 127 opened in order after reset (all in way 0),    DR-1
-            256 more opened, then four saturated ports of FRAME and READ,
-            first on the one-way group, then on all 384; prints
-            ``FIGURE hit_lookups_per_kcycle``
-latency     one hit on each port with the pipeline idle; prints               hit latency
-            ``FIGURE hit_latency_cycles``
-misses      back-to-back frames of one exchange, from one and from four       DR-2, DR-5,
-            ports; tag cleared by CLOSE and reused; 16 sets of 8 exchanges    DR-7, DR-11,
-            with misses, fills, write-backs and evicts under back-pressure;   case (a)
-            16 simultaneous misses into sets of four dirty contexts; a held
-            fetch on one streaming exchange while three ports hit; hits on
-            the victim set during a miss; two misses to one set; OPEN into a
-            set while the old owner's frames stream
-flush       logout by opcode with a fill held (DR-4); OPEN by a login being   DR-4, case (b)
-            swept; lookups that miss around a bump; link-down of each link
-            with a fill held; logout by register; two logouts of one login
-pinned      64 logins pinned: BUSY at once without a fetch while closing      DR-3, DR-6,
-            frames flow; a login fill returning when no login is evictable;   case (d),
-            OPEN of the only evictable login while another login's fill       case (e)
-            installs, at seven offsets; logout of a pinned login, its abort
-            records, and the login evictable again after its sweep
-core_reset  core reset with fetches, fill beats and write-backs in flight;    DR-8, DR-9,
-            first requests taken at the edge where ``req_ready`` rises;       case (c)
-            exchanges from before the reset answered UNKNOWN; a second reset
-            during a sweep with an evict held back; ring commands around both
-            resets
-ring        every register and answer code; malformed packets; foreign        DR-9
-            packets under slow and bursty credits; counters after traffic;
-            ring reset in a command's flits, before its answer, in an answer
-            and in a forwarded packet, each followed by a command in the
-            first cycle after the reset
-random      6,000 random requests over 16 logins and 160 exchanges in 16      all opcodes,
-            sets, with random gaps, fill latency and back-pressure            TOO_LONG,
-                                                                              BAD_OPCODE
-random2     the same with another seed                                        as random
-=========== ================================================================= ================
+=========== ==========================================================================
+Run         Content
+=========== ==========================================================================
+workload    exchanges 0 to 127 opened in order after reset (all in way 0), 256 more
+            opened, then four saturated ports of FRAME and READ, first on the one-way
+            group, then on all 384; prints ``FIGURE hit_lookups_per_kcycle``
+latency     one hit on each port with the pipeline idle, printing
+            ``FIGURE hit_latency_cycles``; first lookups of logins 0 and 2047, with a
+            TOO_LONG frame; contexts of ten exchanges in all ways of two sets driven
+            past 2^24 bytes by 300 frames of up to 65,535 bytes, with misses and
+            write-backs; six pseudo-LRU rounds over 122 sets of five exchanges
+misses      back-to-back frames of one exchange, from one and from four ports; a tag
+            cleared by CLOSE and reused; 16 sets of 8 exchanges with misses, fills,
+            write-backs and evicts under back-pressure; 800 reads that leave clean
+            victims; 16 simultaneous misses into sets of four dirty contexts; lookups
+            of 64 victims while their evicts are held, in four rounds that give each
+            miss entry victims of four sets; a held fetch on one streaming exchange
+            while three ports hit; hits on the victim set during a miss; two misses to
+            one set; OPEN into a set while the old owner's frames stream; M1 at 30
+            offsets; M3, M4, a login miss with every entry busy, M3 with one entry
+            free; M2 on one port (CAM entry 0) and on two ports
+flush       logout by opcode with a fill held through the whole sweep; OPEN by a
+            login being swept; lookups that miss around a bump; link-down of each
+            link with a fill held; logout by register; two logouts of one login;
+            misses of the login at CAM entry 0 one to four cycles before its LOGOUT,
+            with an OPEN among them and fills waiting behind two held evicts; 96
+            CLOSEs streamed into a directory sweep, twice, each exchange reopened by
+            another login
+pinned      64 logins pinned: BUSY at once without a fetch while closing frames
+            flow; a login fill returning when no login is evictable; OPEN of the only
+            evictable login while another login's fill installs, at seven offsets;
+            logout of a pinned login, its abort records, and the login evictable
+            after its sweep; M2 with every other login pinned; each of the 64 CAM
+            entries freed and taken by a new login in turn; link-down of both links,
+            which bumps all 64 logins in one sweep, and reads of their exchanges
+            after the first record
+core_reset  core reset with fetches, fill beats and write-backs in flight; first
+            requests taken at the edge where ``req_ready`` rises; exchanges from
+            before the reset answered UNKNOWN; a second reset during a sweep with an
+            evict held back; ring commands around both resets; ring flits sent while
+            the ring node sees a core reset of 400 cycles, and a STATUS read answered
+            during initialization; core resets of one and of eight cycles at 16
+            phases of a ring command
+ring        every register and answer code; malformed packets of 2 to 12 flits;
+            foreign packets under slow and bursty credits; counters after traffic;
+            STATUS and the four counters read six times while lookups run and three
+            fetches are held; ring reset in a command's flits, before its answer,
+            in an answer and in a forwarded packet, each followed by a command in
+            the first cycle after the reset
+random      6,000 random requests over 16 logins and 160 exchanges in 16 sets, with
+            random gaps, fill latency and back-pressure
+random2     the same with another seed
+=========== ==========================================================================
 
-DR-10 concerns the floorplan and is covered by the placement check, not by
-the bench. The hit latency is measured from the edge that takes the request
-to the rise of ``rsp_valid``, in clock periods. The hit rate counts the
-responses of all four ports over 8,192 cycles that start 64 cycles into the
-hit phase.
+Every run ends by reading the counters and STATUS after the block has
+settled. The hit latency is measured from the edge that takes the request to
+the rise of ``rsp_valid``, in clock periods. The hit rate counts the responses
+of all four ports over 8,192 cycles that start 64 cycles into the hit phase.
 
-The runs take about 11 seconds of simulation together, against the limit of
-40 seconds.
+5. Review findings and cases
+============================
 
-5. Status
-=========
+The review findings, the review cases and the protocol model's
+counterexamples are covered as given in the following table.
 
-Every run was run on the RTL with ``signoff run signoff/xcc.toml --only
-lock,design,bench``. The results are given in the following table.
+============ ================================================================= ============
+Item         Test                                                              Run
+============ ================================================================= ============
+DR-1         saturated hits on exchanges that all sit in way 0                 workload
+DR-2         a held fetch on one streaming exchange while three ports hit;     misses
+             16 simultaneous misses, then their replays
+DR-3         BUSY at once with every login pinned, no login fetch, closing     pinned
+             frames still served
+DR-4         fills held across logout by opcode, logout by register and        flush
+             link-down; the parked lookups ABORTED
+DR-5         hits on the victim set during a miss; two misses to one set;      misses
+             lookups of each victim while its evict is held
+DR-6         OPEN of the only evictable login while another login's fill       pinned
+             installs, at seven offsets
+DR-7         OPEN into a set while the frames of the way's old owner stream    misses
+DR-8         core reset in mid-traffic, first access at the ready edge, old    core_reset
+             exchanges UNKNOWN
+DR-9         ring reset at four points of a command; core resets of one and    ring,
+             eight cycles at 16 phases of a command; flits sent during a core  core_reset
+             reset
+DR-10        floorplan; checked by the placement check, not by the bench       --
+DR-11        a tag cleared by CLOSE and reused                                 misses
+case (a)     16 misses into full dirty sets, 16 fetches at once, at least 16   misses
+             write-backs
+case (b)     lookups missing around a generation bump, at offsets before and   flush
+             after the LOGOUT
+case (c)     core reset with fetches, fill beats and write-backs in flight     core_reset
+case (d)     a login fill with no evictable login: dropped, four credits       pinned
+             back, both parked lookups BUSY
+case (e)     abort records of a logged-out pinned login with its handle, and   pinned
+             the login evicted by the next login after its sweep
+STATUS       STATUS and counters read while lookups run                        ring
+ring         flits sent while the ring node sees a core reset                  core_reset
+M1           OPEN then FRAME and READ of a login that is not resident, with    misses
+             the login fill released from four cycles before the second
+             lookup to ten after, on the OPEN's port and on another
+M2           OPEN of a free exchange and LOGOUT of its login on consecutive    misses,
+             cycles; OPEN ABORTED with no record, or OPENED and swept; no      pinned,
+             later hit; the login evictable afterwards                         flush
+M3           OPEN then FRAME of a free exchange while 16 fetches hold every    misses
+             miss entry; the OPEN waits, OPENED then FILLED in order
+M4           M3 with the login not resident and 15 fetches held, and with 16   misses
+             fetches held, where the login miss waits for an entry
+============ ================================================================= ============
 
-=========== ====== =====================================================================
-Run         Result Remark
-=========== ====== =====================================================================
-workload    pass   1,000 lookups per 1,000 cycles, also on the one-way group
-latency     pass   7 cycles on every port, for READ and FRAME
-misses      pass   16 fetches outstanding at once in case (a); about 190 hits per port
-                   during the held fetch of DR-2
-flush       pass   170 abort records; a second LOGOUT waits for the first sweep
-pinned      pass   18 BUSY answers, no login fetch while every login is pinned
-core_reset  pass   7 fetches in flight at the first reset; initialization in 2,050 cycles
-ring        pass   31 answers and 24 forwarded packets before the ring resets
-random      pass
-random2     pass
-=========== ====== =====================================================================
+6. Results
+==========
+
+6.1 Runs
+--------
+
+Every run passes on the RTL of commit 9e04d05. The run times of Verilator,
+one run at a time on one thread, are given in the following table.
+
+=========== ======= =============================================================
+Run         Time    Remark
+=========== ======= =============================================================
+workload    0.7 s   1,000 lookups per 1,000 cycles, also on the one-way group
+latency     0.9 s   7 cycles on every port, for READ and FRAME; 732 victims
+                    checked by the pseudo-LRU rounds
+misses      2.7 s   16 fetches outstanding at once in case (a); 64 victims looked
+                    up under held evicts; M2 answered ABORTED on both logins
+flush       5.3 s   fill held through a whole sweep with STATUS bit 1 set
+pinned      2.2 s   all 64 CAM entries reused in turn; M2 answered ABORTED
+core_reset  1.9 s   initialization within 2,060 cycles after each of 20 core
+                    resets
+ring        1.2 s   registers read under traffic in six rounds
+random      1.1 s
+random2     1.1 s
+=========== ======= =============================================================
+
+``signoff run signoff/xcc.toml --only lock,design,bench,coverage,mutants``
+reported 14.5 s of simulation for the nine runs, against the limit of 40 s.
+
+6.2 Mutants and coverage
+------------------------
+
+The same command gave the figures below. The figures before the new tests
+come from the same command on the bench of nine runs as first written, with
+the RTL of that time.
+
+================================ ================ ======== =================
+Figure                           Result           Bar      Before
+================================ ================ ======== =================
+mutants over all modules         29 of 30 caught  26       23 of 30
+mutants in control logic         20 of 20 caught  14       17 of 20
+line coverage                    99.85 %          90 %     98.59 %
+branch coverage                  99.66 %          90 %     97.77 %
+================================ ================ ======== =================
+
+The mutant draw depends on the RTL text, so an RTL change redraws some
+mutants. Of the draw, one mutant is proved equivalent and one is set aside by
+the sign-off rules.
+
+One mutant survives. It clears a bit of the victim exchange ID that a miss
+entry loads when its install is clean. A clean victim has no evict, so the
+key is not consulted while the value differs, and no run shows a difference
+at an output. A mutant of the arbiter's count of directory pushes, drawn
+before the RTL changed, ignored opcode bit 3 in the compare with CLOSE, so
+that a request of opcode 12 counted as a push. That can only hold a lookup
+back for a cycle, which no functional check sees.
+
+Two branches are not reached: the default item of a case in the ring node
+and the else arm of the directory's evaluation step (``eval_done``). No
+coverage exclusion is used.
+
+7. Faults found
+===============
 
 Earlier versions of the design failed these runs on faults that have since
 been corrected: an OPEN answered EXISTS, lookups of one exchange on one port
 answered out of order, a stop with lookups parked behind a login fetch, and a
-second LOGOUT answered ABORTED.
+second LOGOUT answered ABORTED. The M2 test in the pinned run then found an
+OPEN answered ABORTED whose exchange still received an abort record after
+the sweep (finding F5). That fault is not seen with the RTL of commit
+9e04d05, whose directory read compares the lookup's generation.
 
-The following checks are planned and not yet made: STATUS and the counters
-read while lookups run, and ring flits sent while the ring node sees a core
-reset.
-The following checks were seen to fail once, each on a copy of the design
+Each of the following checks was seen to fail once, on a copy of the design
 with one output disturbed: the credit count (an extra ``dma_fill_ret``), the
 evicted context (one bit changed), the entry number (entry 17), the abort
 reason, the ring answer (a changed flit), the response count (an extra
 ``rsp_valid``), ``req_ready`` in reset, the DONE expectation (FILLED for
-DONE) and the evict pairing (an early ``dma_evict_valid``). An extra
-``ring_in_ret`` showed as a lost flit and a wrong answer, because the bench
-spends each credit at once. The response, context, order and write-back checks
-fail on the design faults above.
+DONE) and the evict pairing (an early ``dma_evict_valid``). The record after
+an ABORTED OPEN was seen to fail on the design fault above. The mutant runs
+show the new sections failing on the mutants they were written for: entry
+cycling and the link-down of all logins (open counts and epochs of single
+CAM entries), wide contexts (a stuck data bit of way 3), the first lookups of
+logins 0 and 2047 (a CAM entry that is valid while empty) and the pseudo-LRU
+rounds (a lost pseudo-LRU bit).
+
+8. Not covered
+==============
+
+The following is not tested by the bench:
+
+* counters and context fields past their wrap (2^32 bytes, 65,536 frames),
+  and byte counts above about 2^25;
+* other values of ``OUTSTANDING_MISSES`` than 16, since the bench overrides no
+  parameter;
+* scan, since ``scan_en`` is held low and ``scan_out`` is not checked;
+* the timing of the arbiter's hold-back rules, beyond the hit rate and the
+  hit latency, so a change that only delays a lookup by a cycle passes;
+* the exact pseudo-LRU way, since the rounds assume that an empty set fills
+  ways 0 to 3 in turn and check only that the two exchanges used last are
+  never the victim;
+* a clean victim, which leaves no trace on the bus, so its choice is not
+  checked;
+* ring and core resets that overlap in other ways than the ones listed in
+  section 4.
+
+The gate-level runs and the four-state runs are made by the sign-off checks
+and not recorded here.

@@ -36,8 +36,9 @@ package xcc_ref_pkg;
   localparam int ST_BAD_OPCODE = 'h15;
 
   // expectation codes beside a plain status value
-  localparam int EXPECT_ANY = -1;
-  localparam int EXPECT_HIT = 256;
+  localparam int EXPECT_ANY    = -1;
+  localparam int EXPECT_HIT    = 256;
+  localparam int EXPECT_SERVED = 257;
 
   localparam int REASON_OPCODE   = 0;
   localparam int REASON_REGISTER = 1;
@@ -129,6 +130,7 @@ package xcc_ref_pkg;
       ST_TOO_LONG:   return "TOO_LONG";
       ST_BAD_OPCODE: return "BAD_OPCODE";
       EXPECT_HIT:    return "DONE (hit)";
+      EXPECT_SERVED: return "a served answer";
       default:       return $sformatf("0x%02h", status);
     endcase
   endfunction
@@ -210,9 +212,12 @@ package xcc_ref_pkg;
     longint          flush_cycle[XIDS];
     int              flush_reason[XIDS];
     bit              refused[XIDS];
+    longint          aborted_at[XIDS];
+    bit              open_refused[XIDS];
     int              flushed;
     int              unplaced;
     int              logout_pending[HANDLES];
+    longint          logout_answered[HANDLES];
     longint          flushed_at[HANDLES];
     bit              quarantined[XIDS];
     int              quarantine_count;
@@ -245,6 +250,8 @@ package xcc_ref_pkg;
         flush_cycle[xid] = 0;
         flush_reason[xid] = 0;
         refused[xid] = 0;
+        aborted_at[xid] = -1000000;
+        open_refused[xid] = 0;
         quarantined[xid] = 0;
       end
       quarantine_count = 0;
@@ -252,6 +259,7 @@ package xcc_ref_pkg;
         open_count[handle] = 0;
         inflight[handle] = 0;
         logout_pending[handle] = 0;
+        logout_answered[handle] = -1000000;
         flushed_at[handle] = -1000000;
         last_pinned[handle] = -1000000;
       end
@@ -338,6 +346,7 @@ package xcc_ref_pkg;
 
     function void allocate(int xid, int handle, bit [127:0] value, longint now);
       state[xid] = X_OPEN;
+      open_refused[xid] = 0;
       owner[xid] = handle;
       exchange_context[xid] = value;
       life[xid]++;
@@ -405,6 +414,11 @@ package xcc_ref_pkg;
         return $sformatf("abort record %08h has non-zero bits [6:0]", record);
       if (quarantined[xid])
         return "";
+      if (state[xid] == X_FREE && open_refused[xid]) begin
+        open_refused[xid] = 0;
+        return $sformatf("abort record x=%0d h=%0d reason=%0d for an exchange whose OPEN was answered ABORTED",
+                         xid, handle, reason);
+      end
       if (state[xid] != X_FLUSHED)
         return $sformatf("abort record x=%0d h=%0d reason=%0d for an exchange that is %s", xid, handle,
                          reason, state[xid] == X_OPEN ? "open and not flushed" : "free");
@@ -415,6 +429,7 @@ package xcc_ref_pkg;
         return $sformatf("abort record x=%0d h=%0d has reason %0d, expected %0d", xid, handle, reason,
                          flush_reason[xid]);
       free_exchange(xid, now);
+      aborted_at[xid] = now;
 
       // the sweep has started, so a register flush of this reason has bumped
       if (unplaced > 0)
@@ -512,6 +527,8 @@ package xcc_ref_pkg;
         return "a resident exchange was not answered DONE";
       if (expect_status >= 0 && expect_status < 256 && status != expect_status)
         return $sformatf("the test expects %s", status_name(expect_status));
+      if (expect_status == EXPECT_SERVED && !is_success(status))
+        return "the test expects the lookup to be served after the one before it";
 
       // login not resident
       if (status == ST_BUSY) begin
@@ -538,6 +555,7 @@ package xcc_ref_pkg;
           return "expected LOGGED_OUT";
         void'(flush_login(handle, REASON_OPCODE, now, now));
         flushed_at[handle] = now;
+        logout_answered[handle] = now;
         return "";
       end
 
@@ -565,6 +583,18 @@ package xcc_ref_pkg;
         return "";
       end
 
+      // a miss taken before the login's LOGOUT was answered may be aborted,
+      // and then allocates nothing
+      if (state[xid] == X_FREE && status == ST_ABORTED && op <= OP_CLOSE &&
+          (logout_pending[handle] > 0 || accepted <= logout_answered[handle])) begin
+        open_refused[xid] = op == OP_OPEN;
+        return "";
+      end
+
+      // so may a lookup taken before the sweep freed its exchange
+      if (state[xid] == X_FREE && status == ST_ABORTED && op <= OP_CLOSE && accepted <= aborted_at[xid])
+        return "";
+
       // the length check comes before the exchange is looked at
       if (too_long)
         return status == ST_TOO_LONG ? "" :
@@ -581,6 +611,10 @@ package xcc_ref_pkg;
             if (seen != opened)
               return $sformatf("expected context %s", context_text(opened));
             allocate(xid, handle, opened, now);
+            // allocated before a bump that was already answered: the sweep
+            // aborts it
+            if (accepted <= logout_answered[handle])
+              flush_one(xid, REASON_OPCODE, now, now);
             return "";
           end
           return status == ST_UNKNOWN ? "" : "expected UNKNOWN for a free exchange";

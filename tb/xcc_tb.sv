@@ -134,6 +134,7 @@ module xcc_tb;
   localparam int    EVICT_WINDOW  = 16;
   localparam int    STALL_LIMIT   = 20000;
   localparam int    BENCH_NODE    = 'h10;
+  localparam int    WIDE_LOGIN    = 1900;
 
   localparam int REG_ID      = 'h00;
   localparam int REG_CONTROL = 'h01;
@@ -312,10 +313,16 @@ module xcc_tb;
   int           login_beat = -1;
   int           fill_latency_min = 8;
   int           fill_latency_max = 40;
+  int           second_beat_percent = 70;
   int           mreq_stall = 0;
   int           evict_stall = 0;
   int           abt_stall = 0;
   bit           hold_all_fills = 0;
+  bit           evict_hold = 0;
+  int           plru_guard [128][2];
+  bit           plru_armed [128];
+  int           plru_checked = 0;
+  int           plru_victim [128];
   bit           hold_xid [XIDS];
   bit           hold_handle [HANDLES];
   bit           in_host [XIDS];
@@ -333,6 +340,7 @@ module xcc_tb;
   bit           last_evict_wait = 0;
   bit [127:0]   last_evict_data = '0;
   bit           last_abt_wait = 0;
+  int           last_writeback_xid = -1;
   bit [31:0]    last_abt_data = '0;
 
   function automatic int tags_in_use();
@@ -349,6 +357,13 @@ module xcc_tb;
            !mreq_valid && !evict_valid && evict_checks.size() == 0;
   endfunction
 
+  function automatic bit fetch_outstanding(int xid);
+    foreach (fetches[index])
+      if (!fetches[index].login && fetches[index].xid == xid)
+        return 1;
+    return 0;
+  endfunction
+
   function automatic bit fetch_held(fetch_t item);
     if (hold_all_fills)
       return 1;
@@ -360,6 +375,8 @@ module xcc_tb;
   // ==========================================================================
 
   int     core_low_edges = 0;
+  longint core_reset_cycle = -100;
+  bit     core_reset_mark = 0;
   int     core_high_edges = 0;
   bit     core_ready_seen = 0;
   bit     core_quiet = 1;
@@ -406,6 +423,7 @@ module xcc_tb;
     count_fetch = 0;
     count_abort = 0;
     ring_actions.delete();
+    core_reset_mark = 1;
     model.reset_core();
     core_ready_seen = 0;
     init_done_cycle = -1;
@@ -663,8 +681,19 @@ module xcc_tb;
             item.xid = xid;
             writebacks.push_back(item);
             count_writeback++;
+            last_writeback_xid = xid;
           end
           tag_busy[tag] = kind + 1;
+
+          // the two exchanges used last in a set are never its victim
+          if (kind == 2)
+            plru_victim[xid % 128] = xid;
+          if (kind == 2 && plru_armed[xid % 128]) begin
+            if (xid == plru_guard[xid % 128][0] || xid == plru_guard[xid % 128][1])
+              fail($sformatf("write-back of x=%0d, one of the two exchanges used last in set %0d", xid, xid % 128));
+            plru_armed[xid % 128] = 0;
+            plru_checked++;
+          end
         end
         1: begin
           fetch_t item;
@@ -737,7 +766,7 @@ module xcc_tb;
     if (credits == 0)
       return;
     if (login_beat >= 0) begin
-      if (bus_rng.percent(70)) begin
+      if (bus_rng.percent(second_beat_percent)) begin
         fill_val <= 1;
         fill_tag <= 5'(fetches[login_beat].tag);
         fill_data <= model.login_host[fetches[login_beat].handle][255:128];
@@ -802,9 +831,14 @@ module xcc_tb;
       core_high_edges++;
       core_low_edges = 0;
     end
-    if (low && core_low_edges == 1)
+    if (low && core_low_edges == 1) begin
       core_reset_start();
-    shadow = low && core_low_edges < 3;
+      core_reset_cycle = cycle;
+    end
+
+    // the two edges after the reset reaches the port register belong to
+    // the traffic before it, also for a reset of one cycle
+    shadow = cycle - core_reset_cycle < 2;
     core_quiet = low || core_high_edges <= 1;
     functional = !low && core_high_edges >= 2 && core_ready_seen;
 
@@ -863,6 +897,8 @@ module xcc_tb;
         note($sformatf("%s %0d flushed %0d open exchanges", action.kind == 0 ? "link-down of link" :
                        "register logout of h=", action.value, count));
       end
+      if (pending_total() == 0)
+        last_progress = cycle;
       if (pending_total() != 0 && cycle - last_progress > STALL_LIMIT) begin
         fail($sformatf("no request taken or answered for %0d cycles", STALL_LIMIT));
         note($sformatf("req_ready %b, mreq_valid %b, evict_valid %b, abt_valid %b, %0d fetches, %0d write-backs, %0d credits",
@@ -891,7 +927,7 @@ module xcc_tb;
         fill_val <= 0;
     end
     mreq_ready <= functional && !bus_rng.percent(mreq_stall);
-    evict_ready <= functional && !bus_rng.percent(evict_stall);
+    evict_ready <= functional && !evict_hold && !bus_rng.percent(evict_stall);
     abt_ready <= functional && !bus_rng.percent(abt_stall);
 
     if (cycle > cycle_limit && !finished) begin
@@ -917,6 +953,10 @@ module xcc_tb;
     int         resident_low;
     int         resident_high;
     bit         may_drop;
+    bit         kept;
+    bit         live;
+    bit         init_status;
+    longint     low;
     int         label;
     longint     issued;
   } ring_command_t;
@@ -935,6 +975,10 @@ module xcc_tb;
   int            ring_answers = 0;
   int            ring_forwarded = 0;
   int            ring_label = 1;
+  bit            ring_keep = 0;
+  bit            ring_live = 0;
+  int            status_entries_low = 0;
+  int            core_low_ring_edges = 0;
   bit [31:0]     ring_result [int];
   int            ring_result_code [int];
 
@@ -985,6 +1029,32 @@ module xcc_tb;
                                        int'(data[22:16]) > command.resident_high))
       fail($sformatf("STATUS shows %0d resident logins, expected %0d to %0d", data[22:16],
                      command.resident_low, command.resident_high));
+
+    // a STATUS read during initialization shows nothing resident or running
+    if (command.init_status && code == 'h81 && !core_ready_seen && (data & 32'h007f_1f03) != 0)
+      fail($sformatf("STATUS read %08h during initialization, expected zero in every field", data));
+
+    // registers read while lookups run lie between the counts at the
+    // command and at its answer
+    if (command.live && code == 'h81) begin
+      if (address == REG_STATUS) begin
+        if (data[0] != 1'b1 || int'(data[12:8]) < status_entries_low || int'(data[12:8]) > MISS_ENTRIES)
+          fail($sformatf("STATUS read %08h while lookups run, expected initialized and %0d to %0d miss entries",
+                         data, status_entries_low, MISS_ENTRIES));
+      end else if (longint'(data) < command.low || longint'(data) > counter_value(address) + 2)
+        fail($sformatf("register %02h read %0d while lookups run, expected %0d to %0d", address, data,
+                       command.low, counter_value(address) + 2));
+    end
+  endfunction
+
+  function automatic longint counter_value(int address);
+    case (address)
+      REG_HITS:   return count_done;
+      REG_MISSES: return count_fetch;
+      REG_ABORTS: return count_abort;
+      REG_BUSIES: return count_busy;
+      default:    return 0;
+    endcase
   endfunction
 
   function automatic void ring_packet_done(packet_t packet);
@@ -1032,17 +1102,29 @@ module xcc_tb;
 
     // commands that meet a core reset may be dropped; one still unanswered
     // long after the reset is taken as dropped
-    if (core_quiet)
+    // a core reset shorter than a ring cycle still marks the commands in
+    // flight, which it may drop
+    if (core_quiet || core_reset_mark)
       for (int index = 0; index < ring_pending.size(); index++) begin
-        ring_pending[index].may_drop = 1;
+        if (!ring_pending[index].kept)
+          ring_pending[index].may_drop = 1;
         ring_pending[index].issued = ring_cycle;
       end
     else
       while (ring_pending.size() != 0 && ring_pending[0].may_drop && ring_cycle - ring_pending[0].issued > 400)
         void'(ring_pending.pop_front());
+    core_reset_mark = 0;
 
     if (quiet && (ring_out_val !== 1'b0 || ring_in_ret !== 1'b0))
       fail($sformatf("ring_out_val %b ring_in_ret %b during ring reset", ring_out_val, ring_in_ret));
+
+    // the node takes no flit while it sees the core in reset
+    if (core_rst_n !== 1'b1)
+      core_low_ring_edges++;
+    else
+      core_low_ring_edges = 0;
+    if (core_low_ring_edges >= 6 && ring_in_ret !== 1'b0)
+      fail($sformatf("ring_in_ret returned a credit %0d ring cycles into a core reset", core_low_ring_edges));
 
     if (!low && !quiet) begin
       // credits from xcc for its input buffer
@@ -1109,6 +1191,8 @@ module xcc_tb;
     int          command_code;
     int          resident_low;
     bit          may_drop;
+    bit          kept;
+    bit          live;
     int          label;
   } ring_order_t;
 
@@ -1117,7 +1201,8 @@ module xcc_tb;
   function automatic int ring_order(ring_order_e kind, int address, bit [31:0] data, bit [31:0] mask,
                                     int count = 0, int command_code = 0, int resident_low = -1);
     ring_order_t order;
-    order = '{kind, address, data, mask, count, command_code, resident_low, core_quiet, ring_label};
+    order = '{kind, address, data, mask, count, command_code, resident_low, core_quiet && !ring_keep, ring_keep,
+              ring_live, ring_label};
     ring_orders.push_back(order);
     ring_label++;
     return order.label;
@@ -1152,7 +1237,7 @@ module xcc_tb;
     while (ring_orders.size() != 0) begin
       ring_order_t   order;
       ring_command_t command;
-      bit [7:0]      flits [8];
+      bit [7:0]      flits [16];
       int            count;
       order = ring_orders.pop_front();
       if (order.kind == RING_FOREIGN) begin
@@ -1177,7 +1262,11 @@ module xcc_tb;
       command.mask = order.kind == RING_READ ? order.mask : '0;
       command.resident_low = order.resident_low;
       command.resident_high = order.resident_low >= 0 ? LOGIN_ENTRIES : -1;
-      command.may_drop = order.may_drop || core_quiet;
+      command.kept = order.kept;
+      command.may_drop = !order.kept && (order.may_drop || core_quiet);
+      command.live = order.live;
+      command.init_status = order.kind == RING_READ && order.address == REG_STATUS && !core_ready_seen;
+      command.low = counter_value(order.address);
       command.label = order.label;
       command.issued = ring_cycle;
       flits[0] = 8'(NODE_ID);
@@ -1190,7 +1279,7 @@ module xcc_tb;
       flits[7] = order.data[31:24];
       count = order.kind == RING_READ ? 4 : (order.kind == RING_WRITE ? 8 : order.count);
       if (order.kind == RING_BAD) begin
-        for (int index = 4; index < 8; index++)
+        for (int index = 4; index < 16; index++)
           flits[index] = 8'(rng.range(0, 255));
         if (count < 4)
           command.address = 0;
@@ -1224,6 +1313,7 @@ module xcc_tb;
     WAIT_FETCH,
     WAIT_LOGIN_FETCH,
     WAIT_ABORTS,
+    WAIT_FETCHES,
     WAIT_INITIALIZED
   } wait_kind_e;
 
@@ -1253,6 +1343,7 @@ module xcc_tb;
       WAIT_FETCH:       return fetches_of[value[11:0]] > wait_seen;
       WAIT_LOGIN_FETCH: return login_fetches_of[value[10:0]] > wait_seen;
       WAIT_ABORTS:      return count_abort > value;
+      WAIT_FETCHES:     return count_fetch >= value;
       default:          return core_ready_seen && core_rst_n === 1'b1;
     endcase
   endfunction
@@ -1277,6 +1368,7 @@ module xcc_tb;
       WAIT_FETCH:       fail($sformatf("no fetch of x=%0d within %0d cycles", value, limit));
       WAIT_LOGIN_FETCH: fail($sformatf("no login fetch of h=%0d within %0d cycles", value, limit));
       WAIT_ABORTS:      fail($sformatf("no abort record within %0d cycles of a flush", limit));
+      WAIT_FETCHES:     fail($sformatf("only %0d of %0d fetches within %0d cycles", count_fetch, value, limit));
       default:          fail($sformatf("initialization did not end within %0d cycles", limit));
     endcase
   endfunction
@@ -1290,7 +1382,8 @@ module xcc_tb;
         if (cycle - start > wait_limit) begin
           wait_timeout(wait_kind, wait_value, wait_limit);
           // a missed fetch or record lets the run go on to its own checks
-          if (wait_kind != WAIT_FETCH && wait_kind != WAIT_LOGIN_FETCH && wait_kind != WAIT_ABORTS)
+          if (wait_kind != WAIT_FETCH && wait_kind != WAIT_LOGIN_FETCH && wait_kind != WAIT_ABORTS &&
+              wait_kind != WAIT_FETCHES)
             finish_run();
           break;
         end
@@ -1329,6 +1422,10 @@ module xcc_tb;
   task automatic wait_login_fetch(int handle, int count_seen, int limit = 4000);
     wait_seen = count_seen;
     wait_for(WAIT_LOGIN_FETCH, handle, limit);
+  endtask
+
+  task automatic wait_fetches(longint total, int limit = 4000);
+    wait_for(WAIT_FETCHES, total, limit);
   endtask
 
   // the first abort record shows that a register flush has bumped
@@ -1387,6 +1484,8 @@ module xcc_tb;
       bit [255:0] value;
       value = {rng.next(), rng.next(), rng.next(), rng.next()};
       value[15:0] = (handle % 8 == 7) ? 16'd1024 : 16'd2112;
+      if (handle >= WIDE_LOGIN && handle < WIDE_LOGIN + 8)
+        value[15:0] = 16'hffff;
       value[16] = handle[0];
       model.login_host[handle] = value;
     end
@@ -1547,6 +1646,123 @@ module xcc_tb;
       end
     $display("FIGURE hit_latency_cycles %0d", worst);
     settle();
+
+    // logins never installed are fetched, whatever their CAM entries held
+    // before the reset
+    for (int index = 0; index < 2; index++) begin
+      int handle;
+      int fetched;
+      int label;
+      handle = index == 0 ? 0 : HANDLES - 1;
+      fetched = login_fetches_of[handle];
+      label = send(index, OP_READ, handle, 1010 + index, -1, -1, ST_UNKNOWN);
+      void'(send(index, OP_FRAME, handle, 1010 + index, -1, model.max_length(handle) + 1, ST_TOO_LONG));
+      wait_label(label);
+      if (login_fetches_of[handle] == fetched)
+        fail($sformatf("a lookup of h=%0d, which was never resident, was answered without a login fetch", handle));
+    end
+    drain();
+
+    wide_contexts();
+    plru_rounds();
+    check_counters();
+  endtask
+
+  // Contexts whose byte counts and offsets pass 2^24 in every way of two
+  // sets, with misses and write-backs of them
+  task automatic wide_contexts();
+    int xids [$];
+    int handles [$];
+    for (int member = 0; member < 5; member++)
+      for (int set = 0; set < 2; set++) begin
+        xids.push_back(set + 128 * (member + 20));
+        handles.push_back(WIDE_LOGIN + set);
+      end
+    open_all(xids, handles);
+    for (int round = 0; round < 300; round++)
+      foreach (xids[index])
+        void'(send(index % 4, round % 50 == 0 ? OP_FIRST : OP_FRAME, owner_of(xids[index]), xids[index], -1,
+                   rng.range(65000, 65535)));
+    settle();
+    foreach (xids[index])
+      void'(send(index % 4, OP_READ, owner_of(xids[index]), xids[index]));
+    settle();
+    note($sformatf("wide contexts: x=%0d holds %s", xids[0], context_text(model.exchange_context[xids[0]])));
+  endtask
+
+  // Five dirty exchanges in each free set. Each round frames the four
+  // cached ones and then misses on the fifth, whose victim must not be one
+  // of the last two framed. The orders assume that an empty set fills ways
+  // 0 to 3 in turn and that a fill takes its victim's way. They end on
+  // ways in both halves and in one half, so that a pseudo-LRU bit that
+  // loses its value shows.
+  task automatic plru_rounds();
+    int sets [$];
+    int way_of [int];
+    int pairs [6][2];
+    pairs = '{'{0, 2}, '{1, 3}, '{2, 0}, '{3, 1}, '{0, 1}, '{3, 2}};
+    for (int set = 2; set < 128; set++)
+      if (set < 104 || set > 107)
+        sets.push_back(set);
+
+    // one member of every set at a time
+    for (int member = 0; member < 5; member++) begin
+      foreach (sets[index])
+        void'(send(index % 4, OP_OPEN, 210 + sets[index] % 8, sets[index] + 128 * (member + 24), -1, -1,
+                   ST_OPENED));
+      drain();
+      foreach (sets[index])
+        if (member < 4)
+          way_of[sets[index] + 128 * (member + 24)] = member;
+        else if (plru_victim[sets[index]] >= 0 && way_of.exists(plru_victim[sets[index]]))
+          way_of[sets[index] + 128 * (member + 24)] = way_of[plru_victim[sets[index]]];
+    end
+    settle();
+
+    for (int round = 0; round < 6; round++) begin
+      int misses [$];
+      foreach (sets[index]) begin
+        int  by_way [4];
+        int  host;
+        int  order [4];
+        int  count;
+        host = -1;
+        by_way = '{-1, -1, -1, -1};
+        for (int member = 0; member < 5; member++) begin
+          int xid;
+          xid = sets[index] + 128 * (member + 24);
+          if (in_host[xid])
+            host = xid;
+          else if (way_of.exists(xid))
+            by_way[way_of[xid]] = xid;
+        end
+        if (host < 0 || by_way[0] < 0 || by_way[1] < 0 || by_way[2] < 0 || by_way[3] < 0)
+          continue;
+        count = 0;
+        for (int way = 0; way < 4; way++)
+          if (way != pairs[round][0] && way != pairs[round][1])
+            order[count++] = way;
+        order[2] = pairs[round][0];
+        order[3] = pairs[round][1];
+        foreach (order[step])
+          void'(send(index % 4, OP_FRAME, owner_of(by_way[order[step]]), by_way[order[step]]));
+        plru_guard[sets[index]] = '{by_way[order[2]], by_way[order[3]]};
+        plru_victim[sets[index]] = -1;
+        misses.push_back(host);
+      end
+      drain();
+      foreach (misses[index]) begin
+        plru_armed[misses[index] % 128] = 1;
+        void'(send(index % 4, OP_FRAME, owner_of(misses[index]), misses[index], -1, -1, ST_FILLED));
+      end
+      settle();
+      foreach (misses[index])
+        if (plru_victim[misses[index] % 128] >= 0 && way_of.exists(plru_victim[misses[index] % 128]))
+          way_of[misses[index]] = way_of[plru_victim[misses[index] % 128]];
+      for (int set = 0; set < 128; set++)
+        plru_armed[set] = 0;
+    end
+    note($sformatf("pseudo-LRU: %0d victims checked", plru_checked));
   endtask
 
   // ==========================================================================
@@ -1574,6 +1790,152 @@ module xcc_tb;
       if (count_fetch == fetched)
         break;
     end
+  endtask
+
+  // ==========================================================================
+  // Replay order: the protocol model's counterexamples
+  // ==========================================================================
+
+  int race_pool [$];
+
+  function automatic void expect_order(int first, int second, string what);
+    if (outcome_cycle.exists(first) && outcome_cycle.exists(second) && outcome_cycle[second] < outcome_cycle[first])
+      fail($sformatf("%s: answered at cycle %0d, before the earlier lookup (cycle %0d)", what,
+                     outcome_cycle[second], outcome_cycle[first]));
+  endfunction
+
+  // M1: the login fill lands around the second lookup of a login that was
+  // not resident
+  task automatic login_race(int offset, int port, int handle, int xid);
+    int fetched;
+    int first;
+    int second;
+    int third;
+    fetched = login_fetches_of[handle];
+    hold_handle[handle] = 1;
+    first = send(0, OP_OPEN, handle, xid, -1, -1, ST_OPENED);
+    wait_login_fetch(handle, fetched);
+    wait_cycles(fill_latency_max + 2);
+    if (offset < 0) begin
+      second = send(port, OP_FRAME, handle, xid, -1, -1, EXPECT_SERVED);
+      third = send(3, OP_READ, handle, xid, -1, -1, EXPECT_SERVED);
+      wait_cycles(-offset);
+      hold_handle[handle] = 0;
+    end else begin
+      hold_handle[handle] = 0;
+      wait_cycles(offset);
+      second = send(port, OP_FRAME, handle, xid, -1, -1, EXPECT_SERVED);
+      third = send(3, OP_READ, handle, xid, -1, -1, EXPECT_SERVED);
+    end
+    drain();
+    expect_order(first, second, $sformatf("M1 offset %0d: FRAME of h=%0d x=%0d", offset, handle, xid));
+    expect_order(first, third, $sformatf("M1 offset %0d: READ of h=%0d x=%0d", offset, handle, xid));
+    void'(send(port, OP_CLOSE, handle, xid, -1, -1, ST_CLOSED));
+    drain();
+  endtask
+
+  // M3 and M4: OPEN and FRAME of one exchange while fetches of other
+  // exchanges hold the miss entries
+  task automatic entry_race(int held, int handle, int xid, string what);
+    int     targets [$];
+    int     opened;
+    int     frames [2];
+    int     hit;
+    int     resident;
+    longint fetched_before;
+    resident = -1;
+    foreach (race_pool[index])
+      if (in_host[race_pool[index]] && is_open(race_pool[index]) && targets.size() < held)
+        targets.push_back(race_pool[index]);
+      else if (surely_resident(race_pool[index]))
+        resident = race_pool[index];
+    if (targets.size() < held || resident < 0) begin
+      fail($sformatf("%s: only %0d exchanges in host memory", what, targets.size()));
+      return;
+    end
+    fetched_before = count_fetch;
+    foreach (targets[index]) begin
+      hold_xid[targets[index]] = 1;
+      void'(send(index % 4, OP_FRAME, owner_of(targets[index]), targets[index], -1, -1, ST_FILLED));
+    end
+    wait_fetches(fetched_before + held);
+    wait_cycles(4);
+    opened = send(0, OP_OPEN, handle, xid, -1, -1, ST_OPENED);
+    frames[0] = send(0, OP_FRAME, handle, xid, -1, -1, EXPECT_SERVED);
+    wait_cycles(3);
+    frames[1] = send(1, OP_READ, handle, xid, -1, -1, EXPECT_SERVED);
+    hit = send(2, OP_FRAME, owner_of(resident), resident, -1, -1, EXPECT_HIT);
+    wait_cycles(120);
+    if (held >= MISS_ENTRIES && outcome_status.exists(opened))
+      fail($sformatf("%s: OPEN answered while every miss entry held a fetch", what));
+    if (!outcome_status.exists(hit))
+      fail($sformatf("%s: a hit waited behind the miss entries", what));
+    foreach (targets[index])
+      hold_xid[targets[index]] = 0;
+    drain();
+    expect_order(opened, frames[0], $sformatf("%s: FRAME on the OPEN's port", what));
+    expect_order(opened, frames[1], $sformatf("%s: READ on another port", what));
+    void'(send(2, OP_CLOSE, handle, xid, -1, -1, ST_CLOSED));
+    settle();
+    note($sformatf("%s: OPEN answered at %0d, FRAME at %0d, READ at %0d", what, outcome_cycle[opened],
+                   outcome_cycle[frames[0]], outcome_cycle[frames[1]]));
+  endtask
+
+  // M2: OPEN of a free exchange, and LOGOUT of its login one cycle later
+  task automatic logout_race(int port, int handle, int xid, int spare, string what);
+    int opened;
+    int label;
+    opened = send(0, OP_OPEN, handle, xid);
+    if (port != 0)
+      wait_cycles(1);
+    label = send(port, OP_LOGOUT, handle, spare, -1, -1, ST_LOGGED_OUT);
+    settle();
+    wait_sweep_end();
+    if (!outcome_status.exists(opened))
+      fail($sformatf("%s: OPEN not answered", what));
+    else if (outcome_status[opened] != ST_ABORTED && outcome_status[opened] != ST_OPENED)
+      fail($sformatf("%s: OPEN answered %s, expected ABORTED, or OPENED with an abort record", what,
+                     status_name(outcome_status[opened])));
+    else
+      note($sformatf("%s: OPEN of x=%0d answered %s at %0d, LOGOUT at %0d", what, xid,
+                     status_name(outcome_status[opened]), outcome_cycle[opened], outcome_cycle[label]));
+    void'(send(1, OP_READ, handle, xid, -1, -1, ST_UNKNOWN));
+    void'(send(2, OP_FRAME, handle, xid, -1, -1, ST_UNKNOWN));
+    drain();
+  endtask
+
+  task automatic run_races();
+    int stalls [3];
+    stalls = '{mreq_stall, evict_stall, abt_stall};
+
+    // M1 at fill offsets from four cycles before the second lookup to ten after
+    fill_latency_min = 8;
+    fill_latency_max = 8;
+    mreq_stall = 0;
+    evict_stall = 0;
+    abt_stall = 0;
+    second_beat_percent = 100;
+    for (int offset = -4; offset <= 10; offset++)
+      for (int port = 0; port < 2; port++)
+        login_race(offset, port, 700 + 2 * (offset + 4) + port, 2048 + 8 * (2 * (offset + 4) + port));
+    settle();
+    note("M1 done");
+
+    // M3, M4 and a login miss that finds no free entry
+    fill_latency_min = 20;
+    fill_latency_max = 60;
+    entry_race(MISS_ENTRIES, 41, 2560, "M3");
+    entry_race(MISS_ENTRIES - 1, 760, 2568, "M4");
+    entry_race(MISS_ENTRIES, 761, 2576, "login miss with every entry busy");
+    entry_race(MISS_ENTRIES - 1, 56, 2584, "M3 with one entry free");
+
+    // M2 on CAM entry 0 and on a later entry, on one port and on two
+    logout_race(0, 40, 2592, 3990, "M2 on one port");
+    logout_race(1, 705, 2600, 3991, "M2 on two ports");
+    mreq_stall = stalls[0];
+    evict_stall = stalls[1];
+    abt_stall = stalls[2];
+    second_beat_percent = 70;
   endtask
 
   task automatic run_misses();
@@ -1664,7 +2026,16 @@ module xcc_tb;
       void'(send(rng.range(0, 3), op, owner_of(xid), xid));
     end
     settle();
+
+    // reads alone: victims fetched and never written become clean and are
+    // dropped without a write-back, while their next lookups follow closely
     set_gaps(0);
+    for (int index = 0; index < 800; index++) begin
+      int xid;
+      xid = set_member(sets[rng.range(0, 3)], rng.range(0, 7));
+      void'(send(index % 4, OP_READ, owner_of(xid), xid));
+    end
+    settle();
     note($sformatf("random misses done: %0d fetches, %0d write-backs", count_fetch, count_writeback));
 
     // case (a): 16 simultaneous misses into sets full of dirty contexts
@@ -1713,6 +2084,62 @@ module xcc_tb;
           void'(send(index % 4, OP_READ, owner_of(xids[index]), xids[index]));
       settle();
       make_dirty(sets);
+    end
+
+    // DR-5: lookups of each victim wait while its evict is held back, then
+    // fetch it again. The misses are sent one at a time, so that miss entry
+    // k holds set k + round and every entry sees victims of four sets.
+    begin
+      int checked;
+      int stalls;
+      checked = 0;
+      stalls = evict_stall;
+      evict_stall = 0;
+      for (int round = 0; round < 4; round++) begin
+        int targets [$];
+        for (int index = 0; index < 16; index++)
+          for (int member = 0; member < 8; member++)
+            if (in_host[set_member(sets[(index + round) % 16], member)] &&
+                is_open(set_member(sets[(index + round) % 16], member))) begin
+              targets.push_back(set_member(sets[(index + round) % 16], member));
+              break;
+            end
+        foreach (targets[index]) begin
+          hold_xid[targets[index]] = 1;
+          void'(send(index % 4, OP_FRAME, owner_of(targets[index]), targets[index], -1, -1, ST_FILLED));
+          wait_fetches(count_fetch + 1);
+        end
+        foreach (targets[index]) begin
+          longint written;
+          longint start;
+          int     victim;
+          int     lookups [2];
+          written = count_writeback;
+          evict_hold = 1;
+          hold_xid[targets[index]] = 0;
+          start = cycle;
+          while (count_writeback == written && cycle - start < 400)
+            @(posedge core_clk);
+          if (count_writeback == written) begin
+            evict_hold = 0;
+            continue;
+          end
+          victim = last_writeback_xid;
+          lookups[0] = send((index + 1) % 4, OP_FRAME, owner_of(victim), victim, -1, -1, ST_FILLED);
+          lookups[1] = send((index + 2) % 4, OP_READ, owner_of(victim), victim, -1, -1, ST_FILLED);
+          wait_cycles(40);
+          if (outcome_status.exists(lookups[0]) || outcome_status.exists(lookups[1]))
+            fail($sformatf("DR-5: a lookup of x=%0d was answered while its evict was held", victim));
+          evict_hold = 0;
+          wait_label(lookups[0]);
+          wait_label(lookups[1]);
+          checked++;
+        end
+        drain();
+      end
+      evict_stall = stalls;
+      settle();
+      note($sformatf("DR-5: %0d victims looked up while their evicts were held", checked));
     end
 
     // DR-2: a long fetch on one streaming exchange while three ports hit
@@ -1840,6 +2267,11 @@ module xcc_tb;
       settle();
     end
 
+    race_pool.delete();
+    for (int index = 0; index < 16; index++)
+      for (int member = 0; member < 8; member++)
+        race_pool.push_back(set_member(sets[index], member));
+    run_races();
     check_counters();
   endtask
 
@@ -1929,7 +2361,18 @@ module xcc_tb;
       end
       label = send(2, OP_LOGOUT, handle, spare++, -1, -1, ST_LOGGED_OUT);
       wait_label(label);
-      wait_cycles(10);
+
+      // every record is posted, but the sweep cannot end while the marked
+      // fetch is outstanding
+      begin
+        longint start;
+        start = cycle;
+        while (model.flushed_count() != 0 && cycle - start < 40000)
+          @(posedge core_clk);
+      end
+      wait_cycles(3000);
+      label = ring_read(REG_STATUS, 32'h0000_0003, 32'h0000_0003);
+      wait_ring_label(label);
       hold_xid[host] = 0;
       settle();
       expect_status(parked, ST_ABORTED, "DR-4: lookup parked on a flushed fetch");
@@ -2074,6 +2517,97 @@ module xcc_tb;
       settle();
     end
 
+    // misses of the login at CAM entry 0 arbitrated one to four cycles
+    // before its LOGOUT, one of them an OPEN of a free exchange. Two held
+    // evicts fill the evict queue, so their fills wait for the install
+    // until after the bump.
+    begin
+      int     handle;
+      int     xids [$];
+      int     handles [$];
+      int     hosts [$];
+      int     closers [$];
+      int     blockers [$];
+      longint written;
+      handle = logins[0];
+      for (int member = 0; member < 5; member++)
+        for (int set = 52; set < 54; set++) begin
+          xids.push_back(set + 128 * (member + 8));
+          handles.push_back(93);
+        end
+      open_all(xids, handles);
+      touch_all(xids);
+      foreach (xids[index])
+        if (in_host[xids[index]] && is_open(xids[index]))
+          blockers.push_back(xids[index]);
+      xids.delete();
+      handles.delete();
+      for (int member = 0; member < 5; member++)
+        for (int set = 48; set < 52; set++) begin
+          xids.push_back(set + 128 * (member + 8));
+          handles.push_back(handle);
+        end
+      open_all(xids, handles);
+      touch_all(xids);
+      handles.delete();
+      for (int index = 0; index < 96; index++) begin
+        closers.push_back(2200 + index);
+        handles.push_back(90);
+      end
+      open_all(closers, handles);
+      settle();
+      foreach (xids[index])
+        if (in_host[xids[index]] && is_open(xids[index]))
+          hosts.push_back(xids[index]);
+      written = count_writeback;
+      evict_hold = 1;
+      foreach (blockers[index])
+        void'(send(index, OP_FRAME, 93, blockers[index], -1, -1, ST_FILLED));
+      begin
+        longint start;
+        start = cycle;
+        while (count_writeback < written + blockers.size() && cycle - start < 1000)
+          @(posedge core_clk);
+      end
+
+      // two fills delivered before the LOGOUT, then misses close to it
+      if (hosts.size() >= 4) begin
+        longint start;
+        int     fetched [2];
+        fetched = '{fetches_of[hosts[0]], fetches_of[hosts[1]]};
+        for (int index = 0; index < 2; index++)
+          void'(send(index, OP_FRAME, handle, hosts[index]));
+        start = cycle;
+        while ((fetch_outstanding(hosts[0]) || fetch_outstanding(hosts[1]) || fetches_of[hosts[0]] == fetched[0] ||
+                fetches_of[hosts[1]] == fetched[1]) && cycle - start < 1000)
+          @(posedge core_clk);
+        wait_cycles(4);
+      end
+      for (int index = 2; index < hosts.size() && index < 4; index++) begin
+        void'(send(index, OP_FRAME, handle, hosts[index]));
+        wait_cycles(1);
+      end
+      void'(send(3, OP_OPEN, handle, 2190));
+      wait_cycles(1);
+      label = send(0, OP_LOGOUT, handle, spare++, -1, -1, ST_LOGGED_OUT);
+      wait_label(label);
+      wait_cycles(200);
+      evict_hold = 0;
+
+      // CLOSEs streamed into the directory sweep, each exchange reopened
+      // afterwards by another login
+      wait_cycles(1000);
+      for (int round = 0; round < 2; round++) begin
+        foreach (closers[index])
+          void'(send(index % 4, OP_CLOSE, 90 + round, closers[index], -1, -1, ST_CLOSED));
+        drain();
+        foreach (closers[index])
+          void'(send(index % 4, OP_OPEN, 91 + round, closers[index], -1, -1, ST_OPENED));
+        drain();
+      end
+      settle();
+    end
+
     check_counters();
   endtask
 
@@ -2202,6 +2736,76 @@ module xcc_tb;
       settle();
     end
 
+    // M2 with every other login pinned: after OPEN and LOGOUT on consecutive
+    // cycles and the sweep, the login is the one that a new login evicts
+    begin
+      int opened;
+      void'(send(0, OP_CLOSE, 600, 3500, -1, -1, ST_CLOSED));
+      drain();
+      opened = send(0, OP_OPEN, 600, 3600);
+      void'(send(0, OP_LOGOUT, 600, 3601, -1, -1, ST_LOGGED_OUT));
+      settle();
+      wait_sweep_end();
+      note($sformatf("M2: OPEN answered %s", status_name(outcome_status[opened])));
+      model.flushed_at[600] = -1000000;
+      wait_cycles(PIN_WINDOW + 8);
+      void'(send(1, OP_READ, 600, 3600, -1, -1, ST_UNKNOWN));
+      drain();
+      wait_cycles(PIN_WINDOW + 8);
+      void'(send(2, OP_OPEN, 601, 3602, -1, -1, ST_OPENED));
+      settle();
+    end
+
+    // every CAM entry in turn: its login closes its exchanges, and a new
+    // login must take that entry, the only one evictable
+    begin
+      int holders [$];
+      for (int handle = 0; handle < HANDLES; handle++)
+        if (model.open_exchanges(handle) > 0)
+          holders.push_back(handle);
+      if (holders.size() != LOGIN_ENTRIES)
+        fail($sformatf("%0d logins hold exchanges, expected every CAM entry pinned", holders.size()));
+      foreach (holders[index]) begin
+        for (int xid = 0; xid < XIDS; xid++)
+          if (model.state[xid] == X_OPEN && model.owner[xid] == holders[index])
+            void'(send(index % 4, OP_CLOSE, holders[index], xid, -1, -1, ST_CLOSED));
+        drain();
+        void'(send((index + 1) % 4, OP_OPEN, 800 + index, 3700 + index, -1, -1, ST_OPENED));
+        drain();
+      end
+      settle();
+      note($sformatf("every CAM entry reused: %0d login fetches", count_login_fetch));
+    end
+
+    // link-down of both links bumps every resident login in one sweep, and
+    // after the first record no lookup of their exchanges is served
+    begin
+      ring_action_t action;
+      longint       aborts;
+      int           flushed;
+      aborts = count_abort;
+      action.kind = 0;
+      action.value = 1;
+      ring_actions.push_back(action);
+      label = ring_write(REG_CONTROL, 32'h3, 0, 0);
+      wait_ring_label(label);
+      wait_aborts(aborts);
+      flushed = 0;
+      for (int xid = 0; xid < XIDS; xid++)
+        if (model.state[xid] == X_FLUSHED) begin
+          void'(send(flushed % 4, OP_READ, owner_of(xid), xid));
+          flushed++;
+        end
+      settle();
+      wait_sweep_end();
+      for (int index = 0; index < LOGIN_ENTRIES; index++)
+        model.flushed_at[800 + index] = -1000000;
+      wait_cycles(PIN_WINDOW + 8);
+      void'(send(0, OP_OPEN, 900, 3800, -1, -1, ST_OPENED));
+      settle();
+      note($sformatf("link-down of both links: %0d exchanges read after the first record", flushed));
+    end
+
     check_counters();
   endtask
 
@@ -2325,6 +2929,50 @@ module xcc_tb;
     end
     settle();
     check_counters();
+
+    // ring flits sent while the ring node sees the core in reset wait in its
+    // buffer and are answered after the reset
+    begin
+      int kept [$];
+      ring_drain();
+      @(posedge core_clk);
+      core_rst_n <= 0;
+      wait_cycles(60);
+      ring_keep = 1;
+      kept.push_back(ring_read(REG_ID, 32'h5843_4301, '1));
+      ring_foreign();
+      kept.push_back(ring_read(REG_STATUS));
+      kept.push_back(ring_write(REG_CONTROL, 32'h0));
+      ring_keep = 0;
+      wait_cycles(400);
+      core_reset_end();
+      wait_initialized();
+      ring_drain();
+      foreach (kept[index])
+        if (!ring_result.exists(kept[index]))
+          fail($sformatf("ring command %0d sent during a core reset was not answered", kept[index]));
+    end
+
+    // core resets of one and of eight cycles at 16 phases of a ring command,
+    // most of the short ones too short for the ring node to see
+    for (int offset = 0; offset < 32; offset += 2) begin
+      void'(ring_read(REG_HITS));
+      while (ring_orders.size() != 0 || ring_tx.size() != 0)
+        @(posedge core_clk);
+      wait_cycles(offset);
+      core_rst_n <= 0;
+      wait_cycles(offset % 8 == 6 ? 8 : 1);
+      core_rst_n <= 1;
+      wait_initialized();
+      label = ring_read(REG_ID, 32'h5843_4301, '1);
+      wait_ring_label(label);
+      ring_drain();
+    end
+    note($sformatf("ring after the short resets: %0d answers", ring_answers));
+    for (int index = 0; index < 40; index++)
+      void'(send(index % 4, OP_OPEN, 90 + index % 3, 300 + index));
+    settle();
+    check_counters();
   endtask
 
   // ==========================================================================
@@ -2372,6 +3020,8 @@ module xcc_tb;
     ring_bad(4, 'h01, 'h40);
     ring_bad(8, 'h02, 'h20);
     ring_bad(2, 'h01, 0);
+    ring_bad(10, 'h02, REG_HITS);
+    ring_bad(12, 'h01, REG_ID);
     for (int index = 0; index < 12; index++) begin
       ring_foreign();
       if (index % 3 == 0)
@@ -2401,6 +3051,53 @@ module xcc_tb;
     void'(send(2, 9, 62, 3335, -1, -1, ST_BAD_OPCODE));
     settle();
     check_counters();
+
+    // STATUS and the counters read while lookups run and three fetches wait
+    begin
+      int     held [$];
+      int     resident [$];
+      longint fetched_before;
+      foreach (xids[index])
+        if (in_host[xids[index]] && is_open(xids[index]) && held.size() < 3)
+          held.push_back(xids[index]);
+        else if (surely_resident(xids[index]))
+          resident.push_back(xids[index]);
+      fetched_before = count_fetch;
+      foreach (held[index]) begin
+        hold_xid[held[index]] = 1;
+        void'(send(index, OP_FRAME, owner_of(held[index]), held[index], -1, -1, ST_FILLED));
+      end
+      wait_fetches(fetched_before + held.size());
+      status_entries_low = held.size();
+      set_gaps(80);
+      ring_live = 1;
+      for (int round = 0; round < 6; round++) begin
+        for (int index = 0; index < 400; index++) begin
+          int xid;
+          xid = resident[rng.range(0, resident.size() - 1)];
+          if (index % 40 == 7)
+            void'(send(index % 4, OP_READ, 63, 3340 + round, -1, -1, ST_UNKNOWN));
+          else
+            void'(send(index % 4, index % 3 == 0 ? OP_READ : OP_FRAME, owner_of(xid), xid));
+        end
+        wait_cycles(20);
+        void'(ring_read(REG_HITS));
+        void'(ring_read(REG_MISSES));
+        void'(ring_order(RING_READ, REG_STATUS, 0, 0, 0, 0, model.holding_logins()));
+        void'(ring_read(REG_ABORTS));
+        void'(ring_read(REG_BUSIES));
+        ring_drain();
+        if (round == 3)
+          foreach (held[index])
+            hold_xid[held[index]] = 0;
+        if (round == 3)
+          status_entries_low = 0;
+      end
+      ring_live = 0;
+      set_gaps(0);
+      settle();
+      note($sformatf("registers read under traffic: %0d answers so far", ring_answers));
+    end
 
     // DR-9: ring reset in the middle of a command's flits
     fill_latency_min = 10;
@@ -2541,7 +3238,7 @@ module xcc_tb;
              count_abort);
     if (model.quarantine_count != 0)
       $display("[%s] %0d exchanges were left unchecked after their first error", test_name, model.quarantine_count);
-    $display("FIGURE cycles %0d", cycle);
+    $display("[%s] run ended at cycle %0d", test_name, cycle);
     if (errors == 0)
       $display("BENCH PASS");
     else begin
@@ -2582,16 +3279,21 @@ module xcc_tb;
       hold_handle[handle] = 0;
       login_fetches_of[handle] = 0;
     end
+    for (int set = 0; set < 128; set++) begin
+      plru_armed[set] = 0;
+      plru_guard[set] = '{-1, -1};
+      plru_victim[set] = -1;
+    end
     ring_rx.length = 0;
     load_logins();
 
     case (test_name)
       "workload":   cycle_limit = 40000;
-      "latency":    cycle_limit = 10000;
+      "latency":    cycle_limit = 40000;
       "misses":     cycle_limit = 120000;
-      "flush":      cycle_limit = 120000;
-      "pinned":     cycle_limit = 60000;
-      "core_reset": cycle_limit = 60000;
+      "flush":      cycle_limit = 200000;
+      "pinned":     cycle_limit = 100000;
+      "core_reset": cycle_limit = 120000;
       "ring":       cycle_limit = 60000;
       default:      cycle_limit = 80000;
     endcase
