@@ -109,6 +109,125 @@ check-floorplan-on:
 	    $(call ORFS_RUN,scripts/check_floorplan.tcl)
 
 # ============================================================================
+# Clock tree, routing and finishing
+# ============================================================================
+
+# Each stage starts from the database of the one before, so a change of the
+# routing settings reruns routing and finishing alone.
+CTS_HOOKS    := flow/cts_prepare.tcl flow/cts_repair.tcl
+FINISH_HOOKS := flow/layer_rc.tcl
+
+$(FLOW_DIR)/cts.done: $(FLOW_DIR)/placed.def $(CTS_HOOKS) $(FLOW_SDC)
+	$(ORFS) clean_cts > /dev/null
+	$(ORFS) cts > $(FLOW_DIR)/cts.log 2>&1 || { tail -30 $(FLOW_DIR)/cts.log; exit 1; }
+	grep -h 'CTS-0901\|^worst slack\|^tns' $(ORFS_DIR)/logs/asap7/xcc/base/4_1_cts.log
+	touch $@
+
+$(FLOW_DIR)/routed.def: $(FLOW_DIR)/cts.done
+	$(ORFS) clean_route > /dev/null
+	$(ORFS) route > $(FLOW_DIR)/route.log 2>&1 || { tail -30 $(FLOW_DIR)/route.log; exit 1; }
+	XCC_ODB=$(CURDIR)/$(RESULTS_DIR)/5_route.odb XCC_DEF=$(CURDIR)/$@ \
+	    $(call ORFS_RUN,flow/export.tcl) > /dev/null
+
+# Fill, the final database with its DEF, netlist and SPEF, and the GDS with
+# the SRAMs as black boxes.
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/routed.def $(FINISH_HOOKS)
+	$(ORFS) clean_finish > /dev/null
+	$(ORFS) finish > $(FLOW_DIR)/finish.log 2>&1 || { tail -30 $(FLOW_DIR)/finish.log; exit 1; }
+	cp $(RESULTS_DIR)/6_final.v $(FLOW_DIR)/final.v
+	cp $(RESULTS_DIR)/6_final.spef $(FLOW_DIR)/final.spef
+	cp $(RESULTS_DIR)/6_final.gds $(FLOW_DIR)/final.gds
+	cp $(RESULTS_DIR)/6_final.def $@
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# One session for each corner: with several loaded, the fast view takes the
+# slow clock-to-output. The constraints are read without port drivers, which
+# a timing model would count into every arc.
+VIEW_CORNERS := slow typ fast
+
+$(FLOW_DIR)/views/xcc.lef: $(FLOW_DIR)/final.def flow/views.tcl
+	mkdir -p $(FLOW_DIR)/views
+	$(foreach corner,$(VIEW_CORNERS),XCC_VIEWS=$(CURDIR)/$(FLOW_DIR)/views XCC_VIEW_CORNER=$(corner) \
+	    $(call ORFS_RUN,flow/views.tcl) > $(FLOW_DIR)/views/$(corner).log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/views/$(corner).log; exit 1; };)
+	cp $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef $(FLOW_DIR)/views/
+	cp constraints/xcc_func.sdc constraints/xcc_shift.sdc constraints/xcc_common.sdc $(FLOW_DIR)/views/
+
+# ============================================================================
+# Checks of the routed design
+# ============================================================================
+
+# Insertion delay and skew at each corner, one session each
+CLOCK_CORNERS := SS TT FF
+
+$(FLOW_DIR)/clock_tree.checked: $(FLOW_DIR)/final.def scripts/clock_tree.tcl
+	$(foreach corner,$(CLOCK_CORNERS),XCC_CORNER=$(corner) XCC_DEF=$(CURDIR)/$< \
+	    XCC_SDC=$(CURDIR)/constraints/xcc_func.sdc $(call ORFS_RUN,scripts/clock_tree.tcl) \
+	    > $(FLOW_DIR)/clock_tree_$(corner).log 2>&1; \
+	    grep -E '^(ok|MISS)' $(FLOW_DIR)/clock_tree_$(corner).log \
+	    && grep -q '^clock_tree: passed' $(FLOW_DIR)/clock_tree_$(corner).log || exit 1;)
+	touch $@
+
+# The same check on other inputs: make check-clock-tree-on DEF=.. CORNER=..
+.PHONY: check-clock-tree-on
+check-clock-tree-on:
+	XCC_CORNER=$(CORNER) XCC_DEF=$(abspath $(DEF)) XCC_SDC=$(CURDIR)/constraints/xcc_func.sdc \
+	    $(call ORFS_RUN,scripts/clock_tree.tcl)
+
+# ============================================================================
+# Netlist simulation
+# ============================================================================
+
+# The kit ships cell models for RVT alone. A run-time copy serves LVT and
+# SLVT under their names, and each flop's output gets 10 ps, so that a flop
+# behind a deeper branch of the zero-delay clock tree does not take the
+# value that a flop ahead of it has just clocked.
+SIM          := poppy
+SIM_DIR      := $(FLOW_DIR)/sim
+CELL_MODELS  := $(foreach kind,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 \
+                  SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020,$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(kind).v)
+SRAM_MODELS  := $(wildcard rtl/models/*.v)
+
+$(SIM_DIR)/cells.v: $(CELL_MODELS)
+	mkdir -p $(SIM_DIR)
+	for vt in R L SL; do \
+	    cat $(CELL_MODELS) | sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" \
+	        -e 's/^\(\s*\)buf (QN, int_fwire_IQN);/\1buf #0.01 (QN, int_fwire_IQN);/'; \
+	done > $@
+
+# One run of a bench on a netlist: $(call SIM_RUN,BENCH,NETLIST,LOG,PLUSARGS)
+SIM_RUN = $(SIM) sim -nospecify --threads $(THREADS) --top $(basename $(notdir $(1))) --seed 1 \
+    $(SIM_DIR)/cells.v $(SRAM_MODELS) $(2) $(1) $(4) > $(3) 2>&1
+
+$(FLOW_DIR)/reset_x.pass: $(FLOW_DIR)/final.def $(SIM_DIR)/cells.v scripts/reset_x_tb.sv
+	$(call SIM_RUN,scripts/reset_x_tb.sv,$(FLOW_DIR)/final.v,$(SIM_DIR)/reset_x.log) \
+	    || { grep -E 'reset_x|rror' $(SIM_DIR)/reset_x.log | head -20; exit 1; }
+	grep 'reset_x:' $(SIM_DIR)/reset_x.log
+	touch $@
+
+# Chain lengths come from the stitching record of the placement.
+chain_lengths = $$(awk '{count[$$1]++} END {for (c in count) printf "+length%d=%d ", c, count[c]}' $(1))
+
+$(FLOW_DIR)/scan_shift.pass: $(FLOW_DIR)/final.def $(SIM_DIR)/cells.v scripts/scan_shift_tb.sv
+	$(call SIM_RUN,scripts/scan_shift_tb.sv,$(FLOW_DIR)/final.v,$(SIM_DIR)/scan_shift.log,$(call chain_lengths,$(ORFS_DIR)/reports/asap7/xcc/base/scan_chains.txt)) \
+	    || { grep -E 'scan_shift|rror' $(SIM_DIR)/scan_shift.log | head -20; exit 1; }
+	grep 'scan_shift:' $(SIM_DIR)/scan_shift.log
+	touch $@
+
+# The same benches on other inputs, for tests/own_checks.sh:
+#   make sim-reset-x-on NETLIST=..
+#   make sim-scan-shift-on NETLIST=.. CHAINS=..
+.PHONY: sim-reset-x-on sim-scan-shift-on
+sim-reset-x-on: $(SIM_DIR)/cells.v
+	$(call SIM_RUN,scripts/reset_x_tb.sv,$(NETLIST),/dev/stdout)
+
+sim-scan-shift-on: $(SIM_DIR)/cells.v
+	$(call SIM_RUN,scripts/scan_shift_tb.sv,$(NETLIST),/dev/stdout,$(call chain_lengths,$(CHAINS)))
+
+# ============================================================================
 # Equivalence
 # ============================================================================
 
