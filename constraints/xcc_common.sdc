@@ -26,7 +26,11 @@ set_clock_uncertainty -hold  8  [get_clocks {core_clk ring_clk}]
 # Drivers and loads
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view leaves the drivers out, since the model would count the
+# clock port's driver into every arc.
+if {![info exists timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ============================================================================

@@ -29,6 +29,7 @@ export CORNER         = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(XCC_MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(XCC_MACRO_LIBS)
+export TYP_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(XCC_MACRO_LIBS)
 
 # The platform sets DONT_USE_CELLS itself, so the flow's make call passes this
 # list in its place. DFFHQx4 has no scan twin.
@@ -38,16 +39,17 @@ export XCC_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 # Floorplan
 # ============================================================================
 
-# Core from the first synthesis at 54% starting utilization, scan flops
-# included, 3:2 taller than wide:
-#   standard cells   7,747.0 um2   (18,724.0 less 10,977.0 of macro views)
-#   scan flops         958.9 um2   (13,153 flops, SDFH 0.0729 um2 over DFFHQN)
+# Core at 54% starting utilization, scan flops included, 3:2 taller than
+# wide, from the synthesis of the RTL at 9e04d05 (57,525 cells, 13,893 flops;
+# the first synthesis, at 8c12132, gave 51,382 cells and a core of 36,750 um2):
+#   standard cells   8,496.7 um2   (19,473.7 less 10,977.0 of macro views)
+#   scan flops       1,012.8 um2   (13,893 flops, SDFH 0.0729 um2 over DFFHQN)
 #   macros          11,139.1 um2   (LEF outlines)
-#   core            19,845.0 / 0.54 = 36,750.0 um2, 156.52 x 234.78 um
-# The core is 2,899 sites by 870 rows (156.546 x 234.9 um), and the die adds
+#   core            20,648.6 / 0.54 = 38,238.1 um2, 159.66 x 239.49 um
+# The core is 2,957 sites by 887 rows (159.678 x 239.49 um), and the die adds
 # 2.052 um at the sides and 3.24 um at top and bottom, 3:2 overall.
-export DIE_AREA  = 0 0 160.65 241.38
-export CORE_AREA = 2.052 3.24 158.598 238.14
+export DIE_AREA  = 0 0 163.782 245.97
+export CORE_AREA = 2.052 3.24 161.730 242.73
 
 export PRE_FLOORPLAN_TCL    = $(XCC_ROOT)/flow/dont_use.tcl
 export POST_FLOORPLAN_TCL   = $(XCC_ROOT)/flow/scan_replace.tcl
@@ -73,6 +75,24 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+export PRE_CTS_TCL            = $(XCC_ROOT)/flow/cts_prepare.tcl
+export POST_CTS_TCL           = $(XCC_ROOT)/flow/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export XCC_FLOW_SDC           = $(XCC_ROOT)/constraints/xcc_common.sdc
+
+# LVT buffers keep the insertion delay under 350 ps at SS. Without a skew
+# bound the tree builder spends skew on timing.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# 10 ps left one input path 0.3 ps short of hold at FF after extraction.
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 0
+
+# ============================================================================
 # Routing
 # ============================================================================
 
@@ -80,7 +100,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # ============================================================================
-# Final report
+# Final report and GDS
 # ============================================================================
 
 export PRE_FINAL_REPORT_TCL = $(XCC_ROOT)/flow/layer_rc.tcl
+
+# The SRAMs have no layout and stand in the GDS as empty cells. The
+# platform's own pattern leaves out the regfile.
+export GDS_ALLOW_EMPTY = fake.*

@@ -29,9 +29,10 @@ proc master_size {master} {
 
 # Macro origins go on 0.432 um in x (sites and M5 tracks) and 0.048 um in y,
 # so that the pins on M4 sit on tracks. x rounds west and y north, which
-# keeps the macros at the east and south edges inside the core.
-proc place_on_grid {name x y orientation} {
-    set x [expr {floor($x / 0.432 + 1e-6) * 0.432}]
+# keeps the macros at the east and south edges inside the core. An offset
+# in x may follow.
+proc place_on_grid {name x y orientation {x_offset 0.0}} {
+    set x [expr {floor($x / 0.432 + 1e-6) * 0.432 + $x_offset}]
     set y [expr {ceil($y / 0.048 - 1e-6) * 0.048}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }
@@ -87,11 +88,17 @@ set east_column [expr {$west_column + $regfile_width + $logic_channel}]
 set west_stack [concat [lrange $data 0 3] [lindex $tags 0]]
 set east_stack [concat [lrange $data 4 7] [lindex $tags 1]]
 
+# On the grid, the east column's pins lie on M5 tracks. The router then
+# reaches every pin of the column by a via from one M5 track, and these
+# short (1,500 markers in one run). Half an M5 pitch puts the pins between
+# tracks, as the mirrored west column's are, and they are reached on M4.
+set off_track 0.024
+
 set slot_top [expr {$core_top - $north_gap}]
 for {set slot 0} {$slot < 5} {incr slot} {
     set y [expr {$slot_top - ($slot + 1) * $regfile_height - $slot * $slot_gap}]
     place_on_grid [lindex $west_stack $slot] $west_column $y MY
-    place_on_grid [lindex $east_stack $slot] $east_column $y R0
+    place_on_grid [lindex $east_stack $slot] $east_column $y R0 $off_track
 }
 
 # ============================================================================

@@ -1,13 +1,11 @@
 # ============================================================================
-# regions.tcl : placement regions for the DMA, miss buffer and rx flops
+# regions.tcl : placement regions for the dma_ and rx flops
 # ============================================================================
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set die   [$block getDieArea]
-
-set miss_pattern {^u_miss[./]}
 
 proc is_flop {inst} {
     return [string match SDFH* [[$inst getMaster] getName]]
@@ -68,11 +66,13 @@ proc make_region {name box members} {
 }
 
 # ============================================================================
-# North-east: miss buffer and dma_ flops
+# North-east: dma_ flops
 # ============================================================================
 
 # Under the dma_ pins and beside the free upper third of the east edge, so
-# that the ECO move of those pins stays short.
+# that the ECO move of those pins stays short. The miss buffer's own 5,447
+# flops are left to the placer: fenced in here with them, they asked for
+# 120,000 more tracks than global routing had.
 
 set top_of_directory [$core yMin]
 foreach inst [$block getInsts] {
@@ -83,11 +83,6 @@ foreach inst [$block getInsts] {
 set north_east [list [expr {[$die xMax] / 2}] [expr {$top_of_directory + 2 * $dbu}] [$core xMax] [$core yMax]]
 
 set members {}
-foreach inst [$block getInsts] {
-    if {[is_flop $inst] && [regexp $miss_pattern [$inst getName]]} {
-        lappend members $inst
-    }
-}
 foreach bterm [$block getBTerms] {
     if {[string match dma_* [$bterm getName]]} {
         lappend members {*}[flops_at_port $bterm]

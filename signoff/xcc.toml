@@ -6,6 +6,15 @@ include = "signoff/xcc.limits.toml"
 design  = "design.json"
 
 # ----------------------------------------------------------------------------
+# Built files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/synth/xcc.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
@@ -63,3 +72,15 @@ reason = "each domain's registered reset, seen by the other domain through a two
 scheme = "qualified"
 from   = ["*cmd_write*", "*cmd_addr*", "*cmd_wdata*", "*ans_code*", "*ans_rdata*"]
 reason = "command and answer words held stable while the toggles differ and read only after the synchronized toggle"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["rx0_req_data[0]", "rx0_req_data[1]", "rx0_req_data[2]", "rx0_req_data[3]", "rx0_req_data[4]",
+          "rx1_req_data[0]", "rx1_req_data[1]", "rx1_req_data[2]", "rx1_req_data[3]", "rx1_req_data[4]",
+          "tx0_req_data[0]", "tx0_req_data[1]", "tx0_req_data[2]", "tx0_req_data[3]", "tx0_req_data[4]",
+          "tx1_req_data[0]", "tx1_req_data[1]", "tx1_req_data[2]", "tx1_req_data[3]", "tx1_req_data[4]"]
+reason = "bits 4:0 of the request word are reserved and ignored (Ameiva-XCC context cache: interface, section 3.1)"
