@@ -697,3 +697,11 @@ M9 straps are the block's supply pins. M7 carries no supply, so signals use
 M1 to M7. The SRAM supply pins on M4 are joined from the M5 straps. The vias
 between M6 and M7 and between M8 and M9 are given a wider cut pitch than the
 default, which breaks the kit's cut spacing.
+
+11. Revision status
+===================
+
+The RTL is frozen at commit 9e04d05, after the first full pass through
+layout and sign-off called for no further change. From then on, an RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit message.

@@ -1,5 +1,9 @@
 run,date,commit or state,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cells,area um2,note
+sizing-first-synthesis,2026-12-20,8c12132,synthesis at 8 16 and 24 entries,-0.632,,,,,51382,18724,51382 cells at 16 entries (41668 at 8 and 62024 at 24): 16 kept; slack is the synthesis estimate
 001-flow-first-placement,2026-12-20,8c12132 with the flow uncommitted,detailed placement,-0.517,-565.6,0.026,0.099,,63197,20815,barred cells set before the floorplan's repair; no setup repair after placement; hold at SS with ideal clocks
 002-placement-repair,2026-12-20,8c12132 with the flow uncommitted,detailed placement and setup repair,-0.255,-226.8,0.025,0.098,,63599,20851,RTL logic depth of 40 levels in u_login counts; hold at SS with ideal clocks
 003-equivalence-reset,2026-12-20,8c12132 with the flow uncommitted,equivalence of the placed netlist,,,,,,,,resets named and golden_x dont_care: inconclusive after 17 min before; equivalent in 35 s after
 004-early-signoff,2026-12-20,8c12132 with the flow uncommitted,early sign-off of the placed DEF,,,,,,63599,20851,fails without [[mode]] entries for func and shift; partial with all five early checks passing once they are listed
+005-route-congestion,2026-12-20,8c12132 with the flow uncommitted,detailed route (stopped),-0.220,-175.1,0.001,524,1999,,21459,north-east region of 5447 flops overflowed global route by 122139 tracks; 578 flops left in it; east regfile pins on M5 tracks shorted in detailed route
+006-first-signoff,2026-12-20,42d8706 with the flow uncommitted,sign-off,0.037,0.0,-0.007,706,207,70372,21988,first whole sign-off: hold and clock slew from SRAM pins on flop leaves; grid stack M6 width and V7 enclosure; 20 reserved request bits unread
+ci-dry-run-744166b,2026-12-20,744166b on a clean clone,detailed placement and setup repair,0.0275,0.0,0.0209,,,64876,21407,the CI test command: bench with coverage and mutants; placement; floorplan check; equivalence; early sign-off; flow checks; 6 of 6 passed in 15.5 min; hold at SS with ideal clocks
