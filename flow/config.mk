@@ -74,6 +74,10 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Slew repair aims 10% under Liberty's limit: without a margin, four pins of
+# one flop's net came out 2 ps over the 320 ps limit at SS after extraction.
+export SLEW_MARGIN = 10
+
 # ============================================================================
 # Clock tree
 # ============================================================================
