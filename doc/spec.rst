@@ -694,9 +694,12 @@ region along the west edge, with no logic between pin and flop.
 
 M1 and M2 carry the rails, M5 and M6 the straps, and M8 and M9 a mesh whose
 M9 straps are the block's supply pins. M7 carries no supply, so signals use
-M1 to M7. The SRAM supply pins on M4 are joined from the M5 straps. The vias
-between M6 and M7 and between M8 and M9 are given a wider cut pitch than the
-default, which breaks the kit's cut spacing.
+M1 to M7. The SRAM supply pins on M4 are joined from the M5 straps. The via
+stacks from M5 to M8 are limited to six rows of cuts, which keeps their M6
+landing under the kit's maximum M6 width, and the vias between M8 and M9
+have a wider cut pitch than the default, which breaks the kit's cut spacing.
+The M8 and M9 straps come every 10.8 um, which holds the static drop to
+1.86% (run 009).
 
 11. Revision status
 ===================

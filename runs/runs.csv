@@ -6,5 +6,8 @@ sizing-first-synthesis,2026-12-20,8c12132,synthesis at 8 16 and 24 entries,-0.63
 004-early-signoff,2026-12-20,8c12132 with the flow uncommitted,early sign-off of the placed DEF,,,,,,63599,20851,fails without [[mode]] entries for func and shift; partial with all five early checks passing once they are listed
 005-route-congestion,2026-12-20,8c12132 with the flow uncommitted,detailed route (stopped),-0.220,-175.1,0.001,524,1999,,21459,north-east region of 5447 flops overflowed global route by 122139 tracks; 578 flops left in it; east regfile pins on M5 tracks shorted in detailed route
 006-first-signoff,2026-12-20,42d8706 with the flow uncommitted,sign-off,0.037,0.0,-0.007,706,207,70372,21988,first whole sign-off: hold and clock slew from SRAM pins on flop leaves; grid stack M6 width and V7 enclosure; 20 reserved request bits unread
+007-grid-drop-and-ports,2026-12-20,9e04d05 with the flow uncommitted,sign-off,0.0335,0.0,-0.0003,744,0,69790,21712,M1 failed only the drop (3.27%) after the grid stacks were cut to six rows; M8 and M9 at 10.8 um gave 1.85%; M2 then lost one port buffer and missed hold by 0.3 ps at FF; port buffers kept and hold margin 15 ps
 ci-dry-run-744166b,2026-12-20,744166b on a clean clone,detailed placement and setup repair,0.0275,0.0,0.0209,,,64876,21407,the CI test command: bench with coverage and mutants; placement; floorplan check; equivalence; early sign-off; flow checks; 6 of 6 passed in 15.5 min; hold at SS with ideal clocks
 008-signoff-9e04d05,2026-12-20,9e04d05 RTL with the flow of 744166b,sign-off,0.0738,0.0,0.0024,0,0,70082,21777,whole sign-off: all checks pass but slew at SS (4 pins 0.3221 against 0.32 ns) and the run record (no --record); drop 1.85%
+009-slew-margin-signoff,2026-12-20,9e04d05 RTL with the flow of 744166b and SLEW_MARGIN 10,sign-off with --record,0.0337,0.0,0.0086,1122,0,72315,21945,SLEW_MARGIN 10 cleared the 4 slew pins; every check passes; the run fails only on signoff/pending rows for the slew items and the record that nothing fails under any more; drop 1.86%
+ci-dry-run-slew-margin,2026-12-20,the flow of run 009 on a clean clone,detailed placement and setup repair,0.0291,0.0,0.0208,,,64690,,the CI test command with SLEW_MARGIN 10: 6 of 6 passed in 12.8 min; hold at SS with ideal clocks
