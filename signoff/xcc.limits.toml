@@ -75,3 +75,11 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"       # FIGURE hit_latency_cycles: request accepted to response valid, no contention
 max = 7
+
+# Outline at 54% starting utilization, 3:2 taller than wide: a die of
+# 163.782 x 245.97 um from the synthesis of the frozen RTL, scan flops and
+# macros included
+
+[[goal]]
+figure = "die_area_um2"
+max = 40286
