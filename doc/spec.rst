@@ -600,7 +600,8 @@ Directory jobs for misses alternate with the sweep's records.
 
 ``OUTSTANDING_MISSES`` was set from the first synthesis of the complete RTL
 (commit 8c12132), run at 8, 16 and 24 entries at the slow corner. The
-counts include the 13 macros and the clock gates.
+counts include the 13 macros and the clock gates (138 at 16 entries), which
+are not counted as registers.
 
 ==================== ========== ========== ======================================
 OUTSTANDING_MISSES   Cells      Registers  Run
@@ -612,26 +613,81 @@ OUTSTANDING_MISSES   Cells      Registers  Run
 8                    46,430     11,413     synthesis of 9e04d05
 ==================== ========== ========== ======================================
 
+The hierarchical synthesis of 8c12132 and 9e04d05 gives every count of this
+table again. It uses the settings of the synthesis script and the current
+constraints for both commits, since 8c12132 predates the constraint files.
+
 Sixteen entries came nearest to 50,000 cells, so the planned value stands.
 Each step of eight entries adds about 10,000 cells, mostly miss entries and
 their two parking slots each. The timing work and the exchange-order fixes
-that followed added about 6,100 cells (12%), so at 9e04d05 eight entries
-would come nearer to 50,000. The value was not changed, because it sets the
-miss rate that the block sustains (section 9.3) and the plan's figure is 16.
-The flops divide between the units as follows, at 9e04d05.
+that followed added 6,143 cells (12%) and 740 flops, so at 9e04d05 eight
+entries would come nearer to 50,000. The value was not changed, because it
+sets the miss rate that the block sustains (section 9.3) and the plan's
+figure is 16.
 
-============================================ =======
-Unit                                         Flops
-============================================ =======
-miss buffer (entries, 32 parking slots with   6,032
-their exchange chain, fill buffer, evict
-queue)
-login CAM                                     3,101
-exchange pipeline (stage registers, dirty     1,955
-and pseudo-LRU bits)
-ports, arbiter, directory, flush, registers   2,805
-and ring node
-============================================ =======
+The hierarchical synthesis keeps each instance of the top level as a module
+but still optimizes the logic across the unit borders, so its totals equal
+those of the flat runs. The table gives the cells and flops of each unit at
+16 entries, as counted by ``tools/size_by_unit.tcl``. The top-level row holds
+logic that was merged across unit borders and belongs to no single unit.
+
+=============================== ====== ====== ====== ====== ====== ======
+Unit                            8c12132       9e04d05       Growth
+------------------------------- ------------- ------------- -------------
+\                                Cells  Flops  Cells  Flops  Cells  Flops
+=============================== ====== ====== ====== ====== ====== ======
+miss buffer (``u_miss``)        16,919  5,447 21,985  6,032 +5,066   +585
+login CAM (``u_login``)         12,642  2,973 14,862  3,101 +2,220   +128
+exchange pipeline (``u_xpipe``)  8,083  1,953  8,447  1,955   +364     +2
+directory (``u_dir``)            1,395    306  1,766    311   +371     +5
+flush (``u_flush``)              1,734    477  1,875    474   +141     -3
+arbiter (``u_arb``)                735    107    808    126    +73    +19
+registers (``u_csr``)              794    186    800    190     +6     +4
+ring node (``u_ring``)             614    142    604    142    -10      0
+four ports (``u_port_*``)        1,777  1,552  1,790  1,552    +13      0
+crossings (``u_sync``)              15      8     15      8      0      0
+top level                        6,674      2  4,573      2 -2,101      0
+total                           51,382 13,153 57,525 13,893 +6,143   +740
+=============================== ====== ====== ====== ====== ====== ======
+
+Nearly all of the growth lies in the miss buffer and the login CAM. The
+miss buffer gained 585 flops. Of these, 448 hold the exchange chain that
+keeps the lookups of one exchange in arrival order across queues: a held,
+a tail and a previous-valid bit, a 6-bit previous slot and a 5-bit queue
+number for each of the 32 parking slots. The chain target found in S3 takes
+24 more. The directory request is now held in a register (58 flops), the
+key, login and victim compares are made in S3 and registered (3 flops per
+entry), and fill beats are judged one cycle after capture (8 flops). The
+evict queue, which now shifts toward its head, has one flop fewer. The added
+cells are the logic of these registers, such as the 32 exchange ID compares
+of the chain, and the S4 decision, which now forms every outcome before the
+late length check selects one.
+
+The login CAM gained 128 flops, the zero flags of the in-use and open counts
+of its 64 entries, from which the victim search now starts. Its added cells
+are the second neighbour of every count, so that a late increment or
+decrement only selects, and the live check, which tells the directory
+whether a generation is current and free of a pending bump.
+
+The smaller units grew mostly with their timing registers. The arbiter keeps
+copies of the set and writer bit of the operations in S2 and S3 and a
+registered count of directory pushes in flight (19 flops). The directory
+registers its compare results with the read record (5 flops). The exchange
+pipeline registers the four dirty bits of the set in S3 (4 flops) and no
+longer keeps the writer bit of S2 and S3, which the set guard read before.
+The register unit holds its four event pulses in flops before they count.
+The abort queue of the flush unit shifts toward its head, which drops its
+two 2-bit pointers for one valid flop. The ports form ``req_ready`` for both
+outcomes of the pop. The victim key of each miss entry (208 flops) and the
+previous generation of each login entry (448 flops) were present at 8c12132
+and add nothing to the growth.
+
+The top level lost 2,101 cells of merged logic, so the growth of a single
+unit is known only within that amount. With each unit built in place and
+nothing optimized across its ports, the block comes to 52,421 and 59,756
+cells, and keeps 117 and 119 flops that the flat runs remove. The growth is
+then 4,397 cells in the miss buffer, 2,536 in the login CAM, 238 in the
+exchange pipeline and at most 76 in each other unit.
 
 10. Floorplan
 =============
