@@ -60,7 +60,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # LEFs and folders.
 ORFS_RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_SCRIPT=$(CURDIR)/$(1)
 
-FLOORPLAN_HOOKS := flow/dont_use.tcl flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl
+FLOORPLAN_HOOKS := flow/dont_use.tcl flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl \
+                   flow/pdn_release.tcl flow/fastroute.tcl
 PLACE_HOOKS     := flow/scan_stitch.tcl flow/place_repair.tcl
 
 $(FLOW_DIR)/floorplan.def: $(SYNTH_DIR)/xcc.v $(FLOW_SDC) flow/config.mk $(FLOORPLAN_HOOKS)
@@ -146,11 +147,13 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/routed.def $(FINISH_HOOKS)
 # One session for each corner: with several loaded, the fast view takes the
 # slow clock-to-output. The constraints are read without port drivers, which
 # a timing model would count into every arc.
-VIEW_CORNERS := slow typ fast
+VIEW_CORNERS := SS TT FF
 
 $(FLOW_DIR)/views/xcc.lef: $(FLOW_DIR)/final.def flow/views.tcl
 	mkdir -p $(FLOW_DIR)/views
-	$(foreach corner,$(VIEW_CORNERS),XCC_VIEWS=$(CURDIR)/$(FLOW_DIR)/views XCC_VIEW_CORNER=$(corner) \
+	$(foreach corner,$(VIEW_CORNERS),XCC_VIEW_CORNER=$(corner) XCC_VIEWS=$(CURDIR)/$(FLOW_DIR)/views \
+	    XCC_VIEW_ODB=$(CURDIR)/$(RESULTS_DIR)/6_final.odb XCC_VIEW_SDC=$(CURDIR)/constraints/xcc_func.sdc \
+	    XCC_VIEW_SPEF=$(CURDIR)/$(RESULTS_DIR)/6_final.spef \
 	    $(call ORFS_RUN,flow/views.tcl) > $(FLOW_DIR)/views/$(corner).log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/views/$(corner).log; exit 1; };)
 	cp $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef $(FLOW_DIR)/views/
@@ -250,3 +253,177 @@ $(FLOW_DIR)/equiv.pass: $(FLOW_DIR)/placed.def $(SYNTH_DIR)/ref.v tools/equiv.ya
 	touch $@
 
 comma := ,
+
+# ============================================================================
+# ECO revision
+# ============================================================================
+
+# The ECO reads the base's routed database and builds its own in a work
+# folder of its own, one database per step: pins, port buffers and repair,
+# reroute of the changed nets and fill. The stock flow's last steps then
+# write its final database, netlist, SPEF and GDS.
+ECO_DIR         := build/eco
+ECO_ORFS_DIR    := $(ECO_DIR)/orfs
+ECO_RESULTS_DIR := $(ECO_ORFS_DIR)/results/asap7/xcc/base
+ECO_SDC         := constraints/xcc_eco_func.sdc
+ECO_SETUP_MARGIN := 5
+ECO_HOLD_MARGIN  := 10
+
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_ORFS_DIR) \
+    OPENROAD_EXE=$(shell command -v $(PNR)) NUM_CORES=$(THREADS) \
+    DONT_USE_CELLS='$$(XCC_DONT_USE_CELLS)'
+
+ORFS_ECO_RUN = $(ORFS_ECO) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_SCRIPT=$(CURDIR)/$(1)
+
+ECO_STEP_ENV = XCC_ECO_SDC=$(CURDIR)/$(ECO_SDC) XCC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+    XCC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
+$(ECO_RESULTS_DIR)/eco_1_pins.odb: $(FLOW_DIR)/final.def flow/eco_pins.tcl
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_RESULTS_DIR)
+	XCC_BASE_ODB=$(CURDIR)/$(RESULTS_DIR)/6_final.odb XCC_ECO_ODB=$(CURDIR)/$@ \
+	    XCC_ECO_NETS=$(CURDIR)/$(ECO_RESULTS_DIR)/eco_1_nets.txt \
+	    $(call ORFS_ECO_RUN,flow/eco_pins.tcl) > $(ECO_DIR)/eco_pins.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/eco_pins.log; exit 1; }
+	grep -h 'FLW-0951' $(ECO_DIR)/eco_pins.log
+
+$(ECO_RESULTS_DIR)/eco_2_place.odb: $(ECO_RESULTS_DIR)/eco_1_pins.odb flow/eco_place.tcl $(ECO_SDC) \
+                                  scripts/spef_without.py
+	$(ECO_STEP_ENV) XCC_ECO_IN=$(CURDIR)/$< XCC_ECO_ODB=$(CURDIR)/$@ \
+	    XCC_ECO_NETS=$(CURDIR)/$(ECO_RESULTS_DIR)/eco_2_nets.txt \
+	    XCC_ECO_SDC_OUT=$(CURDIR)/$(ECO_RESULTS_DIR)/5_route.sdc \
+	    XCC_BASE_SPEF=$(CURDIR)/$(FLOW_DIR)/final.spef XCC_ECO_SPEF=$(CURDIR)/$(ECO_RESULTS_DIR)/eco_2_base.spef \
+	    XCC_ECO_TOUCHED=$(CURDIR)/$(ECO_RESULTS_DIR)/eco_2_touched.txt \
+	    $(call ORFS_ECO_RUN,flow/eco_place.tcl) > $(ECO_DIR)/eco_place.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/eco_place.log; exit 1; }
+	grep -h 'FLW-0953\|FLW-0954\|^worst slack\|^tns' $(ECO_DIR)/eco_place.log
+
+$(ECO_RESULTS_DIR)/5_route.odb: $(ECO_RESULTS_DIR)/eco_2_place.odb flow/eco_route.tcl
+	XCC_ECO_IN=$(CURDIR)/$< XCC_ECO_ODB=$(CURDIR)/$@ \
+	    XCC_ECO_GRT_ODB=$(CURDIR)/$(ECO_RESULTS_DIR)/eco_3_grt.odb \
+	    XCC_ECO_NETS="$(CURDIR)/$(ECO_RESULTS_DIR)/eco_1_nets.txt $(CURDIR)/$(ECO_RESULTS_DIR)/eco_2_nets.txt" \
+	    $(call ORFS_ECO_RUN,flow/eco_route.tcl) > $(ECO_DIR)/eco_route.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/eco_route.log; exit 1; }
+	grep -h 'FLW-0962\|GRT-9010\|GRT-9011\|DRT-0199\|Number of violations' $(ECO_DIR)/eco_route.log | tail -5
+
+# The stock flow's fill, final report and GDS merge on the ECO's routed
+# database, by their step targets, so that nothing before them is remade.
+$(ECO_DIR)/final.def: $(ECO_RESULTS_DIR)/5_route.odb $(FINISH_HOOKS)
+	$(ORFS_ECO) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(ECO_DIR)/finish.log 2>&1 \
+	    || { tail -30 $(ECO_DIR)/finish.log; exit 1; }
+	$(ORFS_ECO) do-gds >> $(ECO_DIR)/finish.log 2>&1 || { tail -30 $(ECO_DIR)/finish.log; exit 1; }
+	cp $(ECO_RESULTS_DIR)/6_final.v $(ECO_DIR)/final.v
+	cp $(ECO_RESULTS_DIR)/6_final.spef $(ECO_DIR)/final.spef
+	cp $(ECO_RESULTS_DIR)/6_final.gds $(ECO_DIR)/final.gds
+	cp $(ECO_RESULTS_DIR)/6_final.def $@
+
+# Receive budget of the ECO's constraints, which sign-off holds only to the
+# base's limit: make check-eco-budget-on DEF=.. SDC=..
+.PHONY: check-eco-budget-on
+check-eco-budget-on:
+	XCC_DEF=$(abspath $(DEF)) XCC_SDC=$(abspath $(SDC)) $(call ORFS_RUN,scripts/check_eco_budget.tcl)
+
+# ============================================================================
+# Size by unit
+# ============================================================================
+
+# Cells and flops by unit: make size-by-unit [SIZE_DIR=..] [RTL_FILES=..]
+SIZE_DIR ?= build/size/units
+.PHONY: size-by-unit
+size-by-unit: tools/size_by_unit.tcl $(RTL_FILES) $(FLOW_SDC)
+	rm -rf $(SIZE_DIR)
+	mkdir -p $(SIZE_DIR)
+	$(SYNTH) tools/size_by_unit.tcl $(SIZE_DIR) $(FLOW_SDC) $(RTL_FILES) \
+	    > $(SIZE_DIR)/synth.log 2>&1 || { tail -5 $(SIZE_DIR)/synth.log; exit 1; }
+	cat $(SIZE_DIR)/units.txt
+
+# ============================================================================
+# Hand-off folders of both revisions
+# ============================================================================
+
+# Each revision's views go to a folder of their own. The SPEF of each corner
+# is the sign-off command's extraction, and the Liberty of that corner is
+# written from it. The kit has one set of extraction rules, so the three
+# SPEF files hold the same parasitics.
+HANDOFF_DIR := build/handoff
+BASE_SDC    := constraints/xcc_func.sdc constraints/xcc_shift.sdc constraints/xcc_common.sdc
+ECO_SDCS    := constraints/xcc_eco_func.sdc constraints/xcc_eco_shift.sdc $(BASE_SDC)
+
+# A project script in the stock flow's setting, logged in a work folder of
+# the hand-off: $(call HANDOFF_RUN,SCRIPT,LOG_NAME)
+HANDOFF_RUN = $(ORFS) WORK_HOME=$(CURDIR)/$(HANDOFF_DIR)/work run RUN_LOG_NAME_STEM=$(2) RUN_SCRIPT=$(CURDIR)/$(1)
+
+# $(call handoff_spef,NAME,SIGNOFF_CONFIG)
+define handoff_spef
+	mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/logs
+	signoff run $(2) --only parasitics -j $(THREADS) --out $(HANDOFF_DIR)/signoff_$(1) \
+	    > $(HANDOFF_DIR)/logs/$(1)_parasitics.log 2>&1 || { tail -5 $(HANDOFF_DIR)/logs/$(1)_parasitics.log; exit 1; }
+	grep -h '^PASS  parasitics' $(HANDOFF_DIR)/logs/$(1)_parasitics.log
+	$(foreach corner,$(VIEW_CORNERS),cp $(HANDOFF_DIR)/signoff_$(1)/parasitics/$(corner).spef $(HANDOFF_DIR)/$(1)/xcc_$(corner).spef;)
+endef
+
+# $(call handoff_views,NAME,BUILD_DIR,ODB,FUNC_SDC,SDC_FILES)
+define handoff_views
+	mkdir -p $(HANDOFF_DIR)/$(1)/constraints
+	$(foreach corner,$(VIEW_CORNERS),XCC_VIEW_CORNER=$(corner) XCC_VIEWS=$(CURDIR)/$(HANDOFF_DIR)/$(1) \
+	    XCC_VIEW_ODB=$(CURDIR)/$(3) XCC_VIEW_SDC=$(CURDIR)/$(4) \
+	    XCC_VIEW_SPEF=$(CURDIR)/$(HANDOFF_DIR)/$(1)/xcc_$(corner).spef \
+	    $(call HANDOFF_RUN,flow/views.tcl,$(1)_views_$(corner)) > $(HANDOFF_DIR)/logs/$(1)_views_$(corner).log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/logs/$(1)_views_$(corner).log; exit 1; };)
+	cp $(2)/final.gds $(HANDOFF_DIR)/$(1)/xcc.gds
+	cp $(2)/final.v $(HANDOFF_DIR)/$(1)/xcc.v
+	cp $(5) $(HANDOFF_DIR)/$(1)/constraints/
+	python3 scripts/pin_file.py $(2)/final.def $(HANDOFF_DIR)/$(1)/xcc_pins.tsv
+	cd $(HANDOFF_DIR)/$(1) && sha256sum xcc.gds xcc.lef xcc.v xcc_*.lib xcc_*.spef xcc_pins.tsv constraints/*.sdc > xcc.sha256
+endef
+
+$(HANDOFF_DIR)/xcc/xcc_SS.spef: $(FLOW_DIR)/final.def signoff/xcc.toml
+	$(call handoff_spef,xcc,signoff/xcc.toml)
+
+$(HANDOFF_DIR)/xcc_eco/xcc_SS.spef: $(ECO_DIR)/final.def signoff/xcc_eco.toml
+	$(call handoff_spef,xcc_eco,signoff/xcc_eco.toml)
+
+$(HANDOFF_DIR)/xcc/xcc.sha256: $(HANDOFF_DIR)/xcc/xcc_SS.spef flow/views.tcl scripts/pin_file.py $(BASE_SDC)
+	$(call handoff_views,xcc,$(FLOW_DIR),$(RESULTS_DIR)/6_final.odb,constraints/xcc_func.sdc,$(BASE_SDC))
+
+$(HANDOFF_DIR)/xcc_eco/xcc.sha256: $(HANDOFF_DIR)/xcc_eco/xcc_SS.spef flow/views.tcl scripts/pin_file.py $(ECO_SDCS)
+	$(call handoff_views,xcc_eco,$(ECO_DIR),$(ECO_RESULTS_DIR)/6_final.odb,constraints/xcc_eco_func.sdc,$(ECO_SDCS))
+
+.PHONY: handoff check-handoff check-handoff-timing-on
+handoff: $(HANDOFF_DIR)/xcc/xcc.sha256 $(HANDOFF_DIR)/xcc_eco/xcc.sha256
+
+# Read-back: the router reads each LEF, and the timer each Liberty against
+# the netlist and SPEF of its corner, on one input and two output paths.
+# Every check runs even when one before it fails.
+HANDOFF_PORTS         := rx in rx0_req_data[5] dma out dma_mreq_valid tx out tx0_rsp_valid
+HANDOFF_CHECK_CORNERS := $(VIEW_CORNERS)
+
+# $(call handoff_timing,NAME,FUNC_SDC), within the read-back's shell
+handoff_timing = $(MAKE) -s check-handoff-timing-on HANDOFF=$(HANDOFF_DIR)/$(1) SDC=$(2) \
+    READBACK=$(HANDOFF_DIR)/readback/$(1) > $(HANDOFF_DIR)/logs/readback_$(1).log 2>&1 \
+    || { echo "MISS  $(1): a timing session failed, see $(HANDOFF_DIR)/logs/readback_$(1).log"; status=1; }
+
+check-handoff: handoff scripts/check_handoff.tcl scripts/check_handoff.py
+	rm -rf $(HANDOFF_DIR)/readback
+	{ status=0; \
+	  $(call handoff_timing,xcc,constraints/xcc_func.sdc); \
+	  $(call handoff_timing,xcc_eco,constraints/xcc_eco_func.sdc); \
+	  echo "== xcc: LEF against $(FLOW_DIR)/final.def"; \
+	  python3 scripts/check_handoff.py lef $(FLOW_DIR)/final.def $(HANDOFF_DIR)/readback/xcc/model_SS/lef_pins.txt || status=1; \
+	  echo "== xcc_eco: LEF against $(ECO_DIR)/final.def"; \
+	  python3 scripts/check_handoff.py lef $(ECO_DIR)/final.def $(HANDOFF_DIR)/readback/xcc_eco/model_SS/lef_pins.txt || status=1; \
+	  echo "== xcc: Liberty against the flat netlist"; \
+	  python3 scripts/check_handoff.py arcs $(HANDOFF_DIR)/readback/xcc $(HANDOFF_CHECK_CORNERS) || status=1; \
+	  echo "== xcc_eco: Liberty against the flat netlist"; \
+	  python3 scripts/check_handoff.py arcs $(HANDOFF_DIR)/readback/xcc_eco $(HANDOFF_CHECK_CORNERS) || status=1; \
+	  echo "== pin files, xcc against xcc_eco"; \
+	  python3 scripts/check_handoff.py pins $(HANDOFF_DIR)/xcc/xcc_pins.tsv $(HANDOFF_DIR)/xcc_eco/xcc_pins.tsv || status=1; \
+	  exit $$status; } | tee $(HANDOFF_DIR)/readback.txt
+
+# The timing sessions of one folder, for the read-back and its tests:
+#   make check-handoff-timing-on HANDOFF=.. SDC=.. READBACK=.. [HANDOFF_CHECK_CORNERS=SS]
+check-handoff-timing-on:
+	$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(foreach side,flat model,XCC_CHECK_SIDE=$(side) XCC_CHECK_CORNER=$(corner) \
+	    XCC_CHECK_DIR=$(abspath $(HANDOFF)) XCC_CHECK_SDC=$(SDC) XCC_CHECK_OUT=$(abspath $(READBACK))/$(side)_$(corner) \
+	    XCC_CHECK_PORTS='$(HANDOFF_PORTS)' $(call HANDOFF_RUN,scripts/check_handoff.tcl,check_handoff) || exit 1;))
