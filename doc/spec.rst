@@ -720,9 +720,14 @@ the east edge, flush with the south edge, pins facing west, with a channel
 between them. The ten regfiles form two facing columns of five in the
 centre, pins toward a logic channel that holds S3 to S6. The west column is
 mirrored. Each column has a tag regfile at its south end and two ways of
-data above it, each way's two regfiles as neighbours. The login SRAM sits
-under the south end of the channel, pins west. Every macro has a 2 um halo,
-which leaves room for the hold buffers on its pins.
+data above it, each way's two regfiles as neighbours. The regfiles of a
+column stand 3.5 um apart and the column ends 4 um under the top of the
+core, so it is 182 um tall. The macros block M1 to M4, so these gaps are the
+only places where M2 and M4 cross a column. The login SRAM sits under the
+south end of the channel, pins west. Every macro has a 2 um halo, which
+leaves room for the hold buffers on its pins. The rows stop 2 um above and
+below a macro and 3 um beside it, which leaves the gcells at a column's
+side to the wires that change layer there.
 
 10.3 Pins and regions
 ---------------------
@@ -741,21 +746,37 @@ clocks, resets  south, centre                          M5
 
 The upper third of the east edge carries no pin and no supply metal on M4 or
 M6, so that a later revision can move the ``dma_`` bus there. The ``dma_``
-flops sit in a placement region in the north-east, under their pins and
-beside that free stretch. The flops that take ``rx`` requests sit in a
-region along the west edge, with no logic between pin and flop.
+flops sit in a placement region in the north-east, an L of two 16 um bands
+under their pins on the north edge and beside that free stretch of the east
+edge. The placer and the legalizer keep every other cell out of a region, so
+the region is held to what its flops need. The flops that take ``rx``
+requests sit in an 8 um region along the west edge, with no logic between
+pin and flop.
 
 10.4 Power grid
 ---------------
 
 M1 and M2 carry the rails, M5 and M6 the straps, and M8 and M9 a mesh whose
 M9 straps are the block's supply pins. M7 carries no supply, so signals use
-M1 to M7. The SRAM supply pins on M4 are joined from the M5 straps. The via
-stacks from M5 to M8 are limited to six rows of cuts, which keeps their M6
+M1 to M7. The SRAM supply pins on M4 are joined from the M5 straps. No M6
+strap runs over a macro or its halo, because M6 is the only horizontal
+signal layer that crosses a macro. The via stacks from M5 to M8 are limited to six rows of cuts, which keeps their M6
 landing under the kit's maximum M6 width, and the vias between M8 and M9
 have a wider cut pitch than the default, which breaks the kit's cut spacing.
 The M8 and M9 straps come every 10.8 um, which holds the static drop to
 1.86% (run 009).
+
+10.5 Routing
+------------
+
+Signals are routed on M2 to M7, and clocks on M4 to M7. Global routing
+keeps a quarter of the capacity of M2 to M5 and M7 for the detailed router,
+as the kit's flow does, and a fifth of M6. No cell or macro pin lies on M6,
+and over the macros it is the only horizontal layer. The outline of the
+north-east region, the gaps in the regfile columns, the rows 3 um beside
+the macros and the M6 straps taken off the macros come from the global
+routes of run 010, which overflowed over the west directory SRAM and the
+east regfile column before them.
 
 11. Revision status
 ===================

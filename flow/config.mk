@@ -57,10 +57,14 @@ export IO_CONSTRAINTS       = $(XCC_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL  = $(XCC_ROOT)/flow/macros.tcl
 export POST_MACRO_PLACE_TCL = $(XCC_ROOT)/flow/regions.tcl
 export PDN_TCL              = $(XCC_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL         = $(XCC_ROOT)/flow/pdn_release.tcl
+export FASTROUTE_TCL        = $(XCC_ROOT)/flow/fastroute.tcl
 
-# rows stop 2 um short of every macro
+# Rows stop 2 um above and below every macro and 3 um beside it. The extra
+# micron beside a column leaves its gcells at the macro's edge to the wires
+# that change layer there, which ran over capacity at 2 um (run 010).
 export MACRO_PLACE_HALO  = 2 2
-export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_X = 3
 export MACRO_ROWS_HALO_Y = 2
 
 # ============================================================================

@@ -52,12 +52,16 @@ proc flops_at_port {bterm} {
     return $found
 }
 
-# inclusive region: members stay inside, others may enter
-proc make_region {name box members} {
+# Members stay inside the boxes. The placer and the legalizer also keep
+# every other cell out of them, so the boxes are held to bands that the
+# members fill.
+proc make_region {name boxes members} {
     set block  [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region {*}$box
+    foreach box $boxes {
+        odb::dbBox_create $region {*}$box
+    }
     set group [odb::dbGroup_create $region $name]
     foreach inst [lsort -unique $members] {
         $group addInst $inst
@@ -72,7 +76,12 @@ proc make_region {name box members} {
 # Under the dma_ pins and beside the free upper third of the east edge, so
 # that the ECO move of those pins stays short. The miss buffer's own 5,447
 # flops are left to the placer: fenced in here with them, they asked for
-# 120,000 more tracks than global routing had.
+# 120,000 more tracks than global routing had. The region is an L of two
+# 16 um bands, along the north edge's east half and the east edge's upper
+# third. As one box over the whole north-east it held the members along its
+# rim and kept 14% of the core empty, which drove up the density and the
+# traffic over the macros elsewhere. At 8 um the bands were full and
+# crowded the routes to the dma_ pins (run 010).
 
 set top_of_directory [$core yMin]
 foreach inst [$block getInsts] {
@@ -80,7 +89,10 @@ foreach inst [$block getInsts] {
         set top_of_directory [expr {max($top_of_directory, [[$inst getBBox] yMax])}]
     }
 }
-set north_east [list [expr {[$die xMax] / 2}] [expr {$top_of_directory + 2 * $dbu}] [$core xMax] [$core yMax]]
+set band [expr {16 * $dbu}]
+set north_band [list [expr {[$die xMax] / 2}] [expr {[$core yMax] - $band}] [$core xMax] [$core yMax]]
+set east_band  [list [expr {[$core xMax] - $band}] [expr {$top_of_directory + 2 * $dbu}] \
+                     [$core xMax] [expr {[$core yMax] - $band}]]
 
 set members {}
 foreach bterm [$block getBTerms] {
@@ -88,7 +100,7 @@ foreach bterm [$block getBTerms] {
         lappend members {*}[flops_at_port $bterm]
     }
 }
-make_region north_east $north_east $members
+make_region north_east [list $north_band $east_band] $members
 
 # ============================================================================
 # West edge: rx input flops
@@ -102,4 +114,4 @@ foreach bterm [$block getBTerms] {
         lappend members {*}[flops_at_port $bterm]
     }
 }
-make_region west_edge $west_edge $members
+make_region west_edge [list $west_edge] $members
