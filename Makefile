@@ -89,18 +89,77 @@ sim-scan-shift: $(FLOW_DIR)/scan_shift.pass
 
 own-checks: check-floorplan check-clock-tree check-slvt sim-reset-x sim-scan-shift
 
-# The picture of the README, drawn off screen from the final DEF
-picture: $(FLOW_DIR)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen XCC_DEF=$(CURDIR)/$< XCC_PICTURE=$(CURDIR)/doc/xcc_layout.png \
-	    openroad -gui -no_init -no_splash flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+# The picture of the README: a placement view of the final DEF
+picture: $(FLOW_DIR)/final.def flow/picture.py
+	python3 flow/picture.py $< doc/xcc_layout.png > $(FLOW_DIR)/picture.log 2>&1
 
 test-own-checks: $(FLOW_DIR)/final.def
 	tests/own_checks.sh $(FLOW_DIR)
 
-# Every own check runs even when sign-off fails, and either failure fails
-# the target.
-signoff: $(FLOW_DIR)/final.def views
+# ============================================================================
+# ECO revision
+# ============================================================================
+# the ECO's routed database from the base's, its own checks of what sign-off
+# does not measure, and the fail tests of those checks
+
+ECO_CHAINS := $(FLOW_DIR)/orfs/reports/asap7/xcc/base/scan_chains.txt
+
+.PHONY: eco check-eco check-eco-budget check-eco-clock-tree check-eco-slvt
+.PHONY: sim-eco-reset-x sim-eco-scan-shift eco-checks test-eco-checks
+
+eco: $(ECO_DIR)/final.def
+
+check-eco: $(ECO_DIR)/final.def scripts/check_eco.py
+	python3 scripts/check_eco.py $(FLOW_DIR)/final.def $(ECO_DIR)/final.def
+
+check-eco-budget: $(ECO_DIR)/final.def scripts/check_eco_budget.tcl
+	for sdc in constraints/xcc_eco_func.sdc constraints/xcc_eco_shift.sdc; do \
+	    $(MAKE) -s check-eco-budget-on DEF=$(ECO_DIR)/final.def SDC=$$sdc > $(ECO_DIR)/budget.log 2>&1; \
+	    grep '^check_eco_budget' $(ECO_DIR)/budget.log | tail -3; \
+	    grep -q '^check_eco_budget: passed' $(ECO_DIR)/budget.log || exit 1; \
+	done
+
+check-eco-clock-tree: $(ECO_DIR)/final.def scripts/clock_tree.tcl
+	for corner in $(CLOCK_CORNERS); do \
+	    $(MAKE) -s check-clock-tree-on DEF=$(ECO_DIR)/final.def CORNER=$$corner > $(ECO_DIR)/clock_tree_$$corner.log 2>&1; \
+	    grep -E '^(ok|MISS)' $(ECO_DIR)/clock_tree_$$corner.log; \
+	    grep -q '^clock_tree: passed' $(ECO_DIR)/clock_tree_$$corner.log || exit 1; \
+	done
+
+check-eco-slvt: $(ECO_DIR)/final.def scripts/slvt_share.tcl
+	tclsh scripts/slvt_share.tcl $(ECO_DIR)/final.v
+
+sim-eco-reset-x: $(ECO_DIR)/final.def
+	$(MAKE) -s sim-reset-x-on NETLIST=$(ECO_DIR)/final.v > $(ECO_DIR)/reset_x.log 2>&1 \
+	    || { grep -E 'reset_x|rror' $(ECO_DIR)/reset_x.log | head -20; exit 1; }
+	grep 'reset_x:' $(ECO_DIR)/reset_x.log
+
+sim-eco-scan-shift: $(ECO_DIR)/final.def
+	$(MAKE) -s sim-scan-shift-on NETLIST=$(ECO_DIR)/final.v CHAINS=$(ECO_CHAINS) > $(ECO_DIR)/scan_shift.log 2>&1 \
+	    || { grep -E 'scan_shift|rror' $(ECO_DIR)/scan_shift.log | head -20; exit 1; }
+	grep 'scan_shift:' $(ECO_DIR)/scan_shift.log
+
+eco-checks: check-eco check-eco-budget check-eco-clock-tree check-eco-slvt sim-eco-reset-x sim-eco-scan-shift
+
+test-eco-checks: $(ECO_DIR)/final.def
+	tests/eco_checks.sh $(FLOW_DIR) $(ECO_DIR)
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Both revisions, base then ECO, each by the sign-off command with --record
+# and then by the own checks. Every step runs even when one before it
+# fails, and any failure fails the target.
+
+signoff: $(FLOW_DIR)/final.def views $(ECO_DIR)/final.def
 	status=0; \
-	signoff run signoff/xcc.toml || status=1; \
+	signoff run signoff/xcc.toml --record || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	signoff run signoff/xcc_eco.toml --record || status=1; \
+	$(MAKE) --no-print-directory -k eco-checks || status=1; \
 	exit $$status
+
+# The read-backs of the hand-off views fail on planted faults
+.PHONY: test-handoff-checks
+test-handoff-checks: handoff
+	tests/handoff_checks.sh $(HANDOFF_DIR) $(FLOW_DIR)/final.def

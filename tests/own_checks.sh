@@ -2,11 +2,12 @@
 # ============================================================================
 # own_checks.sh : the own sign-off checks fail on planted faults
 # ============================================================================
-# usage: tests/own_checks.sh FLOW_DIR, from the project's root, after make finish
+# usage: tests/own_checks.sh FLOW_DIR [CHAINS], from the project's root, after
+# make finish; the ECO's folder takes the base's chain file
 
 flow=$1
 work=$flow/tests
-chains=$flow/orfs/reports/asap7/xcc/base/scan_chains.txt
+chains=${2:-$flow/orfs/reports/asap7/xcc/base/scan_chains.txt}
 mkdir -p "$work"
 failed=0
 
