@@ -1,0 +1,487 @@
+.. ==========================================================================
+.. integration.rst : integration notes of xcc, both revisions
+.. ==========================================================================
+
+==========================================
+Ameiva-XCC context cache: integration
+==========================================
+
+1. Block and revisions
+======================
+
+``xcc`` is delivered as one flat hard block in ASAP7. The die is 163.782 um
+wide and 245.97 um tall, with the core from (2.052, 3.24) to
+(161.730, 242.73) um. It contains 13 SRAM macros, 1,238 signal pins and the
+supply pins ``VDD`` and ``VSS``. Coordinates in this document are in um from
+the south-west corner of the die.
+
+Two revisions are built from the same repository, and both ship. The base
+revision ``xcc`` is built by the full flow from the RTL. The ECO revision
+``xcc_eco`` is built from the base's routed database by
+``flow/eco_pins.tcl``, ``flow/eco_place.tcl`` and ``flow/eco_route.tcl``,
+because the DMA engine moves to the east side of the block in the next
+stepping. The differences are given in the following table.
+
+======================== ====================================== ======================================
+Item                     Base (``xcc``)                         ECO (``xcc_eco``)
+======================== ====================================== ======================================
+sign-off configuration   ``signoff/xcc.toml``                   ``signoff/xcc_eco.toml``
+constraints, func        ``constraints/xcc_func.sdc``           ``constraints/xcc_eco_func.sdc``
+constraints, shift       ``constraints/xcc_shift.sdc``          ``constraints/xcc_eco_shift.sdc``
+source                   RTL at commit 9e04d05                  routed database of the base
+rx request input budget  42% of the core period (434.4 ps)      52% of the core period (537.8 ps),
+                                                                awaiting approval (section 10)
+``dma_`` pins            north edge, east half, M5 and M7       east edge, upper third, M4 and M6
+``dma_`` port buffers    under the north-edge pins              beside the east-edge pins
+timing repair            placement, clock tree and routing      sizing and buffers only, no added flop
+cells added or moved     --                                     at most 3% of the base's placed
+                                                                standard cells
+======================== ====================================== ======================================
+
+The ECO keeps the base's clock tree, SRAM placement, outline and every pin
+other than ``dma_``. Its netlist must stay equivalent to the frozen RTL
+(commit 9e04d05), and its sign-off configuration compares it with the base's
+synthesized netlist. Because no flop is added or renamed, the scan chains of
+section 7 are the same in both revisions.
+
+2. Pins
+=======
+
+2.1 Pins by interface
+---------------------
+
+Both revisions have the same ports. The following table gives the pin count
+of each interface, as counted in the pin files of both final layouts.
+
+==================== ====== ======= =====
+Interface            Inputs Outputs Total
+==================== ====== ======= =====
+rx0                  65     138     203
+rx1                  65     138     203
+tx0                  65     138     203
+tx1                  65     138     203
+dma                  136    195     331
+abt                  1      33      34
+ring                 12     12      24
+scan                 17     16      33
+clocks and resets    4      0       4
+total                495    743     1,238
+==================== ====== ======= =====
+
+The ``scan`` interface is ``scan_en``, ``scan_in[15:0]`` and
+``scan_out[15:0]``. The ports and their widths are defined in "Ameiva-XCC
+context cache: interface", section 2.
+
+2.2 Base revision
+-----------------
+
+The pins are placed by ``flow/pins.tcl``. Each group is spread evenly over
+its stretch of the edge, from south to north on the west and east edges and
+from west to east on the north and south edges. Every group except the clocks
+and resets is in dictionary order of the port names. The following table gives the edge, the layer and the range of pin
+centres along the edge.
+
+=============================== ====== ============ ===================
+Pins                            Edge   Layer        Pin centres (um)
+=============================== ====== ============ ===================
+rx0                             west   M4           y 4.284 to 121.692
+rx1                             west   M4           y 124.284 to 241.692
+tx0                             east   M6           y 4.176 to 80.784
+tx1                             east   M6           y 83.216 to 162.768
+dma                             north  M5, M7       x 81.996 to 159.660
+scan_en, scan_in[15:0]          south  M5           x 5.292 to 17.628
+abt                             south  M5           x 21.756 to 51.948
+ring                            south  M5           x 54.492 to 74.892
+clocks and resets               south  M5           x 79.452 to 84.348
+scan_out[15:0]                  south  M5           x 88.812 to 99.564
+=============================== ====== ============ ===================
+
+The ``dma_`` pins alternate between M5 and M7, starting on M5 with
+``dma_evict_data[0]`` at the west end (166 on M5, 165 on M7). The clock and
+reset pins are, from west to east, ``core_clk``, ``core_rst_n``,
+``ring_rst_n`` and ``ring_clk``. The ``tx`` pins use M6 because the directory
+SRAMs along the east edge block M1 to M4. The upper third of the east edge
+carries no pin and no supply metal on M4 or M6.
+
+The pins per edge are summarized in the following table.
+
+====== ========== ================================= =====
+Edge   Layers     Interfaces                        Pins
+====== ========== ================================= =====
+west   M4         rx0, rx1                          406
+east   M6         tx0, tx1                          406
+north  M5, M7     dma                               331
+south  M5         scan, abt, ring, clocks, resets   95
+====== ========== ================================= =====
+
+2.3 ECO revision
+----------------
+
+``flow/eco_pins.tcl`` moves the 331 ``dma_`` pins onto the east edge and
+leaves every other pin as in section 2.2. The span runs from 173.86 um,
+which is 2 um above the halo of the directory SRAMs, to 241.97 um, which is
+4 um below the north-east corner. The pins are in dictionary order from south
+to north and alternate between M4 and M6, starting on M4 with
+``dma_evict_data[0]`` (166 on M4, 165 on M6). ``dma_mreq_valid`` is the pin
+nearest the north-east corner in both revisions. The pin centres lie from
+y = 173.964 um to y = 241.884 um.
+
+The pins per edge of the ECO are summarized in the following table.
+
+====== ============== ================================= =====
+Edge   Layers         Interfaces                        Pins
+====== ============== ================================= =====
+west   M4             rx0, rx1                          406
+east   M4, M6         tx0, tx1 (M6), dma (M4 and M6)    737
+north  --             --                                0
+south  M5             scan, abt, ring, clocks, resets   95
+====== ============== ================================= =====
+
+2.4 Pin file
+------------
+
+The exact location of every pin is given in the pin file in the hand-off
+folder of each revision, which ``scripts/pin_file.py`` writes from the final
+DEF. The file is tab-separated, with one row per signal port and the columns
+below. Supply pins are left out.
+
+========== ==================================================================
+Column     Contents
+========== ==================================================================
+name       port name, with the bit index
+direction  INPUT or OUTPUT
+edge       west, east, north or south
+layer      metal layer of the pin shape
+x_um       x of the pin shape's centre
+y_um       y of the pin shape's centre
+========== ==================================================================
+
+3. Clocks
+=========
+
+The block has two clocks, which are asynchronous to each other. Their
+constraints are given in the following table.
+
+========== =========== ============ ============= ============= ====================
+Clock      Frequency   Period func  Period shift  Uncertainty   Ports timed on it
+========== =========== ============ ============= ============= ====================
+core_clk   966.8 MHz   1,034.3 ps   10,000 ps     31 ps setup,  every port except
+                                                  8 ps hold     those of ring_clk
+ring_clk   200 MHz     5,000 ps     10,000 ps     31 ps setup,  ring, ring_rst_n,
+                                                  8 ps hold     scan_in[15],
+                                                                scan_out[15]
+========== =========== ============ ============= ============= ====================
+
+No port crosses between the clocks. Inside the block, the core and ring
+domains exchange one register command at a time through a toggle handshake
+with two-flop synchronizers, and the data words are held stable until the
+toggle has been seen ("Ameiva-XCC context cache: ports, register ring and
+crossings", section 3). Each path between the domains is bounded by one core
+period, with clock latency ignored and no hold check, in both directions.
+The top therefore needs no constraint of its own for these crossings, and it
+must not time ``core_clk`` and ``ring_clk`` as related clocks.
+
+The block's clock tree is built to an insertion delay of at most 350 ps and
+a skew of at most 80 ps at every corner, with the SRAM clock pins on the
+register tree. The Liberty views carry this latency inside their arcs, with
+the source latency set to zero, so the top adds only its own tree up to the
+clock pins.
+
+4. Port budgets
+===============
+
+4.1 Budgets by interface
+------------------------
+
+Each budget is a share of the period of the port's clock. It counts from
+the mean clock arrival at the block's registers, not from the clock pin. The
+constraints take as reference the register whose clock arrival is nearest
+that mean at every corner. An input budget is the time that the logic outside
+may take after that clock edge, and an output budget is the time left to the
+logic outside before the next edge. The shares are given in the following
+table.
+
+========================================================= ========= ============== =======
+Ports                                                     Clock     Input          Output
+========================================================= ========= ============== =======
+rx0, rx1 (``req_valid``, ``req_data`` in, the rest out)   core_clk  42%, ECO 52%   40%
+tx0, tx1                                                  core_clk  45%            45%
+dma                                                       core_clk  50%            50%
+abt, core_rst_n, scan_en, scan_in[14:0], scan_out[14:0]   core_clk  40%            40%
+ring, ring_rst_n, scan_in[15], scan_out[15]               ring_clk  40%            40%
+========================================================= ========= ============== =======
+
+The maximum delays that follow from these shares are given in the next table
+for each mode and revision. Only the rx input row differs between the
+revisions.
+
+===================== ============ ============= ============= ==============
+Ports                 Input func   Output func   Input shift   Output shift
+===================== ============ ============= ============= ==============
+rx, base              434.4 ps     413.7 ps      4,200 ps      4,000 ps
+rx, ECO               537.8 ps     413.7 ps      5,200 ps      4,000 ps
+tx                    465.4 ps     465.4 ps      4,500 ps      4,500 ps
+dma                   517.2 ps     517.2 ps      5,000 ps      5,000 ps
+40% on core_clk       413.7 ps     413.7 ps      4,000 ps      4,000 ps
+40% on ring_clk       2,000 ps     2,000 ps      4,000 ps      4,000 ps
+===================== ============ ============= ============= ==============
+
+Every minimum input and output delay is zero, so hold at the ports is
+checked as if the logic outside were of zero delay.
+
+4.2 Drivers, loads and derates
+------------------------------
+
+The constraints assume the conditions in the following table at every port
+and corner.
+
+=================== ==================================================================
+Item                Assumption
+=================== ==================================================================
+input driver        ``BUFx4_ASAP7_75t_R`` on every input, clocks included
+output load         5 fF on every output
+derate, cells       0.95 early, 1.05 late on cell and net delays
+derate, SRAMs       0.90 early, 1.10 late on the SRAM arcs, and 1.10 on their setup
+                    checks (section 9)
+=================== ==================================================================
+
+The Liberty views are written without the input driver, because the model
+would otherwise count the driver of the clock port into every arc. The top
+applies its own drivers to the block's pins.
+
+Every output is driven from a flop. Every input passes at most a few gates
+before a flop. The ``rx`` request inputs meet no logic but their port
+buffers before the first flops, which sit in a placement region along the
+west edge.
+
+5. Resets and initialization
+============================
+
+5.1 Reset ports
+---------------
+
+Both resets are active low and synchronous to their own clock. Each is
+registered once at the port and then used as the synchronous reset of its
+domain. The following table gives the reset of each domain.
+
+============ ========== ================================================================
+Port         Clock      Domain reset
+============ ========== ================================================================
+core_rst_n   core_clk   lookup ports, caches, directory, miss buffer, flush engine,
+                        register unit
+ring_rst_n   ring_clk   register ring node and its half of the crossing
+============ ========== ================================================================
+
+The top must drive each reset from a register on the reset's own clock,
+because each is timed as data on that clock with the 40% budget of
+section 4. A domain is in reset from the second edge at which its reset is
+sampled low until the second edge at which it is sampled high, so the reset
+must be held low over at least two edges and its clock must run meanwhile.
+Both resets must be applied at power-up. While a domain is in reset, none of
+its ports accepts a transfer.
+
+5.2 Core reset
+--------------
+
+A core reset drops every lookup, miss entry, fill, evict and abort record in
+flight, and the resident logins are forgotten. ``req_ready`` is low, every
+valid output is low and ``dma_fill_ret`` returns no credit
+("Ameiva-XCC context cache: interface", section 7.1).
+
+The DMA engine must be reset with ``core_rst_n``, on ``core_clk``. It must
+drop its outstanding requests and fills and restore its four fill credits.
+A DMA engine that kept its state over a core reset could return a fill beat
+to a miss entry that waits for none ("Ameiva-XCC context cache: protocol
+models", section 4.3).
+
+A register command that has reached the core domain when the core reset
+comes is dropped without an answer, and is never executed twice
+("Ameiva-XCC context cache: ports, register ring and crossings", section 5.1).
+
+5.3 Ring reset
+--------------
+
+A ring reset stops the ring node and drops any command in flight. The caches
+and lookups are not affected. The node returns its first credit only when
+both domains are out of reset, so the upstream ring node must restore its
+four credits on a ring reset. A packet being forwarded is cut, so the other
+nodes of the ring are expected to be reset with it
+("Ameiva-XCC context cache: interface", section 7.2).
+
+5.4 Initialization
+------------------
+
+After a core reset the block clears the cache tags and the whole directory
+before it takes a request. ``req_ready`` rises, ``dma_fill_ret`` starts to
+return credits and STATUS bit 0 reads 1 at most 2,060 core cycles (2.13 us)
+after ``core_rst_n`` is first sampled high at the port. The design reaches
+this point after 2,049 cycles ("Ameiva-XCC context cache: specification",
+section 7). The end of initialization can also be read over the ring as
+STATUS bit 0.
+
+6. Power
+========
+
+6.1 Grid and supply pins
+------------------------
+
+The grid is built by ``flow/pdn.tcl``, and its layers are given in the
+following table. Signals are routed on M2 to M7. M7 carries no supply.
+
+======= ======================== ============= ============ ================================
+Layer   Use                      Width (um)    Pitch (um)   Note
+======= ======================== ============= ============ ================================
+M1, M2  rails                    0.018         row pitch    along every cell row
+M4      SRAM supply pins         --            --           joined from the M5 straps
+M5      straps                   0.12          5.4          vertical
+M6      straps                   0.288         5.4          horizontal
+M8      mesh                     1.6           10.8         joined down to the M5 straps
+M9      mesh, supply pins        1.6           10.8         the block's ``VDD`` and ``VSS``
+======= ======================== ============= ============ ================================
+
+The supply pins are the M9 straps, 15 for ``VDD`` and 15 for ``VSS``,
+vertical and spanning the core height from y = 3.231 um to y = 242.739 um.
+Each ``VSS`` strap lies 2.6 um west of a ``VDD`` strap. The top connects its
+own grid to these straps. The abstract obstructs M1 to M9 over the whole
+outline, so the top routes no signal across the block.
+
+6.2 Static drop
+---------------
+
+The specification limits the static IR drop to 3% per rail, and that limit
+is split between the block and the top, because their drops add. The
+block's static drop figure ("Ameiva-XCC exchange and login context cache
+(xcc)", section 1) is computed with every M9 strap taken as a supply point,
+as for a partition fed by the grid above it, because no bump plan was
+given. The drop at the chip's bumps will therefore be higher than that
+figure, and the top must budget for the block's share.
+
+The SRAMs have no power model. The drop analysis assumes 4 mW for each
+``fakeram7_64x256``, 2 mW for each ``fakeregfile_128x64`` and 3 mW for each
+``fakeram7_2048x39``.
+
+7. Scan
+=======
+
+7.1 Modes
+---------
+
+The block has full scan, with a functional and a shift mode. ``scan_en`` is
+held by case analysis in each mode's constraints, as given in the following
+table. The clock gates take their test enable from ``scan_en``, so they pass
+the clock in shift.
+
+====== ========= ==================== ==================== ============================
+Mode   scan_en   core_clk period      ring_clk period      Constraints (base, ECO)
+====== ========= ==================== ==================== ============================
+func   0         1,034.3 ps           5,000 ps             ``xcc_func.sdc``,
+                                                           ``xcc_eco_func.sdc``
+shift  1         10,000 ps            10,000 ps            ``xcc_shift.sdc``,
+                                                           ``xcc_eco_shift.sdc``
+====== ========= ==================== ==================== ============================
+
+No separate capture mode is constrained.
+
+7.2 Chains
+----------
+
+There are 16 chains, each from ``scan_in[n]`` to ``scan_out[n]``, and no
+chain mixes clocks. The lengths are given in the following table.
+
+========= ========= ================ ===========
+Chains    Clock     Flops per chain  Total
+========= ========= ================ ===========
+0 to 5    core_clk  917              5,502
+6 to 14   core_clk  916              8,244
+15        ring_clk  147              147
+total                                13,893
+========= ========= ================ ===========
+
+The chains are stitched by location after the first placement. The order of
+the flops in each chain is recorded in
+``build/flow/orfs/reports/asap7/xcc/base/scan_chains.txt``, one line per flop
+with its chain number. A full load of the longest chain takes 917 shift
+cycles, 9.17 us at 100 MHz.
+
+The kit's SDFH scan flops have only a QN output, and each stage drives the
+next SI from QN, so every stage inverts. A chain of n flops returns at
+``scan_out`` the value shifted into ``scan_in`` n cycles earlier, inverted
+when n is odd. Chains 0 to 5 and 15 therefore return the complement, and
+chains 6 to 14 the true value. Each flop holds the complement of the value in
+the flop before it.
+
+8. Views
+========
+
+8.1 Hand-off views
+------------------
+
+``make handoff`` writes the views of both revisions into
+``build/handoff/xcc`` and ``build/handoff/xcc_eco``, and ``make
+check-handoff`` reads each one back. The following table lists them.
+
+=========== ============================================================================
+View        Contents
+=========== ============================================================================
+GDS         final layout, with the SRAMs as empty cells of their master's name, because
+            the kit has no layout for them
+LEF         abstract with the pins, the supply straps and obstruction of M1 to M9
+Liberty     timing model of the functional mode at SS, TT and FF, one corner per timing
+            session, from the constraints of its revision without the input driver
+netlist     final Verilog netlist
+SPEF        parasitics of the final layout from the sign-off extraction, one file per
+            corner; the kit has one set of extraction rules, so the three files are equal
+SDC         constraints of each mode, func and shift, with the common file they read
+pin file    table of section 2.4
+=========== ============================================================================
+
+The constraints read the SDC procedures that come with the sign-off
+command (``/opt/signoff/sdc.tcl``), which find the reference register of
+each budget (section 4.1). They also read each other by their repository
+paths, so they are loaded from the repository root or from the hand-off
+folder. No timing view is written for the shift mode. The Liberty models
+carry no input budget, so the two revisions' models have the same arcs on
+the ``rx`` inputs, and the 52% budget of the ECO stands in its constraints
+alone. The delay arcs of a model are written without the block's 5%
+derate, so a top that derates cells must derate the block's cell too.
+
+8.2 Corners
+-----------
+
+The corners of the views are those of the kit's Liberty, given in the
+following table.
+
+======= ========= ============= ===============================================
+Corner  Voltage   Temperature   Use
+======= ========= ============= ===============================================
+SS      0.63 V    100 C         setup and hold
+TT      0.70 V    25 C          power and clock slew
+FF      0.77 V    0 C           hold
+======= ========= ============= ===============================================
+
+9. Typical-only SRAM views
+==========================
+
+The kit's Liberty of ``fakeram7_64x256``, ``fakeregfile_128x64`` and
+``fakeram7_2048x39`` exists at the typical corner only (0.7 V, 25 C). The
+same view is used at every corner, with the 10% derate of section 4.2 in
+place of the 5% of the other cells.
+
+Every timing figure of a path that starts or ends at an SRAM pin is
+therefore an estimate, most of all at SS and FF. This covers the setup of the S3 and S4
+paths, which start at the 240 ps read data of the SRAMs at SS
+("Ameiva-XCC context cache: specification", section 3.1), and the hold into
+the SRAM inputs at FF. The SRAM power of section 6.2 is an assumption too,
+so the static drop figure is an estimate as well. Port paths start or end at
+flops and never at an SRAM, so the port timing does not rest on the SRAM
+views.
+
+10. Revision status
+===================
+
+The 52% input budget of the ECO's receive request ports awaits the approval
+of the receive parser's owner, whose revised VLAN handling adds delay ahead
+of the ports. Until it is approved, the ECO's receive budget is provisional.
+The base revision keeps 42%. The state of sign-off of both revisions, with
+the measured timing and power figures, is given in "Ameiva-XCC exchange and
+login context cache (xcc)", section 1.
