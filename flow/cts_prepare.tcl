@@ -84,21 +84,22 @@ foreach bterm [$block getBTerms] {
         continue
     }
 
-    # a new buffer between the port and the rest of its net
+    # A new buffer between the port and the rest of its net. The port keeps
+    # its net, which bears the port's name: a net of that name left inside
+    # reads as the port itself in the netlist, with two drivers and a loop
+    # through the buffer.
     set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$added"]
     set inner  [odb::dbNet_create $block "port_net_$added"]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-        foreach iterm $iterms {
-            $iterm disconnect
-            $iterm connect $inner
-        }
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $inner
     } else {
-        $bterm disconnect
-        $bterm connect $inner
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
     }
 
     # just inside the core, next to the pin
