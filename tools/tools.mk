@@ -61,7 +61,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_SCRIPT=$(CURDIR)/$(1)
 
 FLOORPLAN_HOOKS := flow/dont_use.tcl flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl \
-                   flow/pdn_release.tcl flow/fastroute.tcl
+                   flow/fastroute.tcl
 PLACE_HOOKS     := flow/scan_stitch.tcl flow/place_repair.tcl
 
 $(FLOW_DIR)/floorplan.def: $(SYNTH_DIR)/xcc.v $(FLOW_SDC) flow/config.mk $(FLOORPLAN_HOOKS)
