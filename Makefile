@@ -147,15 +147,16 @@ test-eco-checks: $(ECO_DIR)/final.def
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Both revisions, base then ECO, each by the sign-off command with --record
-# and then by the own checks. Every step runs even when one before it
-# fails, and any failure fails the target.
+# Both revisions, base then ECO, each by one whole run of the sign-off
+# command and then by the own checks. The run applies the release bars and
+# records its figures, so the recorded run is the release run. Every step
+# runs even when one before it fails, and any failure fails the target.
 
 signoff: $(FLOW_DIR)/final.def views $(ECO_DIR)/final.def
 	status=0; \
-	signoff run signoff/xcc.toml --record || status=1; \
+	signoff run signoff/xcc.toml --release --record || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	signoff run signoff/xcc_eco.toml --record || status=1; \
+	signoff run signoff/xcc_eco.toml --release --record || status=1; \
 	$(MAKE) --no-print-directory -k eco-checks || status=1; \
 	exit $$status
 

@@ -758,9 +758,9 @@ pin and flop.
 
 M1 and M2 carry the rails, M5 and M6 the straps, and M8 and M9 a mesh whose
 M9 straps are the block's supply pins. M7 carries no supply, so signals use
-M1 to M7. The SRAM supply pins on M4 are joined from the M5 straps. No M6
-strap runs over a macro or its halo, because M6 is the only horizontal
-signal layer that crosses a macro. The via stacks from M5 to M8 are limited to six rows of cuts, which keeps their M6
+M1 to M7. The SRAM supply pins on M4 are joined from the M5 straps, which
+reach the M8 mesh through via stacks over the macros too. The via stacks
+from M5 to M8 are limited to six rows of cuts, which keeps their M6
 landing under the kit's maximum M6 width, and the vias between M8 and M9
 have a wider cut pitch than the default, which breaks the kit's cut spacing.
 The M8 and M9 straps come every 10.8 um, which holds the static drop to
@@ -773,10 +773,9 @@ Signals are routed on M2 to M7, and clocks on M4 to M7. Global routing
 keeps a quarter of the capacity of M2 to M5 and M7 for the detailed router,
 as the kit's flow does, and a fifth of M6. No cell or macro pin lies on M6,
 and over the macros it is the only horizontal layer. The outline of the
-north-east region, the gaps in the regfile columns, the rows 3 um beside
-the macros and the M6 straps taken off the macros come from the global
-routes of run 010, which overflowed over the west directory SRAM and the
-east regfile column before them.
+north-east region, the gaps in the regfile columns and the rows 3 um
+beside the macros come from the global routes of run 010, which overflowed
+over the west directory SRAM and the east regfile column before them.
 
 11. Revision status
 ===================

@@ -57,7 +57,6 @@ export IO_CONSTRAINTS       = $(XCC_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL  = $(XCC_ROOT)/flow/macros.tcl
 export POST_MACRO_PLACE_TCL = $(XCC_ROOT)/flow/regions.tcl
 export PDN_TCL              = $(XCC_ROOT)/flow/pdn.tcl
-export POST_PDN_TCL         = $(XCC_ROOT)/flow/pdn_release.tcl
 export FASTROUTE_TCL        = $(XCC_ROOT)/flow/fastroute.tcl
 
 # Rows stop 2 um above and below every macro and 3 um beside it. The extra

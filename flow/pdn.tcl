@@ -18,23 +18,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
-# No M6 straps over the macros and their halos. M6 is the only horizontal layer that
-# crosses a macro below M7, the macros draw their supply from the M5
-# straps, and the straps took an eighth of the M6 tracks where global
-# routing ran over capacity (run 010). The grid steers around M6
-# obstructions, which POST_PDN_TCL removes once the grid is built.
-set ::macro_strap_gaps {}
-set m6 [[ord::get_db_tech] findLayer M6]
-set halo [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-        set box [$inst getBBox]
-        lappend ::macro_strap_gaps [odb::dbObstruction_create [ord::get_db_block] $m6 \
-            [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    }
-}
-
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
