@@ -54,13 +54,18 @@ the same with 16 um bands                                       48         +36.4
 the same with M6 keeping a fifth for the detailed router        12         +42.3
 the same with rows 3 um beside the macros                       6          +32.1
 the same with no M6 straps over any macro                       1          +37.4
-the same with the strap gaps over the halos too (this revision) 2          +27.8
+the same with the strap gaps over the halos too                 2          +27.8
+bands, gaps, rows 3 um, M6 a fifth, straps kept (kept)          10         +43.2
 =============================================================== ========== =========
 
 A 25% density limit over the channel between the directory SRAMs, kept
 through legalization, failed it (the taps and row ends lie under it), and
-lower or higher placement density gave more overflow. The changes kept are
-these:
+lower or higher placement density gave more overflow. The layout without
+M6 straps over the macros then failed sign-off's static drop: 178% on VDD
+and 182% on VSS at ``u_xpipe.g_bank[1].g_half[0].u_data.u_macro``. The M6
+obstructions that kept the straps off had kept out the via stacks from M5
+to M8 over the macros as well, so each macro reached the mesh only along
+its M5 straps. The straps are back, and the changes kept are these:
 
 * ``flow/regions.tcl``: the ``north_east`` region is an L of two 16 um
   bands, along the north edge's east half and beside the east edge's upper
@@ -69,8 +74,6 @@ these:
 * ``flow/macros.tcl``: the regfiles of each column stand 3.5 um apart, the
   only places where M2 and M4 cross a column, and the columns end 4 um under
   the core's top.
-* ``flow/pdn.tcl`` and ``flow/pdn_release.tcl``: no M6 strap runs over a
-  macro or its halo. The macros take their supply from the M5 straps.
 * ``flow/config.mk``: rows stop 3 um beside a macro, which leaves the gcells
   at a column's side to the wires that change layer there.
 * ``flow/fastroute.tcl``: global routing keeps a fifth of M6 for the
@@ -80,39 +83,33 @@ these:
 Result
 ------
 
-The rebuilt base (``make finish`` on eight threads, the same figures as on
-four) has no overflow at the first global route of the stage::
+The rebuilt base (``make finish`` on eight threads, commit 1ea0e03) ends
+the global-route stage with ten edges one track over each::
 
-  M6        767970   224096     29.18%         0 /  0 /    0
-  Total    4968357  1276127     25.69%         0 /  0 /    0
+  M5        994291   220842     22.21%         0 /  1 /    1
+  M6        705836   218128     30.90%         1 /  0 /    9
+  [INFO GRT-9010] 10 gcell edges exceed the adjusted capacity by 10
+                  tracks; all have free tracks.
 
-Repair after global routing then resized 2,721 cells and added 1,167 hold
-buffers, and its incremental routes leave two edges one track over each::
-
-  [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks;
-                  all have free tracks.
-
-One lies in the channel of the regfile columns and one in the open area
-east of them (``runs/010-congestion-after.png``). A full route of the
-repaired netlist ended with 10 such tracks, and routing the nets of those
-two edges again left them as they were, so the stage ends with these two.
-This is short of the target of no overflow, and the item stays open. The
-ECO's incremental route, which starts from this global route, reported no
-overflow.
+Nine lie on M6 over the east regfile column and the west directory SRAM,
+in gcells where the M6 straps and the via stacks leave one or two tracks,
+and one on M5 in the open area east of the column
+(``runs/010-congestion-after.png``). The same flow with the straps off
+the macros ended with two tracks over, and a full route of the repaired
+netlist and a second route of the nets on those edges did not clear them.
+This is short of the target of no overflow, and the item stays open.
 
 ================================== ================== ==================
 Figure                             Run 009 flow       This revision
 ================================== ================== ==================
-overflow, first route (tracks)     1,122              0
-overflow, end of stage (tracks)    1,122              2
-M6 usage at global route           39.28%             29.18%
-worst setup at SS, CTS (ps)        +35.5              +27.8
-worst setup at SS, final (ps)      +31.4              +42.5
+overflow, end of stage (tracks)    1,122              10
+M6 usage at global route           39.28%             30.90%
+worst setup at SS, CTS (ps)        +35.5              +43.2
+worst setup at SS, final (ps)      +31.4              +61.5
 detailed-route markers             0                  0
-placed cells (taps, fill aside)    72,315             70,930
-utilization, final                 57.9%              57.4%
+placed cells (taps, fill aside)    72,315             70,072
+utilization, final                 57.9%              57.3%
 ================================== ================== ==================
 
 The slack figures are the flow's own. Sign-off's figures for this revision
-are in the sign-off record that follows it. Not checked here: the static
-drop with the M6 straps gone from the macros, which sign-off measures.
+are in the record of the sign-off run that follows.

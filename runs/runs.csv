@@ -11,4 +11,4 @@ ci-dry-run-744166b,2026-12-20,744166b on a clean clone,detailed placement and se
 008-signoff-9e04d05,2026-12-20,9e04d05 RTL with the flow of 744166b,sign-off,0.0738,0.0,0.0024,0,0,70082,21777,whole sign-off: all checks pass but slew at SS (4 pins 0.3221 against 0.32 ns) and the run record (no --record); drop 1.85%
 009-slew-margin-signoff,2026-12-20,9e04d05 RTL with the flow of 744166b and SLEW_MARGIN 10,sign-off with --record,0.0337,0.0,0.0086,1122,0,72315,21945,SLEW_MARGIN 10 cleared the 4 slew pins; every check passes; the run fails only on signoff/pending rows for the slew items and the record that nothing fails under any more; drop 1.86%
 ci-dry-run-slew-margin,2026-12-20,the flow of run 009 on a clean clone,detailed placement and setup repair,0.0291,0.0,0.0208,,,64690,,the CI test command with SLEW_MARGIN 10: 6 of 6 passed in 12.8 min; hold at SS with ideal clocks
-010-global-route-overflow,2026-12-21,9e04d05 RTL with the flow of this commit,global route and detailed route (flow figures),0.0425,0.0,,2,0,70930,21949,north_east region as two 16 um bands; regfile columns with 3.5 um gaps; no M6 straps over macros; rows 3 um beside macros; M6 keeps a fifth at global route; overflow 1122 -> 0 at the first route and 2 after the stage repair; setup is the flow final report
+010-global-route-overflow,2026-12-21,1ea0e03 (RTL 9e04d05),global and detailed route (flow figures),0.0615,0.0,,10,0,70072,21898,north_east region as two 16 um bands; regfile columns with 3.5 um gaps; rows 3 um beside macros; M6 keeps a fifth at global route; overflow 1122 -> 10 tracks; a try without M6 straps over the macros (2 tracks) failed the static drop (178%) and was dropped; setup is the flow final report
