@@ -148,16 +148,24 @@ test-eco-checks: $(ECO_DIR)/final.def
 # Sign-off
 # ============================================================================
 # Both revisions, base then ECO, each by one whole run of the sign-off
-# command and then by the own checks. The run applies the release bars and
-# records its figures, so the recorded run is the release run. Every step
-# runs even when one before it fails, and any failure fails the target.
+# command with --record and then by the own checks. Every step runs even
+# when one before it fails, and any failure fails the target.
 
 signoff: $(FLOW_DIR)/final.def views $(ECO_DIR)/final.def
 	status=0; \
-	signoff run signoff/xcc.toml --release --record || status=1; \
+	signoff run signoff/xcc.toml --record || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	signoff run signoff/xcc_eco.toml --release --record || status=1; \
+	signoff run signoff/xcc_eco.toml --record || status=1; \
 	$(MAKE) --no-print-directory -k eco-checks || status=1; \
+	exit $$status
+
+# The release runs, after make signoff has recorded the figures that they
+# compare with
+.PHONY: release
+release:
+	status=0; \
+	signoff run signoff/xcc.toml --release --out $(SIGNOFF_DIR)/xcc_release || status=1; \
+	signoff run signoff/xcc_eco.toml --release --out $(SIGNOFF_DIR)/xcc_eco_release || status=1; \
 	exit $$status
 
 # The read-backs of the hand-off views fail on planted faults
