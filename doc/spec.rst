@@ -764,7 +764,7 @@ from M5 to M8 are limited to six rows of cuts, which keeps their M6
 landing under the kit's maximum M6 width, and the vias between M8 and M9
 have a wider cut pitch than the default, which breaks the kit's cut spacing.
 The M8 and M9 straps come every 10.8 um, which holds the static drop to
-1.86% (run 009).
+1.75% (run 012).
 
 10.5 Routing
 ------------

@@ -315,7 +315,11 @@ the sign-off rules.
 One mutant survives. It clears a bit of the victim exchange ID that a miss
 entry loads when its install is clean. A clean victim has no evict, so the
 key is not consulted while the value differs, and no run shows a difference
-at an output. A mutant of the arbiter's count of directory pushes, drawn
+at an output. A proof that the mutated RTL equals the design at its outputs
+was tried with the equivalence checker. Register-by-register matching fails
+on the mutated register itself, and the runs that searched for a relation
+between the two designs ended undecided when their time budget ran out. The
+mutant is therefore neither caught nor proved unobservable. A mutant of the arbiter's count of directory pushes, drawn
 before the RTL changed, ignored opcode bit 3 in the compare with CLOSE, so
 that a request of opcode 12 counted as a push. That can only hold a lookup
 back for a cycle, which no functional check sees.

@@ -12,3 +12,6 @@ ci-dry-run-744166b,2026-12-20,744166b on a clean clone,detailed placement and se
 009-slew-margin-signoff,2026-12-20,9e04d05 RTL with the flow of 744166b and SLEW_MARGIN 10,sign-off with --record,0.0337,0.0,0.0086,1122,0,72315,21945,SLEW_MARGIN 10 cleared the 4 slew pins; every check passes; the run fails only on signoff/pending rows for the slew items and the record that nothing fails under any more; drop 1.86%
 ci-dry-run-slew-margin,2026-12-20,the flow of run 009 on a clean clone,detailed placement and setup repair,0.0291,0.0,0.0208,,,64690,,the CI test command with SLEW_MARGIN 10: 6 of 6 passed in 12.8 min; hold at SS with ideal clocks
 010-global-route-overflow,2026-12-21,1ea0e03 (RTL 9e04d05),global and detailed route (flow figures),0.0615,0.0,,10,0,70072,21898,north_east region as two 16 um bands; regfile columns with 3.5 um gaps; rows 3 um beside macros; M6 keeps a fifth at global route; overflow 1122 -> 10 tracks; a try without M6 straps over the macros (2 tracks) failed the static drop (178%) and was dropped; setup is the flow final report
+011-eco-rounds,2026-12-21,ECO stage on the bases of runs 009 and 010 and of 1ea0e03,ECO routed database (slack by sign-off --only slack),0.0584,0.0,0.0131,1,0,70146,,three rounds; round 3: 74 cells added 331 moved 79 resized; flow setup 3.5 ps under sign-off
+012-signoff-both,2026-12-21,7aa8731 on a fresh clone (layouts of 1ea0e03),whole sign-off of both revisions with --record,0.0715,0.0,0.0080,10,0,70072,,SIGNOFF PASS xcc and SIGNOFF PASS xcc_eco (ECO: setup 0.0584 hold 0.0131 70146 cells 0.58% added or moved); drop 1.75%; release runs not made
+013-handoff-views,2026-12-21,1ea0e03 layouts,hand-off views of both revisions and their read-back,,,,,,,,LEF pins 1238 of 1238 in both; Liberty arcs within 0.6 ps of flat timing at SS TT FF; pin files differ in the 331 dma_ ports only
