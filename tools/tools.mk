@@ -427,3 +427,13 @@ check-handoff-timing-on:
 	$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(foreach side,flat model,XCC_CHECK_SIDE=$(side) XCC_CHECK_CORNER=$(corner) \
 	    XCC_CHECK_DIR=$(abspath $(HANDOFF)) XCC_CHECK_SDC=$(SDC) XCC_CHECK_OUT=$(abspath $(READBACK))/$(side)_$(corner) \
 	    XCC_CHECK_PORTS='$(HANDOFF_PORTS)' $(call HANDOFF_RUN,scripts/check_handoff.tcl,check_handoff) || exit 1;))
+
+# ============================================================================
+# Surviving mutant
+# ============================================================================
+
+# Equivalence at the outputs of the RTL with mutant 24 applied, with the
+# invariants of tools/mutant/invariants.lec
+.PHONY: mutant-proof
+mutant-proof:
+	tools/mutant/prove.sh build/mutant/proof
