@@ -312,17 +312,31 @@ The mutant draw depends on the RTL text, so an RTL change redraws some
 mutants. Of the draw, one mutant is proved equivalent and one is set aside by
 the sign-off rules.
 
-One mutant survives. It clears a bit of the victim exchange ID that a miss
-entry loads when its install is clean. A clean victim has no evict, so the
-key is not consulted while the value differs, and no run shows a difference
-at an output. A proof that the mutated RTL equals the design at its outputs
-was tried with the equivalence checker. Register-by-register matching fails
-on the mutated register itself, and the runs that searched for a relation
-between the two designs ended undecided when their time budget ran out. The
-mutant is therefore neither caught nor proved unobservable. A mutant of the arbiter's count of directory pushes, drawn
-before the RTL changed, ignored opcode bit 3 in the compare with CLOSE, so
-that a request of opcode 12 counted as a push. That can only hold a lookup
-back for a cycle, which no functional check sees.
+One mutant survives the bench, number 24 of the draw. On a clean install of
+miss entry 2 it clears bit 1 of the victim exchange ID that the entry keeps.
+That key is compared with later lookups only while the entry's victim flag is
+set. A dirty install sets the flag and loads the whole key, and the flag is
+cleared when the evict leaves the queue. An install of the entry is issued
+only from the install state and only one is in flight, so no install reports
+while the flag is set and the cleared bit is never read. This was proved with
+the equivalence checker on the RTL with the change applied to a copy, against
+the unchanged RTL. Both copies are read to bit level by synthesis, with the
+values that the language leaves open fixed alike, and their clock gates are
+read as enables. The mutant keeps unread twins of the two changed flip-flops,
+and both designs show these flip-flops at two extra outputs. The argument is
+given to the checker as 42 invariants on the replay stage, the pipeline, the
+directory read and the evict queue (``tools/mutant/invariants.lec``), which
+it proves inductive together with the pairing of all other registers.
+``tools/mutant/prove.sh build/mutant/proof`` ended with exit 0 and the
+verdict EQUIVALENT, with its certificate checked, in 41 s. The claim is one
+way, with scan_en held low: every run of the mutant after the reset is a run
+of the unchanged RTL. The reset is held for three ticks of both clocks and
+one more core clock tick, and what happens during it is not compared. The
+same job on a copy that clears the bit at a dirty install instead found no
+proof and ended with exit 2. A mutant of the arbiter's count of directory
+pushes, drawn before the RTL changed, ignored opcode bit 3 in the compare
+with CLOSE, so that a request of opcode 12 counted as a push. That can only
+hold a lookup back for a cycle, which no functional check sees.
 
 Two branches are not reached: the default item of a case in the ring node
 and the else arm of the directory's evaluation step (``eval_done``). No
