@@ -2,16 +2,21 @@
 # ============================================================================
 # check_eco.py : ECO layout against the base: macros, flops, pins
 # ============================================================================
-"""Usage: check_eco.py BASE.def ECO.def
+"""Usage: check_eco.py BASE.def ECO.def [ECO.toml]
 
 Passes when every SRAM keeps its origin and orientation, the ECO holds
 exactly the base's flops and latches by name, every dma_ pin lies on the
 upper third of the east edge clear of the directory SRAMs and their halo,
-and every other pin keeps its layer, shape and place."""
+and every other pin keeps its layer, shape and place. Given the ECO's
+sign-off configuration, it also passes only when the count of the base's
+placed standard cells in its goal of cells added or moved is the base's
+own count (taps, fill and SRAMs not counted)."""
 
 import re
 import sys
 
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+GOAL_BASE = re.compile(r'^value\s*=\s*"\(cells_added \+ cells_moved\) \* 100\.0 / (\d+)"', re.M)
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|ASYNC_DFF)")
 MACRO = re.compile(r"^fake(ram|regfile)")
 DIRECTORY = "fakeram7_2048x39"
@@ -58,7 +63,7 @@ def read_def(path):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         sys.exit(__doc__)
     units, base_die, base, base_pins = read_def(sys.argv[1])
     eco_units, eco_die, eco, eco_pins = read_def(sys.argv[2])
@@ -120,6 +125,19 @@ def main():
             misses.append(f"pin {name}: on {layer}, not a horizontal layer")
         moved += 1
     print(f"check_eco: {moved} dma_ pins checked, {len(base_pins) - moved} others compared")
+
+    # The base's count in the ECO's goal
+    if len(sys.argv) == 4:
+        with open(sys.argv[3]) as handle:
+            found = GOAL_BASE.search(handle.read())
+        cells = sum(1 for entry in base.values()
+                    if not PHYSICAL.match(entry[0]) and not MACRO.match(entry[0]))
+        if found is None:
+            misses.append(f"goal: {sys.argv[3]} has no goal of cells added or moved")
+        elif int(found.group(1)) != cells:
+            misses.append(f"goal: counts {int(found.group(1))} base cells, the base has {cells}")
+        else:
+            print(f"check_eco: the goal counts the base's {cells} placed standard cells")
 
     for miss in misses:
         print(f"MISS  {miss}")

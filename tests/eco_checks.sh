@@ -47,6 +47,12 @@ tests/def_edit.py "$eco/final.def" "$work/dma_pin_off_edge.def" move-pin dma_fil
 expect_miss dma_pin_off_edge "MISS  pin dma_fill_ret: at x" \
     scripts/check_eco.py "$base/final.def" "$work/dma_pin_off_edge.def"
 
+# The ECO's goal counting one base cell fewer than the base has
+python3 -c 'import re, sys; print(re.sub(r"/ (\d+)\"$", lambda m: f"/ {int(m[1]) - 1}\"", open(sys.argv[1]).read(), flags=re.M), end="")' \
+    signoff/xcc_eco.toml > "$work/goal_count.toml"
+expect_miss goal_count "MISS  goal: counts" \
+    scripts/check_eco.py "$base/final.def" "$eco/final.def" "$work/goal_count.toml"
+
 # The base's constraints, with the receive budget at 42%
 expect_miss rx_budget_42 "MISS rx0_req_valid at 42.00% of the period" \
     make -s check-eco-budget-on DEF="$eco/final.def" SDC=constraints/xcc_func.sdc
