@@ -110,7 +110,7 @@ ECO_CHAINS := $(FLOW_DIR)/orfs/reports/asap7/xcc/base/scan_chains.txt
 eco: $(ECO_DIR)/final.def
 
 check-eco: $(ECO_DIR)/final.def scripts/check_eco.py
-	python3 scripts/check_eco.py $(FLOW_DIR)/final.def $(ECO_DIR)/final.def
+	python3 scripts/check_eco.py $(FLOW_DIR)/final.def $(ECO_DIR)/final.def signoff/xcc_eco.toml
 
 check-eco-budget: $(ECO_DIR)/final.def scripts/check_eco_budget.tcl
 	for sdc in constraints/xcc_eco_func.sdc constraints/xcc_eco_shift.sdc; do \
@@ -147,26 +147,46 @@ test-eco-checks: $(ECO_DIR)/final.def
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Both revisions, base then ECO, each by one whole run of the sign-off
-# command with --record and then by the own checks. Every step runs even
-# when one before it fails, and any failure fails the target.
+# Both revisions, each by one whole run of the sign-off command with
+# --record, side by side on SIGNOFF_CORES cores each, and then the own checks
+# of each. The command writes its figures to runs/signoff.csv under a file
+# lock, so the two runs may end together. Every step runs even when one
+# before it fails, and any failure fails the target. Each run's lines go to
+# build/signoff/NAME.log and are printed when it ends.
+
+SIGNOFF_CORES := 7
+REVISIONS     := xcc xcc_eco
+
+.PHONY: signoff-runs $(addprefix signoff-,$(REVISIONS))
 
 signoff: $(FLOW_DIR)/final.def views $(ECO_DIR)/final.def
 	status=0; \
-	signoff run signoff/xcc.toml --record || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-runs || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	signoff run signoff/xcc_eco.toml --record || status=1; \
 	$(MAKE) --no-print-directory -k eco-checks || status=1; \
 	exit $$status
 
+signoff-runs: $(addprefix signoff-,$(REVISIONS))
+
+$(addprefix signoff-,$(REVISIONS)): signoff-%:
+	mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/$*.toml --record -j $(SIGNOFF_CORES) > $(SIGNOFF_DIR)/$*.log 2>&1; \
+	status=$$?; cat $(SIGNOFF_DIR)/$*.log; exit $$status
+
 # The release runs, after make signoff has recorded the figures that they
-# compare with
-.PHONY: release
+# compare with, side by side as above
+.PHONY: release release-runs $(addprefix release-,$(REVISIONS))
+
 release:
-	status=0; \
-	signoff run signoff/xcc.toml --release --out $(SIGNOFF_DIR)/xcc_release || status=1; \
-	signoff run signoff/xcc_eco.toml --release --out $(SIGNOFF_DIR)/xcc_eco_release || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j2 release-runs
+
+release-runs: $(addprefix release-,$(REVISIONS))
+
+$(addprefix release-,$(REVISIONS)): release-%:
+	mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/$*.toml --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$*_release \
+	    > $(SIGNOFF_DIR)/$*_release.log 2>&1; \
+	status=$$?; cat $(SIGNOFF_DIR)/$*_release.log; exit $$status
 
 # The read-backs of the hand-off views fail on planted faults
 .PHONY: test-handoff-checks
