@@ -15,3 +15,4 @@ ci-dry-run-slew-margin,2026-12-20,the flow of run 009 on a clean clone,detailed 
 011-eco-rounds,2026-12-21,ECO stage on the bases of runs 009 and 010 and of 1ea0e03,ECO routed database (slack by sign-off --only slack),0.0584,0.0,0.0131,1,0,70146,,three rounds; round 3: 74 cells added 331 moved 79 resized; flow setup 3.5 ps under sign-off
 012-signoff-both,2026-12-21,7aa8731 on a fresh clone (layouts of 1ea0e03),whole sign-off of both revisions with --record,0.0715,0.0,0.0080,10,0,70072,,SIGNOFF PASS xcc and SIGNOFF PASS xcc_eco (ECO: setup 0.0584 hold 0.0131 70146 cells 0.58% added or moved); drop 1.75%; release runs not made
 013-handoff-views,2026-12-21,1ea0e03 layouts,hand-off views of both revisions and their read-back,,,,,,,,LEF pins 1238 of 1238 in both; Liberty arcs within 0.6 ps of flat timing at SS TT FF; pin files differ in the 331 dma_ ports only
+014-global-route-no-overflow,2026-12-21,e97d500 (RTL 9e04d05),global and detailed route (flow figures),0.0750,0.0,,0,0,70226,21926,global route keeps no share of M6 (was a fifth); overflow 10 -> 0 tracks after every repair of the stage; setup is the flow final report; sign-off --only slack electrical passed on base and ECO
