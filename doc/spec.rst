@@ -764,15 +764,18 @@ from M5 to M8 are limited to six rows of cuts, which keeps their M6
 landing under the kit's maximum M6 width, and the vias between M8 and M9
 have a wider cut pitch than the default, which breaks the kit's cut spacing.
 The M8 and M9 straps come every 10.8 um, which holds the static drop to
-1.75% (run 012).
+1.75% (runs 012 and 015).
 
 10.5 Routing
 ------------
 
 Signals are routed on M2 to M7, and clocks on M4 to M7. Global routing
 keeps a quarter of the capacity of M2 to M5 and M7 for the detailed router,
-as the kit's flow does, and a fifth of M6. No cell or macro pin lies on M6,
-and over the macros it is the only horizontal layer. The outline of the
+as the kit's flow does, and none of M6. No cell or macro pin lies on M6,
+so no room for pin access is needed there, and over the macros it is the
+only horizontal layer, with gcell rows that the M6 straps leave one or two
+tracks; a share kept there counted those rows at one track or none, and
+left ten edges over in run 010 (run 014). The outline of the
 north-east region, the gaps in the regfile columns and the rows 3 um
 beside the macros come from the global routes of run 010, which overflowed
 over the west directory SRAM and the east regfile column before them.
