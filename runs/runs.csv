@@ -18,3 +18,4 @@ ci-dry-run-slew-margin,2026-12-20,the flow of run 009 on a clean clone,detailed 
 014-global-route-no-overflow,2026-12-21,e97d500 (RTL 9e04d05),global and detailed route (flow figures),0.0750,0.0,,0,0,70226,21926,global route keeps no share of M6 (was a fifth); overflow 10 -> 0 tracks after every repair of the stage; setup is the flow final report; sign-off --only slack electrical passed on base and ECO
 015-signoff-both,2026-12-21,3b9ad35 on a fresh clone (built from the RTL by make),whole sign-off of both revisions with --record side by side,0.0772,0.0,0.0039,0,0,70226,,SIGNOFF PASS xcc and SIGNOFF PASS xcc_eco (ECO: setup 0.0666 hold 0.0125 70307 cells 0.59% added or moved); drop 1.75%; own checks of both passed; 65.7 min
 016-release,2026-12-21,3b9ad35 in the clone of run 015,release runs of both revisions side by side,0.0772,0.0,0.0039,0,0,70226,,SIGNOFF PASS xcc (29 passed) and SIGNOFF PASS xcc_eco (30 passed) with --release; record check 17 of 17 and 18 of 18; 56.7 min
+017-handoff-views,2026-12-21,layouts of 3b9ad35 (runs 015 and 016),hand-off views of both revisions and their read-back,,,,,,,,LEF pins 1238 of 1238 in both; Liberty arcs within 0.7 ps of flat timing at SS TT FF; pin files differ in the 331 dma_ ports only; each read-back fails on its planted fault; 17.4 min
