@@ -53,6 +53,15 @@ set_design_rules -same_polarity
 read_rtl -top xcc {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# ============================================================================
+# Clock gating
+# ============================================================================
+
+# Register banks that load under an enable get an ICG of the kit in place of
+# the hold multiplexer. The gate's SE pin comes out tied low; the floorplan's
+# scan swap joins it to scan_en, so that shift clocks every flop.
+set_clock_gating -cells ICGx1_ASAP7_75t_R
+
 synthesize -stages $out_dir/stages
 
 # ============================================================================
@@ -60,6 +69,7 @@ synthesize -stages $out_dir/stages
 # ============================================================================
 
 write_netlist $out_dir/xcc.v
+write_hints $out_dir/hints
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
 report_estimate > $out_dir/estimate.txt

@@ -243,7 +243,7 @@ $(FLOW_DIR)/equiv.pass: $(FLOW_DIR)/placed.def $(SYNTH_DIR)/ref.v tools/equiv.ya
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	cp $(SYNTH_DIR)/ref.v $(SYNTH_DIR)/ref.v.boxes $(EQUIV_DIR)/in/
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
 	XCC_ODB=$(CURDIR)/$(RESULTS_DIR)/3_place.odb XCC_NETLIST=$(EQUIV_REAL)/in/net.v XCC_DROP_SCAN_OUT=1 \
 	    $(call ORFS_RUN,flow/export.tcl) > /dev/null
 	sed -e "s|@LIBERTY_FILES@|[$(subst ' ','$(comma) ',$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)'))]|" \
