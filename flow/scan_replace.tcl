@@ -52,3 +52,77 @@ if {$left > 0} {
     utl::error FLW 904 "scan_replace: $left flops have no scan form"
 }
 utl::info FLW 905 "scan_replace: $swapped flops swapped for SDFH"
+
+# ============================================================================
+# Test enable of the inferred clock gates
+# ============================================================================
+
+# Synthesis ties the SE pin of each clock gate that it infers to a tie cell.
+# SE goes to scan_en, as it does on the RTL's own gates, so that shift
+# clocks every flop. A tie cell left with no load is removed.
+set joined 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} {
+        continue
+    }
+    if {$net ne "NULL"} {
+        lappend ties $net
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr joined
+}
+
+# The tie net may have been buffered by then: remove every tie cell and
+# buffer whose output is left without a load, up the tree.
+set removed 0
+set pending [lsort -unique $ties]
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+        continue
+    }
+    foreach driver $drivers {
+        set master [[$driver getMaster] getName]
+        if {[string match BUF* $master]} {
+            set input [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            if {$input ne "NULL"} {
+                lappend pending $input
+            }
+        } elseif {[string match TIELO* $master]} {
+            odb::dbInst_destroy $driver
+        } else {
+            utl::error FLW 906 "scan_replace: clock gate test enable driven by [$driver getName] ($master)"
+        }
+        incr removed
+    }
+    odb::dbNet_destroy $net
+}
+
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        incr gates
+        if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+            utl::error FLW 907 "scan_replace: clock gate [$inst getName] has SE off scan_en"
+        }
+    }
+}
+utl::info FLW 908 "scan_replace: SE of $joined inferred clock gates joined to scan_en, $removed tie cells and buffers removed, $gates gates in all"
