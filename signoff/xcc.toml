@@ -84,3 +84,14 @@ names  = ["rx0_req_data[0]", "rx0_req_data[1]", "rx0_req_data[2]", "rx0_req_data
           "tx0_req_data[0]", "tx0_req_data[1]", "tx0_req_data[2]", "tx0_req_data[3]", "tx0_req_data[4]",
           "tx1_req_data[0]", "tx1_req_data[1]", "tx1_req_data[2]", "tx1_req_data[3]", "tx1_req_data[4]"]
 reason = "bits 4:0 of the request word are reserved and ignored (Ameiva-XCC context cache: interface, section 3.1)"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Standard-cell power at TT on the workload, 20% under release 1.0's
+# 18.55 mW (110.14 mW less 91.59 mW of macros)
+[[goal]]
+figure = "std_cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 14.8

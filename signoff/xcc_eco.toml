@@ -103,3 +103,14 @@ reason = "the DMA bus moves from the north edge to the upper third of the east e
 figure = "eco_cells_percent"
 value  = "(cells_added + cells_moved) * 100.0 / 70226"
 max    = 3
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Standard-cell power at TT on the workload, 20% under release 1.0's
+# 18.55 mW (110.14 mW less 91.59 mW of macros)
+[[goal]]
+figure = "std_cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 14.8
