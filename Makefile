@@ -39,9 +39,10 @@ RTL_FILES ?= rtl/xcc_pkg.sv $(filter-out rtl/xcc_pkg.sv,$(sort $(wildcard rtl/*.
 FLOW_SDC  := constraints/xcc_common.sdc
 
 include tools/tools.mk
+include tools/activity.mk
 include model/model.mk
 
-.PHONY: flow synth floorplan place check-floorplan early equiv test-flow-checks
+.PHONY: flow synth floorplan place check-floorplan early equiv test-flow-checks test-activity-checks
 .PHONY: cts route finish views check-clock-tree check-slvt sim-reset-x sim-scan-shift
 .PHONY: own-checks test-own-checks signoff picture
 
@@ -62,6 +63,10 @@ early: $(FLOW_DIR)/placed.def
 
 test-flow-checks: $(FLOW_DIR)/placed.def
 	tests/flow_checks.sh $(FLOW_DIR)
+
+# The register activity script on hand-written dumps with known counts
+test-activity-checks:
+	tests/activity_checks.sh
 
 # ============================================================================
 # Routed design and sign-off

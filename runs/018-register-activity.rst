@@ -7,18 +7,18 @@ Run 018: register activity of the workload
 
 The workload test of the testbench (``+test=workload``) ran once on the
 RTL of 9e04d05 and once on a synthesized netlist of the same RTL with
-inferred clock gates, ``/var/cache/xcc-x1/cg1/xcc.v``, which holds 13,893
+inferred clock gates, ``build/flow/synth/xcc.v`` of the synthesis script at
+174d387 (byte for byte the netlist that the runs read), which holds 13,893
 flops, the 138 instantiated gates of ``xcc_icg`` and 985 inferred gates
 (``clockgate$_N``). Each run wrote a VCD, and
 ``scripts/register_activity.py`` counted, for every flop bit, the core_clk
 edges at which it changes. The registers are the netlist's flop instances
 with the cell suffix taken off (``u_login.valid[32]$_SDFFE_PP0P_`` is bit
 32 of ``u_login.valid``). All 13,893 were found in both dumps. The targets come from
-``tools/activity.mk``, which the Makefile does not include yet, so they ran
-as ``make -f Makefile -f tools/activity.mk`` with the targets below::
+``tools/activity.mk`` and ran as below::
 
-  make activity-rtl REGISTERS=/var/cache/xcc-x1/cg1/xcc.v
-  make activity-netlist NETLIST=/var/cache/xcc-x1/cg1/xcc.v
+  make activity-rtl
+  make activity-netlist NETLIST=build/flow/synth/xcc.v
 
 The window is the bench's measured hit phase. It holds the 8,192 core_clk
 edges that end at the cycle of the bench's ``hit phase`` line, which are
