@@ -105,11 +105,74 @@ proc keep_off_end {chain} {
     return $chain
 }
 
+# Flops behind one clock gate follow each other, in runs that stay within
+# 50 um of their first flop, at the place in the serpentine where the run
+# lies on average. A scan stage that crosses from one gate's branch to
+# another's sees the skew between them, and shift hold took about two
+# buffers a crossing when the chains were ordered by location alone
+# (run 021).
+set run_span [expr {50 * [$block getDbUnitsPerMicron]}]
+
+proc clock_group {inst} {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] getName]
+    }
+    return ""
+}
+
+proc by_clock_group {order span} {
+    set runs [dict create]
+    set starts [dict create]
+    set run_of {}
+    set position 0
+    foreach flop $order {
+        lassign $flop inst x y
+        set group [clock_group $inst]
+        if {$group eq ""} {
+            lappend run_of ""
+            incr position
+            continue
+        }
+        if {[dict exists $starts $group]} {
+            lassign [dict get $starts $group] run x0 y0
+            if {abs($x - $x0) + abs($y - $y0) > $span} {
+                set run "$group:$position"
+                dict set starts $group [list $run $x $y]
+            }
+        } else {
+            set run "$group:$position"
+            dict set starts $group [list $run $x $y]
+        }
+        dict lappend runs $run $position
+        lappend run_of $run
+        incr position
+    }
+
+    set keyed {}
+    set position 0
+    foreach flop $order run $run_of {
+        if {$run eq ""} {
+            set rank $position
+        } else {
+            set members [dict get $runs $run]
+            set rank [expr {double([tcl::mathop::+ {*}$members]) / [llength $members]}]
+        }
+        lappend keyed [list $rank $run $position $flop]
+        incr position
+    }
+    set grouped {}
+    foreach entry [lsort -real -index 0 [lsort -index 1 [lsort -integer -index 2 $keyed]]] {
+        lappend grouped [lindex $entry 3]
+    }
+    return $grouped
+}
+
 set chains {}
 foreach strip [split_even [lsort -integer -index 2 $core_flops] $core_chains] {
-    lappend chains [keep_off_end [serpentine $strip $bands_per_chain]]
+    lappend chains [keep_off_end [by_clock_group [serpentine $strip $bands_per_chain] $run_span]]
 }
-lappend chains [keep_off_end [serpentine $ring_flops $bands_per_chain]]
+lappend chains [keep_off_end [by_clock_group [serpentine $ring_flops $bands_per_chain] $run_span]]
 
 # ============================================================================
 # Stitching
