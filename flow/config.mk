@@ -106,6 +106,8 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+export POST_DETAIL_ROUTE_TCL = $(XCC_ROOT)/flow/route_again.tcl
+
 # ============================================================================
 # Final report and GDS
 # ============================================================================
