@@ -63,8 +63,12 @@ The base's own checks passed:
   pin sides, no pin or supply shape on the east upper third, 16 chains of
   916 to 917 flops and one of 147 (13,893 flops), one scan enable tree;
 * insertion delay and skew of ``core_clk`` over its 13,759 clock pins:
-  304.8 / 33.3 ps at SS, 227.7 / 24.9 at TT, 184.4 / 21.9 at FF (at most
-  350 / 80); ``ring_clk`` 113.9 / 1.8 ps at SS;
+  304.8 / 35.1 ps at SS, 227.7 / 25.4 at TT, 184.4 / 21.9 at FF (at most
+  350 / 80); ``ring_clk`` 113.9 / 1.8 ps at SS. (Corrected in run 019:
+  this line first gave the skews of the ECO revision, 33.3 ps at SS and
+  24.9 ps at TT. The base's own figures above were read again from the
+  same script on a rebuild of this layout whose DEF is byte for byte the
+  same.);
 * SLVT share of the final netlist: 8.30% of 70,226 cells (at most 28%);
 * the four-state reset simulation of the final netlist (14 control
   outputs over 256 core cycles) and the scan shift through all 16 chains
