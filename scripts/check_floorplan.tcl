@@ -249,6 +249,8 @@ proc reached {net} {
                 lappend nets [[$inst getFirstOutput] getNet]
             } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
                 lappend found [list [[$iterm getMTerm] getName] $inst]
+            } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+                lappend found [list gate_[[$iterm getMTerm] getName] $inst]
             }
         }
     }
@@ -335,13 +337,21 @@ verdict [expr {$shortest >= 750 && $longest <= 1250 && [lindex $lengths 15] > 0}
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 set port_loads [$scan_enable_net getITermCount]
 set enables 0
+set gate_enables 0
 foreach item [reached $scan_enable_net] {
-    if {[lindex $item 0] eq "SE"} {
-        incr enables
+    switch [lindex $item 0] {
+        SE      { incr enables }
+        gate_SE { incr gate_enables }
     }
 }
-verdict [expr {$port_loads <= 32 && $enables == $scan_flops}] "scan_en tree" \
-    "$port_loads loads at the port, $enables of $scan_flops scan enables behind it"
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        incr gates
+    }
+}
+verdict [expr {$port_loads <= 32 && $enables == $scan_flops && $gate_enables == $gates}] "scan_en tree" \
+    "$port_loads loads at the port, $enables of $scan_flops scan enables and $gate_enables of $gates clock gate test enables behind it"
 
 # ============================================================================
 # Routing layers and thresholds

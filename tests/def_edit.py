@@ -6,6 +6,7 @@
   def_edit.py IN OUT move-pin PORT        the port's pin goes to the east edge
   def_edit.py IN OUT stack-macro A B      macro A is placed on top of macro B
   def_edit.py IN OUT drop-supply NET      the net no longer reaches the cells
+  def_edit.py IN OUT detach-pin INST PIN  the pin leaves its net
 """
 
 import re
@@ -60,6 +61,20 @@ def drop_supply(lines, net):
     raise SystemExit(f"def_edit: no special net {net} with a wildcard connection")
 
 
+def detach_pin(lines, instance, pin):
+    connection = f" ( {instance} {pin} )"
+    inside = False
+    for index, line in enumerate(lines):
+        if line.startswith("NETS "):
+            inside = True
+        elif line.startswith("END NETS"):
+            break
+        elif inside and connection in line:
+            lines[index] = line.replace(connection, "", 1)
+            return
+    raise SystemExit(f"def_edit: no connection{connection}")
+
+
 def main():
     source, target, fault, *names = sys.argv[1:]
     with open(source) as handle:
@@ -70,6 +85,8 @@ def main():
         stack_macro(lines, *names)
     elif fault == "drop-supply":
         drop_supply(lines, *names)
+    elif fault == "detach-pin":
+        detach_pin(lines, *names)
     else:
         raise SystemExit(f"def_edit: unknown fault {fault}")
     with open(target, "w") as handle:

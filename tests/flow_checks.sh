@@ -48,4 +48,9 @@ tests/def_edit.py "$flow/placed.def" "$work/supply_dropped.def" drop-supply VSS
 expect_miss supply_dropped "MISS supply pin .* is not on a GROUND net" \
     make -s check-placed-on DEF="$work/supply_dropped.def" SDC=constraints/xcc_func.sdc
 
+# An inferred clock gate's test enable taken off the scan_en tree
+tests/def_edit.py "$flow/placed.def" "$work/gate_enable_detached.def" detach-pin 'clockgate$_1' SE
+expect_miss gate_enable_detached "MISS  scan_en tree: .* of [0-9]* clock gate test enables" \
+    make -s check-floorplan-on FLOORPLAN_DEF="$flow/floorplan.def" DEF="$work/gate_enable_detached.def"
+
 exit $failed

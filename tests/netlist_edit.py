@@ -4,6 +4,7 @@
 # ============================================================================
 # usage: netlist_edit.py IN OUT cut-output PORT
 #        netlist_edit.py IN OUT tie-scan-input FLOP
+#        netlist_edit.py IN OUT tie-test-enable GATE
 
 import re
 import sys
@@ -35,6 +36,22 @@ def tie_scan_input(text, flop):
     return text[:start] + tied + text[end:]
 
 
+def tie_test_enable(text, gate):
+    # a clock gate whose test enable is held low, as synthesis leaves it
+    name = gate.replace("\\", "")
+    start = text.find("\\%s " % name)
+    if start < 0:
+        start = text.find(" %s (" % name)
+    if start < 0:
+        sys.exit("netlist_edit: no instance %s" % name)
+    end = text.find(");", start)
+    instance = text[start:end]
+    tied, count = re.subn(r"\.SE\([^)]*\)", ".SE(1'b0)", instance)
+    if count != 1:
+        sys.exit("netlist_edit: %s has no test enable" % name)
+    return text[:start] + tied + text[end:]
+
+
 def main():
     source, target, operation, argument = sys.argv[1:5]
     with open(source) as netlist:
@@ -43,6 +60,8 @@ def main():
         text = cut_output(text, argument)
     elif operation == "tie-scan-input":
         text = tie_scan_input(text, argument)
+    elif operation == "tie-test-enable":
+        text = tie_test_enable(text, argument)
     else:
         sys.exit("netlist_edit: unknown operation %s" % operation)
     with open(target, "w") as netlist:

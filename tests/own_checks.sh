@@ -47,4 +47,10 @@ tests/netlist_edit.py "$flow/final.v" "$work/chain_broken.v" tie-scan-input "$fl
 expect_miss chain_broken "chain 3 of .* bits wrong" \
     make -s FLOW_DIR="$flow" sim-scan-shift-on NETLIST="$work/chain_broken.v" CHAINS="$chains"
 
+# The test enable of one inferred clock gate held low, as synthesis leaves it
+gate=$(grep -o -m1 'ICGx1_ASAP7_75t_R \\clockgate\$_[0-9]*' "$flow/final.v" | awk '{print $2}')
+tests/netlist_edit.py "$flow/final.v" "$work/gate_test_enable_low.v" tie-test-enable "$gate"
+expect_miss gate_test_enable_low "chain .* bits wrong" \
+    make -s FLOW_DIR="$flow" sim-scan-shift-on NETLIST="$work/gate_test_enable_low.v" CHAINS="$chains"
+
 exit $failed
