@@ -62,7 +62,7 @@ ORFS_RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_SCRIPT=$
 
 FLOORPLAN_HOOKS := flow/dont_use.tcl flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl \
                    flow/fastroute.tcl
-PLACE_HOOKS     := flow/scan_stitch.tcl flow/place_repair.tcl flow/gate_clones.tcl
+PLACE_HOOKS     := flow/scan_stitch.tcl flow/place_repair.tcl
 
 $(FLOW_DIR)/floorplan.def: $(SYNTH_DIR)/xcc.v $(FLOW_SDC) flow/config.mk $(FLOORPLAN_HOOKS)
 	rm -rf $(ORFS_DIR)
