@@ -108,9 +108,8 @@ proc keep_off_end {chain} {
 # Flops behind one clock gate follow each other, in runs that stay within
 # 50 um of their first flop, at the place in the serpentine where the run
 # lies on average. A scan stage that crosses from one gate's branch to
-# another's sees the skew between them, and shift hold took about two
-# buffers a crossing when the chains were ordered by location alone
-# (run 021).
+# another's sees the skew between them: with the chains ordered by location
+# alone, 4,058 of 5,588 hold buffers sat on scan inputs (run 020).
 set run_span [expr {50 * [$block getDbUnitsPerMicron]}]
 
 proc clock_group {inst} {
