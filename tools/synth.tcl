@@ -58,9 +58,11 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # ============================================================================
 
 # Register banks that load under an enable get an ICG of the kit in place of
-# the hold multiplexer. The gate's SE pin comes out tied low; the floorplan's
-# scan swap joins it to scan_en, so that shift clocks every flop.
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# the hold multiplexer, down to single bits: a gated flop that holds draws
+# about 0.02 uW against 1.2 uW clocked, and the gate 0.36 uW (run 020). The
+# gate's SE pin comes out tied low; the floorplan's scan swap joins it to
+# scan_en, so that shift clocks every flop.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 1
 
 synthesize -stages $out_dir/stages
 
