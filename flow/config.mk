@@ -91,8 +91,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export XCC_FLOW_SDC           = $(XCC_ROOT)/constraints/xcc_common.sdc
 
 # LVT buffers keep the insertion delay under 350 ps at SS. Without a skew
-# bound the tree builder spends skew on timing.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+# bound the tree builder spends skew on timing. Left to the libraries, the
+# leaves aim at 37.5 ps of slew at the registers and mostly drive four to six
+# pins, so the free-running tree had 523 buffers for 4,500 sinks and their
+# own power was a third of it (run 022). The leaves aim at 50 ps at SS, which
+# keeps the registers' clock slew at TT under sign-off's 60 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_slew 50 \
                   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # 10 ps left one input path 0.3 ps short of hold at FF after extraction.
@@ -105,6 +109,11 @@ export SETUP_SLACK_MARGIN = 0
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# The stock 30 rounds of overflow removal left the gated layout 1 track over
+# on one edge in a regfile column gap, with the count still falling
+# (105, 51, 25 .. 3, 2, 1 by fives; run 022).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 
 export POST_DETAIL_ROUTE_TCL = $(XCC_ROOT)/flow/route_again.tcl
 
