@@ -65,13 +65,17 @@ set directory_west [expr {$directory_west / double($dbu)}]
 # inward (west column mirrored). Each column has a tag regfile at its south
 # end, next to the login SRAM, and two ways of data above it, each way's two
 # regfiles as neighbours (their names sort next to each other). The
-# regfiles block M1 to M4, so the 3.5 um gaps between them are the only
-# places where M2 and M4 cross a column. Without them the traffic across
-# the east column ran over the M6 capacity (run 010). The column then
-# reaches to 4 um under the core's top, and clears the login SRAM's halo.
+# regfiles block M1 to M4, so the gaps between them are the only places
+# where M2 and M4 cross a column. Without them the traffic across the east
+# column ran over the M6 capacity (run 010). With clock gates down to single
+# bits, the upper gaps of the east column ran one or two tracks over at
+# global route with 3.5 um (run 023), and one track over with 4 um (run
+# 024), so the gaps are 4.5 um. The column reaches to 2 um under the core's
+# top, the halo, and its tag regfile stays 0.8 um clear of the login SRAM's
+# halo.
 set logic_channel 28.08
-set slot_gap      3.5
-set north_gap     4.0
+set slot_gap      4.5
+set north_gap     2.0
 lassign [master_size fakeregfile_128x64] regfile_width regfile_height
 set tags {}
 set data {}
