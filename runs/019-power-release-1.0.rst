@@ -80,11 +80,15 @@ flow adds cells:
 
 * The 6,615 ``rebuffer`` cells are made at global placement, whose timing
   passes keep their last repair (``GPL-0100 ... virtual: false``), and by
-  the setup repair after detailed placement. They are mostly INVx1 and
-  INVx2 (3,567) and BUFx2 to BUFx3 (1,357), on the nets that the placer's
-  repair buffers. They draw 1.63 mW, more than the synthesized logic, but
-  most of it is the switching of the nets they drive, which stays without
-  them.
+  the setup repair after detailed placement. All but three are buffers and
+  inverters (3,567 INVx1 and INVx2, 1,357 BUFx2 and BUFx3).
+  ``scripts/rebuffer_trees.py`` walks each back to the net that synthesis
+  made: they serve 2,851 nets, 1,564 of them with one cell, 1,032 with two
+  or three and 234 with four to fifteen. The largest tree, 848 cells, is
+  ``scan_en`` behind its port buffer, which does not switch in the
+  workload (0.02 mW). They draw 1.63 mW, more than the synthesized logic,
+  but most of it is the switching of the nets they drive, which stays
+  without them; the trees of four to fifteen cells draw the most (0.61 mW).
 * The 3,699 hold buffers draw 0.14 mW. ``scripts/hold_buffers.py``
   follows each chain to the register pin it protects: 2,840 buffers sit on
   scan-in (SI) pins, 120 on data pins and 570 on macro inputs and ports.
