@@ -182,10 +182,27 @@ The top therefore needs no constraint of its own for these crossings, and it
 must not time ``core_clk`` and ``ring_clk`` as related clocks.
 
 The block's clock tree is built to an insertion delay of at most 350 ps and
-a skew of at most 80 ps at every corner, with the SRAM clock pins on the
+a skew of at most 80 ps at every corner, over every register and SRAM clock
+pin, those behind clock gates included, with the SRAM clock pins on the
 register tree. The Liberty views carry this latency inside their arcs, with
 the source latency set to zero, so the top adds only its own tree up to the
 clock pins.
+
+Most registers are clocked through clock gates (ICGx1), as given in the
+following table. The RTL instantiates 138 of them; synthesis infers the
+rest from the enables of the RTL, down to single bits. Each gate takes its
+test enable from ``scan_en``. A gate that holds its registers stops their
+clock pins and the branch of the tree behind it, so the block's clock power
+follows its activity.
+
+=================================== ==========
+Clock gates                         Count
+=================================== ==========
+instantiated in the RTL             138
+inferred by synthesis               1,532
+registers behind a gate             11,130
+registers on the free-running clock 2,763
+=================================== ==========
 
 4. Port budgets
 ===============
@@ -360,6 +377,20 @@ The SRAMs have no power model. The drop analysis assumes 4 mW for each
 ``fakeram7_64x256``, 2 mW for each ``fakeregfile_128x64`` and 3 mW for each
 ``fakeram7_2048x39``.
 
+6.3 Power
+---------
+
+The block's power is measured at TT on the testbench's workload run, four
+ports saturated with lookups, with extracted parasitics. The standard cells
+of release 1.1 draw about 14 mW there, against 18.55 mW in release 1.0,
+because most registers hold on most cycles and their clocks are gated
+(section 3). The figures of each revision, by group, are given in "Ameiva-
+XCC exchange and login context cache (xcc)", section 1. The SRAMs' share,
+about 92 mW, rests on their typical views and the assumptions of section
+6.2, so it is an estimate. Power on traffic with many misses, flushes or
+register accesses is higher than on the workload, since the miss, flush,
+directory and ring logic then loads on more cycles.
+
 7. Scan
 =======
 
@@ -368,8 +399,8 @@ The SRAMs have no power model. The drop analysis assumes 4 mW for each
 
 The block has full scan, with a functional and a shift mode. ``scan_en`` is
 held by case analysis in each mode's constraints, as given in the following
-table. The clock gates take their test enable from ``scan_en``, so they pass
-the clock in shift.
+table. Every clock gate, instantiated or inferred, takes its test enable
+from ``scan_en``, so all gates pass the clock in shift.
 
 ====== ========= ==================== ==================== ============================
 Mode   scan_en   core_clk period      ring_clk period      Constraints (base, ECO)
@@ -397,8 +428,11 @@ Chains    Clock     Flops per chain  Total
 total                                13,893
 ========= ========= ================ ===========
 
-The chains are stitched by location after the first placement. The order of
-the flops in each chain is recorded in
+The chains are stitched by location after the first placement, each in a
+horizontal strip of the core, and within a strip the flops behind one clock
+gate follow each other in runs of up to 50 um, so that a chain seldom
+crosses from one branch of the tree to another. The order of the flops in
+each chain is recorded in
 ``build/flow/orfs/reports/asap7/xcc/base/scan_chains.txt``, one line per flop
 with its chain number. A full load of the longest chain takes 917 shift
 cycles, 9.17 us at 100 MHz.

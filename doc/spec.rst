@@ -531,7 +531,12 @@ The DMA engine is reset with the block and restores its four credits.
 The clock gates (``xcc_icg``, test enable from ``scan_en``) gate the wide
 registers that load rarely: the port FIFO slots, the parking slots, the
 owner fields of the miss entries, the fill buffer beats, the evict queue and
-the handle and link of the CAM entries.
+the handle and link of the CAM entries. Synthesis adds a gate for every
+other register that loads under an enable, down to single bits (1,532 on
+the frozen RTL), with its test enable joined to ``scan_en`` at the
+floorplan. Of the 13,893 flops, 2,763 are then clocked on every cycle,
+mostly the pipeline registers of S1 to S7, the per-way dirty bits, the
+counters and the arbiter.
 
 9. Sizes and margins
 ====================
@@ -721,9 +726,12 @@ between them. The ten regfiles form two facing columns of five in the
 centre, pins toward a logic channel that holds S3 to S6. The west column is
 mirrored. Each column has a tag regfile at its south end and two ways of
 data above it, each way's two regfiles as neighbours. The regfiles of a
-column stand 3.5 um apart and the column ends 4 um under the top of the
-core, so it is 182 um tall. The macros block M1 to M4, so these gaps are the
-only places where M2 and M4 cross a column. The login SRAM sits under the
+column stand 4.5 um apart and the column ends 2 um under the top of the
+core, so it is 186 um tall and its tag regfile stays 0.8 um clear of the
+login SRAM's halo. The macros block M1 to M4, so these gaps are the only
+places where M2 and M4 cross a column; at 3.5 um the upper gaps of the east
+column ran one or two tracks over at global route once synthesis gated
+single bits (run 023), and at 4 um one track (run 024). The login SRAM sits under the
 south end of the channel, pins west. Every macro has a 2 um halo, which
 leaves room for the hold buffers on its pins. The rows stop 2 um above and
 below a macro and 3 um beside it, which leaves the gcells at a column's
