@@ -19,3 +19,10 @@ ci-dry-run-slew-margin,2026-12-20,the flow of run 009 on a clean clone,detailed 
 015-signoff-both,2026-12-21,3b9ad35 on a fresh clone (built from the RTL by make),whole sign-off of both revisions with --record side by side,0.0772,0.0,0.0039,0,0,70226,,SIGNOFF PASS xcc and SIGNOFF PASS xcc_eco (ECO: setup 0.0666 hold 0.0125 70307 cells 0.59% added or moved); drop 1.75%; own checks of both passed; 65.7 min
 016-release,2026-12-21,3b9ad35 in the clone of run 015,release runs of both revisions side by side,0.0772,0.0,0.0039,0,0,70226,,SIGNOFF PASS xcc (29 passed) and SIGNOFF PASS xcc_eco (30 passed) with --release; record check 17 of 17 and 18 of 18; 56.7 min
 017-handoff-views,2026-12-21,layouts of 3b9ad35 (runs 015 and 016),hand-off views of both revisions and their read-back,,,,,,,,LEF pins 1238 of 1238 in both; Liberty arcs within 0.7 ps of flat timing at SS TT FF; pin files differ in the 331 dma_ ports only; each read-back fails on its planted fault; 17.4 min
+018-register-activity,2026-12-21,RTL 9e04d05 and its synthesis at 174d387,workload on the RTL and on the synthesized netlist with VCD,,,,,,,,12909 of 13893 flops change on under 10% of the hit phase; 7254 of them see every clock edge in the RTL
+019-power-release-1.0,2026-12-21,0ece2ce rebuilt (DEF as run 015),sign-off power of release 1.0,,,,,,70226,,power 110.14 mW of which 18.55 mW standard cells (flops 10.10 clock tree 5.21 repair cells 1.63 logic 1.33); base skew 35.1 ps at SS 25.4 at TT
+020-inferred-clock-gates,2026-12-21,174d387 with 63802f4,final GDS; sign-off power slack electrical,0.0447,0.0,0.0079,2,0,68133,,1123 clock gates; standard cells 14.16 mW; hold buffers 5588 of which 4058 on scan inputs
+021-gate-clones-scan-order,2026-12-21,e05460a with ce65853,final GDS; sign-off power slack electrical,0.0242,0.0,0.0127,0,0,65413,,170 gate clones added 0.60 mW to the free-running tree; chains by gate cut hold buffers to 2416; standard cells 14.78 mW
+022-chains-without-clones,2026-12-21,533e01f,final GDS; sign-off power slack electrical,0.0524,0.0,0.0113,1,0,65262,,standard cells 14.48 mW; tree leaves aim at 37.5 ps and drive 4 to 6 pins
+023-single-bit-gates,2026-12-21,533e01f with gates to single bits (023a) and leaf slew 50 ps (023b),final GDS; sign-off power slack electrical,,,,3,0,64875,,023a 14.24 mW with 2 tracks over; 023b 13.83 mW with 3 tracks over in the east column gaps; figures of 023b
+024-column-gaps,2026-12-21,023b with 4 um column gaps,global route and final GDS,,,,1,0,,,one track over in the east column's second gap; not taken further
