@@ -26,3 +26,5 @@ ci-dry-run-slew-margin,2026-12-20,the flow of run 009 on a clean clone,detailed 
 022-chains-without-clones,2026-12-21,533e01f,final GDS; sign-off power slack electrical,0.0524,0.0,0.0113,1,0,65262,,standard cells 14.48 mW; tree leaves aim at 37.5 ps and drive 4 to 6 pins
 023-single-bit-gates,2026-12-21,533e01f with gates to single bits (023a) and leaf slew 50 ps (023b),final GDS; sign-off power slack electrical,,,,3,0,64875,,023a 14.24 mW with 2 tracks over; 023b 13.83 mW with 3 tracks over in the east column gaps; figures of 023b
 024-column-gaps,2026-12-21,023b with 4 um column gaps,global route and final GDS,,,,1,0,,,one track over in the east column's second gap; not taken further
+025-chosen-layout,2026-12-21,f01ddf7 (4.5 um column gaps) in a work tree,final GDS and ECO; sign-off power slack electrical (ECO also frozen),,,,0,0,64831,,standard cells 13.97 mW base and 13.98 mW ECO; flow's own estimate 15.11 to 11.74 mW at SS from release 1.0; ECO 58 added 333 moved
+026-signoff-both,2026-12-21,505cccd on a fresh clone (built from the RTL by make),whole sign-off of both revisions with --record side by side,0.0323,0.0,0.0095,0,0,64831,,SIGNOFF PASS xcc and SIGNOFF PASS xcc_eco (ECO: setup 0.0328 hold 0.0107 64889 cells 0.60% added or moved); standard cells 13.97 and 13.98 mW; drop 1.80%; own checks of both passed; 70 min
