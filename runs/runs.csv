@@ -29,3 +29,4 @@ ci-dry-run-slew-margin,2026-12-20,the flow of run 009 on a clean clone,detailed 
 025-chosen-layout,2026-12-21,f01ddf7 (4.5 um column gaps) in a work tree,final GDS and ECO; sign-off power slack electrical (ECO also frozen),,,,0,0,64831,,standard cells 13.97 mW base and 13.98 mW ECO; flow's own estimate 15.11 to 11.74 mW at SS from release 1.0; ECO 58 added 333 moved
 026-signoff-both,2026-12-21,505cccd on a fresh clone (built from the RTL by make),whole sign-off of both revisions with --record side by side,0.0323,0.0,0.0095,0,0,64831,,SIGNOFF PASS xcc and SIGNOFF PASS xcc_eco (ECO: setup 0.0328 hold 0.0107 64889 cells 0.60% added or moved); standard cells 13.97 and 13.98 mW; drop 1.80%; own checks of both passed; 70 min
 027-release,2026-12-21,505cccd in the clone of run 026,release runs of both revisions side by side,0.0323,0.0,0.0095,0,0,64831,,SIGNOFF PASS xcc (29 passed) and SIGNOFF PASS xcc_eco (30 passed) with --release; record check 18 of 18 and 19 of 19; 60 min
+028-handoff-views,2026-12-21,505cccd in the clone of runs 026 and 027,hand-off views of both revisions and their read-back,,,,,,,,LEF pins 1238 of 1238 in both; Liberty arcs within 0.4 ps of flat timing at SS TT FF; pin files differ in the 331 dma_ ports only; each read-back fails on its planted fault; 16 min
