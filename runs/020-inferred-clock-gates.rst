@@ -53,7 +53,7 @@ clock buffers, free / gated     870         398 / 1,502
 hold buffers                    3,699       5,588
 placed cells (taps, fill aside) 70,226      68,133
 global-route overflow (tracks)  none        2 on 2 edges
-sign-off setup / hold (ps)      +77.2 / +3.9  +44.7 / +7.9
+sign-off setup / hold (ps)      +77.2/+3.9  +44.7/+7.9
 =============================== =========== ===========
 
 Three things in this layout decided the next run.

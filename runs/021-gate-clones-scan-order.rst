@@ -44,7 +44,7 @@ clock wire at the tree (um)     44,307      36,572
 hold buffers                    5,588       2,416
 hold buffers on scan inputs     4,058       1,080
 global-route overflow (tracks)  2           none
-sign-off setup / hold (ps)      +44.7 / +7.9  +24.2 / +12.7
+sign-off setup / hold (ps)      +44.7/+7.9  +24.2/+12.7
 =============================== =========== ===========
 
 The chain order did what it was for: the hold buffers on scan inputs fell
