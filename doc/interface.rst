@@ -371,11 +371,18 @@ four credits for the next node.
 6.2 Register map
 ----------------
 
+The register map has two revisions. Revision 1 is the function of releases
+1.0 and 1.1 and of the base and ECO layouts of release 1.2. Revision 2 is the
+metal-only respin ``xcc_metal`` of release 1.2, and adds the FREEZE bit of
+CONTROL. The revision is read from the low byte of ID. The following table
+gives the registers of both revisions.
+
 ====== ========== ===== =============================================================
 Addr   Name       Type  Description
 ====== ========== ===== =============================================================
-0x00   ID         RO    0x58434301
+0x00   ID         RO    0x58434301 (revision 1), 0x58434302 (revision 2)
 0x01   CONTROL    WO    bit 0: link 0 down; bit 1: link 1 down (each a one-shot)
+                  RW    revision 2 adds bit 2: FREEZE, which reads back
 0x02   LOGOUT     WO    [10:0] handle of a login to log out
 0x03   STATUS     RO    bit 0 initialized; bit 1 sweep running; [12:8] miss entries
                         in use; [22:16] resident logins
@@ -388,6 +395,22 @@ Addr   Name       Type  Description
 A link-down bumps the generation of every resident login on that link, and
 the sweep aborts their exchanges with reason 2. Writes to RO registers and
 reads of WO registers answer 0x82 and 0x81 with zero data.
+
+6.3 FREEZE (revision 2)
+-----------------------
+
+A write of CONTROL sets FREEZE to data bit 2, and pulses the link-down
+outputs with data bits 1:0 as in revision 1. While FREEZE is 1, HITS,
+MISSES, ABORTS and BUSIES hold their values and the events of that time are
+not counted, so that software can read the four counters as one snapshot
+and then write FREEZE back to 0. A read of CONTROL returns FREEZE in bit 2
+and zero in the other bits. A core reset clears FREEZE. A ring reset does
+not change it.
+
+Each event is registered once before it is counted, so an event at the
+block's outputs in cycle t is added at the end of cycle t + 1. It is counted
+if FREEZE is 0 in cycle t + 1. FREEZE takes its new value at the end of the
+cycle in which the core domain executes the CONTROL write.
 
 7. Resets and initialization
 ============================

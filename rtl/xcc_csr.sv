@@ -9,7 +9,7 @@ module xcc_csr (
   input  logic         cmd_toggle,
   input  logic         cmd_write,
   input  logic [7:0]   cmd_addr,
-  // Only CONTROL [1:0] and LOGOUT [10:0] take write data
+  // Only CONTROL [1:0] (revision 2: [2:0]) and LOGOUT [10:0] take write data
   // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0]  cmd_wdata,
   // verilator lint_on UNUSEDSIGNAL
@@ -43,7 +43,8 @@ module xcc_csr (
   localparam logic [7:0]  ADDR_ABORTS  = 8'h06;
   localparam logic [7:0]  ADDR_BUSIES  = 8'h07;
 
-  localparam logic [31:0] ID_VALUE     = 32'h5843_4301;
+  // The low byte of ID is the revision
+  localparam logic [31:0] ID_VALUE     = {24'h58_4343, 8'(xcc_pkg::XCC_REVISION)};
 
   localparam logic [7:0]  CODE_READ    = 8'h81;
   localparam logic [7:0]  CODE_WRITE   = 8'h82;
@@ -96,6 +97,7 @@ module xcc_csr (
   logic [31:0] misses;
   logic [31:0] aborts;
   logic [31:0] busies;
+  logic        freeze;
 
   assign pending       = live & (cmd_toggle != ans_toggle) & ~logout_wait;
   assign mapped        = cmd_addr[7:3] == 5'd0;
@@ -127,13 +129,14 @@ module xcc_csr (
 
   always_comb begin
     case (cmd_addr)
-      ADDR_ID:     read_value = ID_VALUE;
-      ADDR_STATUS: read_value = status;
-      ADDR_HITS:   read_value = hits;
-      ADDR_MISSES: read_value = misses;
-      ADDR_ABORTS: read_value = aborts;
-      ADDR_BUSIES: read_value = busies;
-      default:     read_value = '0;
+      ADDR_ID:      read_value = ID_VALUE;
+      ADDR_CONTROL: read_value = {29'd0, freeze, 2'd0};
+      ADDR_STATUS:  read_value = status;
+      ADDR_HITS:    read_value = hits;
+      ADDR_MISSES:  read_value = misses;
+      ADDR_ABORTS:  read_value = aborts;
+      ADDR_BUSIES:  read_value = busies;
+      default:      read_value = '0;
     endcase
   end
 
@@ -194,6 +197,30 @@ module xcc_csr (
   end
 
   // ==========================================================================
+  // FREEZE (revision 2)
+  // ==========================================================================
+
+  // A write of CONTROL sets FREEZE to data bit 2. While it is 1 the event
+  // counters hold, and events are not counted. A core reset clears it; a
+  // ring reset leaves it. In revision 1 it is always 0.
+
+  if (xcc_pkg::XCC_REVISION >= 2) begin : g_freeze
+    logic freeze_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        freeze_q <= 1'b0;
+      end else if (execute & control_write) begin
+        freeze_q <= cmd_wdata[2];
+      end
+    end
+
+    assign freeze = freeze_q;
+  end else begin : g_no_freeze
+    assign freeze = 1'b0;
+  end
+
+  // ==========================================================================
   // Event counters
   // ==========================================================================
 
@@ -219,10 +246,10 @@ module xcc_csr (
       miss_seen  <= miss_event;
       abort_seen <= abort_event;
       busy_seen  <= busy_event;
-      hits       <= hits + {31'd0, hit_seen};
-      misses     <= misses + {31'd0, miss_seen};
-      aborts     <= aborts + {31'd0, abort_seen};
-      busies     <= busies + {31'd0, busy_seen};
+      hits       <= hits + {31'd0, hit_seen & ~freeze};
+      misses     <= misses + {31'd0, miss_seen & ~freeze};
+      aborts     <= aborts + {31'd0, abort_seen & ~freeze};
+      busies     <= busies + {31'd0, busy_seen & ~freeze};
     end
   end
 

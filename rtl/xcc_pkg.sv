@@ -5,6 +5,20 @@
 package xcc_pkg;
 
   // ==========================================================================
+  // Revision of the function
+  // ==========================================================================
+
+  // Revision 1 is the function of releases 1.0 and 1.1 and of the base
+  // layers of release 1.2. Revision 2 adds CONTROL bit 2 (FREEZE) and the
+  // revision byte 0x02 of ID, for the metal-only respin of release 1.2. A
+  // build selects revision 2 with the define XCC_REV2.
+`ifdef XCC_REV2
+  localparam int unsigned XCC_REVISION = 2;
+`else
+  localparam int unsigned XCC_REVISION = 1;
+`endif
+
+  // ==========================================================================
   // Opcodes and status codes
   // ==========================================================================
 
