@@ -510,7 +510,98 @@ so the static drop figure is an estimate as well. Port paths start or end at
 flops and never at an SRAM, so the port timing does not rest on the SRAM
 views.
 
-10. Revision status
+10. Spare cells
+===============
+
+The base carries spare cells for late functional changes that reach the
+chip on a metal-only respin. They are a general provision, sized before any
+such change was designed, and every revision built on the base carries them
+unchanged.
+
+10.1 Mix
+--------
+
+The spares stand in 40 clusters of 16 cells each. The mix follows the
+synthesized logic of release 1.1 (run 026), which is inverters (13,059) and
+buffers (7,972) first, then AND2 (3,285), AND-OR and OR-AND gates of two to
+three levels, XOR2 and XNOR2 (2,178), OR2 and NOR2 (2,186) and NAND2 (446).
+A cluster gives one small gate of each common kind, two inverters and two
+buffers (which also serve as hold delay), and one scan flop for a new state
+bit. AO22 with an inverter makes a 2-to-1 multiplexer, and AO21 or AO22 with
+their other inputs left low make further AND gates. The following table
+gives the cells of one cluster, in row order.
+
+=========== ================ ===== ==================================
+Name        Cell             Count Use
+=========== ================ ===== ==================================
+``tielo``   TIELOx1          1     drives every spare input low
+``tiehi``   TIEHIx1          1     a constant 1 for an ECO, output open
+``inv0/1``  INVx2            2     inversion
+``buf0/1``  BUFx2            2     buffering, hold delay
+``nand2``   NAND2x1          1
+``nor2``    NOR2x1           1
+``and2``    AND2x2           1
+``or2``     OR2x2            1
+``ao21``    AO21x1           1     also AND2 with B low
+``aoi21``   AOI21x1          1
+``oai21``   OAI21x1          1
+``ao22``    AO22x1           1     multiplexer with an inverter
+``xor2``    XOR2x1           1     compares, parity
+``flop``    SDFHx1           1     a new state bit, with scan
+=========== ================ ===== ==================================
+
+All are RVT cells of the kit. Every instance is named
+``spare_NN_KIND`` (cluster NN from 00 to 39), and the tie-low net of a
+cluster is ``spare_NN_low``.
+
+10.2 Count
+----------
+
+The 640 spares are 1.0% of the 64,831 placed standard cells of release 1.1,
+the usual provision. With one scan flop and about 14 gates in each cluster,
+a change of up to a few tens of gates and a few new state bits can be wired
+from the two or three clusters nearest to it. The spares take 67.7 um2, 0.2%
+of the core.
+
+10.3 Placement
+--------------
+
+The clusters stand on a grid of 5 columns by 8 rows over the core, 31.9 um
+and 29.9 um apart. Each cluster is placed in the free run of a row nearest
+to its grid point, one site clear of taps and other spares. Clusters keep
+8 um clear of the sides of a regfile and 6 um clear of the ends of every
+macro, so that none stands in a gap of a regfile column or at its mouth,
+where the wires that cross the column are most crowded. Beside the
+directory and login SRAMs the clearance is 3 um, because their channels are
+narrower. Where a grid point falls on a macro, its cluster moves to the
+nearest channel. Every standard-cell row lies within 30 um of the centre of
+a cluster.
+
+The spares are placed at the start of placement, before the first global
+placement, and are fixed there. The cells other than the flops are marked
+dont_touch, which keeps them out of every repair, resizing and buffering
+step. The flops are left unmarked, since the clock tree builder stops at a
+flop that is marked. They have no path to time, so no step changes them.
+
+10.4 Connections
+----------------
+
+Every spare input, the flops' D, SI, SE and CLK included, is on the
+cluster's tie-low net, and every spare output is open. The spare flops are
+on no scan chain and no clock. The project's own checks count the spares as
+follows.
+
+- The floorplan check requires 640 spares in 40 clusters, fixed, with their
+  inputs tied low and their outputs open, and measures the distance from
+  every row to the nearest cluster.
+- The scan chain check and the scan shift simulation leave the unused spare
+  flops out of the chains and say how many.
+- The clock tree check counts the clock pins of unused spare flops that are
+  tied low, and requires every other register clock pin to have a clock.
+  A spare flop that an ECO puts on the tree is judged with the other flops.
+- The SLVT share counts the spares among all cells; all are RVT.
+
+11. Revision status
 ===================
 
 The 52% input budget of the ECO's receive request ports awaits the approval

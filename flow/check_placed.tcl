@@ -53,9 +53,33 @@ foreach query $unmatched {
 }
 
 # unconstrained and unclocked objects
-if {![check_setup -verbose]} {
-    fail "check_setup reports unconstrained or unclocked objects (listed above)"
+if {![check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints \
+          -loops -generated_clocks -clock_gating]} {
+    fail "check_setup reports unconstrained objects (listed above)"
 }
+
+# Register clock pins that no clock reaches. Unused spare flops have theirs
+# tied low and are counted apart.
+set clocked {}
+foreach clock [all_clocks] {
+    foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+        dict set clocked [get_full_name $pin] 1
+    }
+}
+set spare_clock_pins 0
+foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[dict exists $clocked $name]} {
+        continue
+    }
+    if {[regexp {^(spare_\d+)_\w+/CLK$} $name -> cluster]
+        && [get_name [get_nets -of_objects $pin]] eq "${cluster}_low"} {
+        incr spare_clock_pins
+    } else {
+        fail "register clock pin $name has no clock"
+    }
+}
+puts "check_placed: $spare_clock_pins unused spare flops with their clock pins tied low"
 
 # ============================================================================
 # Placement

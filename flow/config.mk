@@ -70,6 +70,7 @@ export MACRO_ROWS_HALO_Y = 2
 # Placement
 # ============================================================================
 
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(XCC_ROOT)/flow/spares.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(XCC_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL         = $(XCC_ROOT)/flow/place_repair.tcl
 

@@ -70,11 +70,13 @@ set directory_west [expr {$directory_west / double($dbu)}]
 # column ran over the M6 capacity (run 010). With clock gates down to single
 # bits, the upper gaps of the east column ran one or two tracks over at
 # global route with 3.5 um (run 023), and one track over with 4 um (run
-# 024), so the gaps are 4.5 um. The column reaches to 2 um under the core's
-# top, the halo, and its tag regfile stays 0.8 um clear of the login SRAM's
-# halo.
+# 024), so the gaps were 4.5 um. With the spare cells in place the top gap
+# ran two tracks over again (release 1.2), so the two upper gaps are 5 um
+# and the two lower ones, which never ran over, 4 um. The column reaches to
+# 2 um under the core's top, the halo, and its tag regfile stays 0.8 um clear
+# of the login SRAM's halo.
 set logic_channel 28.08
-set slot_gap      4.5
+set slot_gaps     {5.0 5.0 4.0 4.0}
 set north_gap     2.0
 lassign [master_size fakeregfile_128x64] regfile_width regfile_height
 set tags {}
@@ -102,9 +104,9 @@ set east_stack [concat [lrange $data 4 7] [lindex $tags 1]]
 # tracks, as the mirrored west column's are, and they are reached on M4.
 set off_track 0.024
 
-set slot_top [expr {$core_top - $north_gap}]
+set y [expr {$core_top - $north_gap}]
 for {set slot 0} {$slot < 5} {incr slot} {
-    set y [expr {$slot_top - ($slot + 1) * $regfile_height - $slot * $slot_gap}]
+    set y [expr {$y - $regfile_height - ($slot > 0 ? [lindex $slot_gaps [expr {$slot - 1}]] : 0.0)}]
     place_on_grid [lindex $west_stack $slot] $west_column $y MY
     place_on_grid [lindex $east_stack $slot] $east_column $y R0 $off_track
 }

@@ -61,6 +61,7 @@ INTERFACES = [
 
 # placed cell area over free core area, in steps of 12.5 %
 OVERFLOW_COLOUR = 0x0050ff
+SPARE_COLOUR = 0x00a6d6
 DENSITY_COLOURS = [0xfff5eb, 0xfee6ce, 0xfdd0a2, 0xfdae6b, 0xfd8d3c, 0xf16913, 0xd94801, 0x8c2d04]
 BIN_UM = 3.0
 
@@ -461,6 +462,18 @@ def draw(design, def_path, png_path, overflow=None):
                     canvas.box(colour, x - pixel, y - pixel, x + pixel, y + pixel)
                     members_placed[region] = members_placed.get(region, 0) + 1
 
+    # Spare cell clusters, each as the box around its cells
+    clusters = {}
+    for name, (x0, y0, x1, y1) in design["cells"]:
+        match = re.match(r"(spare_\d+)_", name)
+        if match:
+            box = clusters.get(match.group(1), (x0, y0, x1, y1))
+            clusters[match.group(1)] = (min(box[0], x0), min(box[1], y0), max(box[2], x1), max(box[3], y1))
+    spare_cells = sum(1 for name, _ in design["cells"] if name.startswith("spare_"))
+    canvas.layer(SPARE_COLOUR)
+    for x0, y0, x1, y1 in clusters.values():
+        canvas.box(SPARE_COLOUR, x0 - 2 * pixel, y0 - 2 * pixel, x1 + 2 * pixel, y1 + 2 * pixel)
+
     # Macros
     for instance, master, (x0, y0, x1, y1) in design["macros"]:
         canvas.box(MACRO_FILL, x0, y0, x1, y1)
@@ -558,6 +571,13 @@ def draw(design, def_path, png_path, overflow=None):
             canvas.text(colour, REGION_NOTES[name], indent, y)
             y -= line
     y -= 0.6 * line
+
+    if clusters:
+        swatch(SPARE_COLOUR)
+        canvas.text(SPARE_COLOUR, f"spare clusters  {len(clusters)}", indent, y)
+        y -= line
+        canvas.text(SPARE_COLOUR, f"{spare_cells} cells", indent, y)
+        y -= 1.6 * line
 
     if overflow is not None:
         swatch(OVERFLOW_COLOUR)

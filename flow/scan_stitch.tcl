@@ -44,8 +44,9 @@ proc clock_source {iterm} {
 
 set core_flops {}
 set ring_flops {}
+# Spare flops stay off the chains until an ECO uses them.
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set source [clock_source [$inst findITerm CLK]]

@@ -31,6 +31,7 @@ ORIGINS = [
     ("TAP",         "taps and end caps"),
     ("PHY_EDGE",    "taps and end caps"),
     ("FILLER",      "fill"),
+    ("spare_",      "spare cells"),
     ("DECAP",       "fill"),
 ]
 

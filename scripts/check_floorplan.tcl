@@ -279,10 +279,16 @@ proc clock_source {inst} {
     return ""
 }
 
+# Spare flops are left out: they are on no chain until an ECO uses them.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        incr scan_flops
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr scan_flops
+        }
     }
 }
 
@@ -329,7 +335,7 @@ set shortest [tcl::mathfunc::min {*}$core_lengths]
 set longest  [tcl::mathfunc::max {*}$core_lengths]
 verdict [expr {[llength $chain_faults] == 0 && $stitched == $scan_flops}] "scan chains" \
     [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 4] {, }] \
-               : "16 chains, scan_in to scan_out, one clock each, $stitched of $scan_flops flops"}]
+               : "15 core chains and one ring chain, scan_in to scan_out, one clock each, $stitched of $scan_flops flops ($spare_flops spare flops left out)"}]
 verdict [expr {$shortest >= 750 && $longest <= 1250 && [lindex $lengths 15] > 0}] "chain lengths" \
     "core chains $shortest to $longest flops (about 1,000: 750 to 1,250), ring chain [lindex $lengths 15]"
 
@@ -372,6 +378,73 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {$::env(MAX_ROUTING_LAYER) eq "M7" && [llength $high_pins] == 0}] "routing layers" \
     "signals up to $::env(MAX_ROUTING_LAYER), [llength $high_pins] pins above M7"
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Clusters of 16 cells each: tied inputs, open outputs, fixed places, no
+# clock and no chain.
+set spares {}
+set spare_faults {}
+set clusters {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+        continue
+    }
+    lappend spares $inst
+    set cluster [join [lrange [split $name _] 0 1] _]
+    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
+        lappend spare_faults "$name is [$inst getPlacementStatus]"
+    }
+    if {[string match TIELO* [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        dict set clusters $cluster [list [$box xCenter] [$box yCenter]]
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal]} {
+            if {$net eq "NULL" || [$net getName] ne "${cluster}_low"} {
+                lappend spare_faults "$name/$pin is not on ${cluster}_low"
+            }
+        } elseif {[string match TIELO* [[$inst getMaster] getName]]} {
+            if {$net eq "NULL" || [$net getName] ne "${cluster}_low"} {
+                lappend spare_faults "$name/$pin does not drive ${cluster}_low"
+            }
+        } elseif {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+            lappend spare_faults "$name/$pin drives [$net getName]"
+        }
+    }
+}
+
+# distance from each row, sampled every micron, to the nearest cluster
+set farthest 0.0
+set farthest_at ""
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yCenter]
+    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x [expr {int($dbu)}]} {
+        set nearest 1e9
+        dict for {cluster centre} $clusters {
+            lassign $centre cx cy
+            set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy) / $dbu)}]
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_at [format "(%.1f, %.1f)" [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        }
+    }
+}
+verdict [expr {[llength $spares] == 640 && [dict size $clusters] == 40 && [llength $spare_faults] == 0}] \
+    "spare cells" [expr {[llength $spare_faults] ? [join [lrange $spare_faults 0 4] {, }] \
+                             : "[llength $spares] cells in [dict size $clusters] clusters, fixed, inputs tied low, outputs open"}]
+verdict [expr {$farthest <= 30.0}] "spare reach" \
+    [format "every row within %.1f um of a cluster (at most 30), farthest at %s" $farthest $farthest_at]
 
 set cells 0
 set slvt 0

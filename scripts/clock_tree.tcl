@@ -101,15 +101,24 @@ foreach clock {core_clk ring_clk} {
         [format "%.1f ps, from %.1f at %s (at most %.0f)" $skew $earliest $earliest_pin $max_skew]
 }
 
-# Clock pins that no clock reaches, such as a detached SRAM clock
+# Clock pins that no clock reaches, such as a detached SRAM clock. Unused
+# spare flops have their clock pins tied low and are counted apart; a spare
+# that an ECO has put on the tree is judged with the rest.
+set spare_pins 0
 foreach pin [all_registers -clock_pins] {
-    if {![dict exists $seen [get_full_name $pin]]} {
-        lappend unclocked [get_full_name $pin]
+    set name [get_full_name $pin]
+    if {[dict exists $seen $name]} {
+        continue
+    }
+    if {[string match spare_* $name] && [get_name [get_nets -of_objects $pin]] eq "[lindex [split $name _] 0]_[lindex [split $name _] 1]_low"} {
+        incr spare_pins
+    } else {
+        lappend unclocked $name
     }
 }
 verdict [expr {[llength $unclocked] == 0}] "clocked pins at $corner" \
     [expr {[llength $unclocked] ? "[llength $unclocked] unclocked: [join [lrange $unclocked 0 4] {, }]" \
-               : "every register and macro clock pin is reached"}]
+               : "every register and macro clock pin is reached, but $spare_pins unused spare flops tied low"}]
 
 if {$misses > 0} {
     puts "clock_tree: $misses misses at $corner"
