@@ -50,7 +50,15 @@ set_design_rules -same_polarity
 # Design
 # ============================================================================
 
-read_rtl -top xcc {*}$sources
+# XCC_SYNTH_DEFINES selects the revision (XCC_REV2=1 for revision 2)
+set defines {}
+if {[info exists ::env(XCC_SYNTH_DEFINES)]} {
+    foreach define $::env(XCC_SYNTH_DEFINES) {
+        lappend defines -define $define
+    }
+}
+
+read_rtl -top xcc {*}$defines {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # ============================================================================

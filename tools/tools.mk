@@ -62,7 +62,7 @@ ORFS_RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_SCRIPT=$
 
 FLOORPLAN_HOOKS := flow/dont_use.tcl flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl \
                    flow/fastroute.tcl
-PLACE_HOOKS     := flow/scan_stitch.tcl flow/place_repair.tcl
+PLACE_HOOKS     := flow/spares.tcl flow/scan_stitch.tcl flow/place_repair.tcl
 
 $(FLOW_DIR)/floorplan.def: $(SYNTH_DIR)/xcc.v $(FLOW_SDC) flow/config.mk $(FLOORPLAN_HOOKS)
 	rm -rf $(ORFS_DIR)
@@ -438,3 +438,62 @@ check-handoff-timing-on:
 .PHONY: mutant-proof
 mutant-proof:
 	tools/mutant/prove.sh build/mutant/proof
+
+# ============================================================================
+# Metal-only revision
+# ============================================================================
+
+# Revision 2 reaches the chip on the ECO revision's base layers: synthesis of
+# the revision-2 RTL for the equivalence check, the patch onto spare cells
+# in the ECO's final database, the reroute of the changed nets, and the
+# stock flow's final report and GDS merge. Fill and cells stay as they are.
+METAL_DIR         := build/metal
+METAL_SYNTH_DIR   := $(METAL_DIR)/synth
+METAL_ORFS_DIR    := $(METAL_DIR)/orfs
+METAL_RESULTS_DIR := $(METAL_ORFS_DIR)/results/asap7/xcc/base
+METAL_CHAINS      := $(METAL_DIR)/scan_chains.txt
+
+$(METAL_SYNTH_DIR)/xcc.v: tools/synth.tcl $(RTL_FILES) constraints/xcc_common.sdc
+	rm -rf $(METAL_SYNTH_DIR)
+	mkdir -p $(METAL_SYNTH_DIR)
+	XCC_SYNTH_DEFINES=XCC_REV2=1 $(SYNTH) --run-record $(METAL_SYNTH_DIR)/run.json tools/synth.tcl \
+	    $(METAL_SYNTH_DIR) $(FLOW_SDC) $(RTL_FILES) > $(METAL_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(METAL_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(METAL_SYNTH_DIR)/synth.log
+
+ORFS_METAL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(METAL_ORFS_DIR) \
+    OPENROAD_EXE=$(shell command -v $(PNR)) NUM_CORES=$(THREADS) \
+    DONT_USE_CELLS='$$(XCC_DONT_USE_CELLS)'
+
+ORFS_METAL_RUN = $(ORFS_METAL) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_SCRIPT=$(CURDIR)/$(1)
+
+$(METAL_RESULTS_DIR)/metal_1_patch.odb: $(ECO_DIR)/final.def flow/metal_patch.tcl
+	rm -rf $(METAL_ORFS_DIR)
+	mkdir -p $(METAL_RESULTS_DIR)
+	XCC_METAL_IN=$(CURDIR)/$(ECO_RESULTS_DIR)/6_final.odb XCC_METAL_ODB=$(CURDIR)/$@ \
+	    XCC_METAL_CHAINS_IN=$(CURDIR)/$(ECO_CHAINS) XCC_METAL_CHAINS=$(CURDIR)/$(METAL_CHAINS) \
+	    XCC_METAL_NETS=$(CURDIR)/$(METAL_RESULTS_DIR)/metal_1_nets.txt \
+	    $(call ORFS_METAL_RUN,flow/metal_patch.tcl) > $(METAL_DIR)/metal_patch.log 2>&1 \
+	    || { tail -20 $(METAL_DIR)/metal_patch.log; exit 1; }
+	grep -h 'FLW-0988\|FLW-0990' $(METAL_DIR)/metal_patch.log
+
+# The routed database stands in for the fill step's, which the stock flow's
+# last steps read.
+$(METAL_RESULTS_DIR)/6_1_fill.odb: $(METAL_RESULTS_DIR)/metal_1_patch.odb flow/metal_route.tcl
+	XCC_METAL_IN=$(CURDIR)/$< XCC_METAL_ODB=$(CURDIR)/$@ \
+	    XCC_METAL_NETS=$(CURDIR)/$(METAL_RESULTS_DIR)/metal_1_nets.txt \
+	    $(call ORFS_METAL_RUN,flow/metal_route.tcl) > $(METAL_DIR)/metal_route.log 2>&1 \
+	    || { tail -20 $(METAL_DIR)/metal_route.log; exit 1; }
+	cp $(ECO_RESULTS_DIR)/6_final.sdc $(METAL_RESULTS_DIR)/6_1_fill.sdc
+	cp $(ECO_RESULTS_DIR)/6_final.sdc $(METAL_RESULTS_DIR)/6_final.sdc
+	grep -h 'FLW-0992\|GRT-9010\|GRT-9011\|DRT-0199\|Number of violations' $(METAL_DIR)/metal_route.log | tail -5
+
+$(METAL_DIR)/final.def: $(METAL_RESULTS_DIR)/6_1_fill.odb $(FINISH_HOOKS)
+	$(ORFS_METAL) do-6_report > $(METAL_DIR)/finish.log 2>&1 \
+	    || { tail -30 $(METAL_DIR)/finish.log; exit 1; }
+	$(ORFS_METAL) do-gds >> $(METAL_DIR)/finish.log 2>&1 || { tail -30 $(METAL_DIR)/finish.log; exit 1; }
+	cp $(METAL_RESULTS_DIR)/6_final.v $(METAL_DIR)/final.v
+	cp $(METAL_RESULTS_DIR)/6_final.spef $(METAL_DIR)/final.spef
+	cp $(METAL_RESULTS_DIR)/6_final.gds $(METAL_DIR)/final.gds
+	cp $(METAL_RESULTS_DIR)/6_final.def $@
