@@ -45,8 +45,8 @@ die area (um2)                      40,285.5 (goal at most 40,286)
 =================================== =========================================
 
 The project's own checks passed on the base: the floorplan and scan checks
-(aspect 1.502, starting utilization 54.07%, 16 chains of 916 to 917 flops
-and one of 147), insertion delay and skew of ``core_clk`` at SS, TT and FF
+(aspect 1.502, starting utilization 54.07%, 15 core chains of 916 to 917
+flops and one ring chain of 147), insertion delay and skew of ``core_clk`` at SS, TT and FF
 of 304.9 / 30.0, 225.8 / 23.2 and 183.5 / 21.7 ps, an SLVT share of 6.55%,
 the four-state reset simulation (14 control outputs over 256 cycles) and
 the scan shift through all 16 chains.

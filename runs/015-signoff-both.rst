@@ -60,8 +60,9 @@ The base's own checks passed:
 
 * floorplan and scan: aspect 1.5018, starting utilization 54.07%, 13 macros
   with their pin edges to the logic, no row within 2 um of a macro, the
-  pin sides, no pin or supply shape on the east upper third, 16 chains of
-  916 to 917 flops and one of 147 (13,893 flops), one scan enable tree;
+  pin sides, no pin or supply shape on the east upper third, 15 core
+  chains of 916 to 917 flops and one ring chain of 147 (16 chains, 13,893
+  flops), one scan enable tree;
 * insertion delay and skew of ``core_clk`` over its 13,759 clock pins:
   304.8 / 35.1 ps at SS, 227.7 / 25.4 at TT, 184.4 / 21.9 at FF (at most
   350 / 80); ``ring_clk`` 113.9 / 1.8 ps at SS. (Corrected in run 019:

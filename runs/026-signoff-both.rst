@@ -56,8 +56,8 @@ synthesis built the netlist of single-bit gates with an estimate of 1 ps to
 spare.
 
 The base's own checks passed: the floorplan and scan targets (aspect
-1.5018, starting utilization 53.52%, 16 chains of 916 to 917 flops and one
-of 147, 13,893 scan enables and 1,670 gate test enables behind ``scan_en``),
+1.5018, starting utilization 53.52%, 15 core chains of 916 to 917 flops and
+one ring chain of 147, 13,893 scan enables and 1,670 gate test enables behind ``scan_en``),
 insertion delay and skew of ``core_clk`` 319.8 / 46.7 ps at SS, 240.3 /
 38.5 at TT and 197.2 / 36.2 at FF (the latest pin a regfile's ``rclk``),
 an SLVT share of 2.77% of 64,831 cells, the four-state reset simulation
