@@ -17,13 +17,17 @@ all: flow
 
 SIGNOFF_DIR := build/signoff
 
-.PHONY: test bench-signoff coverage-signoff
+.PHONY: test bench-signoff bench-signoff-rev2 coverage-signoff
 
 test:
 	scripts/run_tests.sh
 
 bench-signoff:
 	signoff run signoff/xcc.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bench
+
+# Revision 2 of the function, the metal-only revision's
+bench-signoff-rev2:
+	signoff run signoff/xcc_metal.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bench_rev2
 
 coverage-signoff:
 	signoff run signoff/xcc.toml --only lock,design,bench,coverage --out $(SIGNOFF_DIR)/coverage
@@ -150,25 +154,72 @@ test-eco-checks: $(ECO_DIR)/final.def
 	tests/eco_checks.sh $(FLOW_DIR) $(ECO_DIR)
 
 # ============================================================================
+# Metal-only revision
+# ============================================================================
+# revision 2 on the ECO revision's base layers, its own checks of what
+# sign-off does not measure, and the fail tests of those checks
+
+METAL_LAYERS := M2,M3,M4,M5,M6,M7,V1,V2,V3,V4,V5,V6
+
+.PHONY: metal synth-rev2 check-metal-gds check-metal-clock-tree check-metal-slvt sim-metal-reset-x
+.PHONY: sim-metal-scan-shift metal-checks test-gds-checks
+
+metal: $(METAL_DIR)/final.def
+
+synth-rev2: $(METAL_SYNTH_DIR)/xcc.v
+
+# The GDS for the foundry differs from the ECO revision's only on the layers
+# of the change.
+check-metal-gds: $(METAL_DIR)/final.def scripts/gds_xor.py
+	python3 scripts/gds_xor.py $(ECO_DIR)/final.gds $(METAL_DIR)/final.gds --layers $(METAL_LAYERS) \
+	    --report $(METAL_DIR)/gds_xor.txt
+
+check-metal-clock-tree: $(METAL_DIR)/final.def scripts/clock_tree.tcl
+	for corner in $(CLOCK_CORNERS); do \
+	    $(MAKE) -s check-clock-tree-on DEF=$(METAL_DIR)/final.def CORNER=$$corner > $(METAL_DIR)/clock_tree_$$corner.log 2>&1; \
+	    grep -E '^(ok|MISS)' $(METAL_DIR)/clock_tree_$$corner.log; \
+	    grep -q '^clock_tree: passed' $(METAL_DIR)/clock_tree_$$corner.log || exit 1; \
+	done
+
+check-metal-slvt: $(METAL_DIR)/final.def scripts/slvt_share.tcl
+	tclsh scripts/slvt_share.tcl $(METAL_DIR)/final.v
+
+sim-metal-reset-x: $(METAL_DIR)/final.def
+	$(MAKE) -s sim-reset-x-on NETLIST=$(METAL_DIR)/final.v > $(METAL_DIR)/reset_x.log 2>&1 \
+	    || { grep -E 'reset_x|rror' $(METAL_DIR)/reset_x.log | head -20; exit 1; }
+	grep 'reset_x:' $(METAL_DIR)/reset_x.log
+
+sim-metal-scan-shift: $(METAL_DIR)/final.def
+	$(MAKE) -s sim-scan-shift-on NETLIST=$(METAL_DIR)/final.v CHAINS=$(METAL_CHAINS) > $(METAL_DIR)/scan_shift.log 2>&1 \
+	    || { grep -E 'scan_shift|rror' $(METAL_DIR)/scan_shift.log | head -20; exit 1; }
+	grep 'scan_shift:' $(METAL_DIR)/scan_shift.log
+
+metal-checks: check-metal-gds check-metal-clock-tree check-metal-slvt sim-metal-reset-x sim-metal-scan-shift
+
+test-gds-checks:
+	tests/gds_checks.sh build/gds_checks
+
+# ============================================================================
 # Sign-off
 # ============================================================================
-# Both revisions, each by one whole run of the sign-off command with
+# The three revisions, each by one whole run of the sign-off command with
 # --record, side by side on SIGNOFF_CORES cores each, and then the own checks
 # of each. The command writes its figures to runs/signoff.csv under a file
-# lock, so the two runs may end together. Every step runs even when one
-# before it fails, and any failure fails the target. Each run's lines go to
+# lock, so the runs may end together. Every step runs even when one before
+# it fails, and any failure fails the target. Each run's lines go to
 # build/signoff/NAME.log and are printed when it ends.
 
-SIGNOFF_CORES := 7
-REVISIONS     := xcc xcc_eco
+SIGNOFF_CORES := 5
+REVISIONS     := xcc xcc_eco xcc_metal
 
 .PHONY: signoff-runs $(addprefix signoff-,$(REVISIONS))
 
-signoff: $(FLOW_DIR)/final.def views $(ECO_DIR)/final.def
+signoff: $(FLOW_DIR)/final.def views $(ECO_DIR)/final.def $(METAL_DIR)/final.def $(METAL_SYNTH_DIR)/xcc.v
 	status=0; \
-	$(MAKE) --no-print-directory -k -j2 signoff-runs || status=1; \
+	$(MAKE) --no-print-directory -k -j3 signoff-runs || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory -k eco-checks || status=1; \
+	$(MAKE) --no-print-directory -k metal-checks || status=1; \
 	exit $$status
 
 signoff-runs: $(addprefix signoff-,$(REVISIONS))
@@ -183,7 +234,7 @@ $(addprefix signoff-,$(REVISIONS)): signoff-%:
 .PHONY: release release-runs $(addprefix release-,$(REVISIONS))
 
 release:
-	$(MAKE) --no-print-directory -k -j2 release-runs
+	$(MAKE) --no-print-directory -k -j3 release-runs
 
 release-runs: $(addprefix release-,$(REVISIONS))
 

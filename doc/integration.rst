@@ -601,7 +601,58 @@ follows.
   A spare flop that an ECO puts on the tree is judged with the other flops.
 - The SLVT share counts the spares among all cells; all are RVT.
 
-11. Revision status
+11. Metal-only changes
+======================
+
+11.1 Procedure
+--------------
+
+A metal-only change starts from the final database of the revision that
+goes to the chip, ``xcc_eco``, and is a scripted stage (``make metal``) in
+three steps.
+
+1. The new function goes into the RTL behind a revision define, and is
+   synthesized for the equivalence check (``make synth-rev2``). The
+   register map and the testbench gain the revision.
+2. ``flow/metal_patch.tcl`` finds the nets of the present function that the
+   change reads, by the names of their registers and the structure of the
+   gates between them, and stops where that structure is not as expected.
+   It takes spare cells from the nearest clusters, takes their inputs off
+   the tie-low net, connects them, and moves loads to the new nets. No cell
+   is added, removed, moved or resized. A new register is a spare flop:
+   its clock joins the leaf net of a free-running flop beside it, and it
+   goes into that flop's scan chain, ahead of it, with that flop's scan
+   enable. The step writes the spares used, every pin change, the changed
+   nets and the new chain order.
+3. ``flow/metal_route.tcl`` takes the wires off every changed net and routes
+   them again by incremental global route and detailed route. Cells and
+   fill stay as they are. The stock flow's final report and GDS merge then
+   write the revision's database, netlist, SPEF and GDS.
+
+Sign-off's frozen check (``signoff/xcc_metal.toml``) requires the same cells
+in the same places as in ``xcc_eco``, fill included, the same outline and
+pins, and no change on the layers that it names, which are those that the
+change leaves alone. The foundry receives GDS, so the project compares the
+GDS as well: ``make check-metal-gds`` XORs every layer of the two files,
+flattened, and fails if a layer other than the change's own masks differs
+(``scripts/gds_xor.py``). Text labels are compared too, and every library
+cell must be the same in both files unless all its layers are among the
+named ones. The check takes about 80 s on four processes and 1.1 GB. It
+compares merged geometry, so a shape that is only split or duplicated
+passes. GDS properties, text fonts and timestamps are not compared.
+``make test-gds-checks`` shows it failing on a moved cell, a swapped cell, a
+changed label and shapes on layers that are not named.
+
+11.2 Revision 2
+---------------
+
+Revision 2 (``xcc_metal``) adds CONTROL bit 2, FREEZE, and reads 0x58434302
+from ID ("Ameiva-XCC context cache: interface", section 6.3). Its constraints,
+budgets and pins are those of ``xcc_eco``. FREEZE is a spare flop on the core
+clock, in core chain 4, so chain 4 holds one flop more in revision 2, and
+the chain lengths of section 7.2 otherwise hold.
+
+12. Revision status
 ===================
 
 The 52% input budget of the ECO's receive request ports awaits the approval

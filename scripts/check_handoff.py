@@ -6,6 +6,7 @@
   check_handoff.py lef DEF LEF_PINS
   check_handoff.py arcs READBACK_DIR CORNER [CORNER ...]
   check_handoff.py pins BASE_PINS ECO_PINS
+  check_handoff.py same-pins START_PINS NEW_PINS
 
 lef   compares the pins of the LEF, as the router read them (LEF_PINS, written
       by check_handoff.tcl), with the pins of the routed DEF: names, layers
@@ -15,6 +16,8 @@ arcs  compares, at each corner, the port paths timed on the block's Liberty
       and SPEF (READBACK_DIR/flat_CORNER).
 pins  passes when the two pin files hold the same ports, every dma_ port
       differs between them and every other port is unchanged.
+same-pins passes when the two pin files are the same, port by port (the
+      metal-only revision against the ECO revision).
 
 Each prints one line per item, 'ok' or 'MISS', and exits 1 on any miss."""
 
@@ -209,6 +212,24 @@ def check_pins(base_path, eco_path):
     return report("pins", misses, passed)
 
 
+def check_same_pins(start_path, new_path):
+    misses, passed = [], []
+    start_header, start = read_pin_file(start_path)
+    new_header, new = read_pin_file(new_path)
+    if start_header != new_header:
+        misses.append(f"columns {new_header} against {start_header}")
+    for name in sorted(set(start) ^ set(new)):
+        misses.append(f"{name}: in one file only")
+    same = 0
+    for name in sorted(set(start) & set(new)):
+        if start[name] == new[name]:
+            same += 1
+        else:
+            misses.append(f"{name}: {' '.join(new[name])} against {' '.join(start[name])}")
+    passed.append(f"{same} of {len(start)} ports unchanged")
+    return report("same pins", misses, passed)
+
+
 def main(arguments):
     try:
         if len(arguments) == 3 and arguments[0] == "lef":
@@ -217,6 +238,8 @@ def main(arguments):
             return check_arcs(arguments[1], arguments[2:])
         if len(arguments) == 3 and arguments[0] == "pins":
             return check_pins(arguments[1], arguments[2])
+        if len(arguments) == 3 and arguments[0] == "same-pins":
+            return check_same_pins(arguments[1], arguments[2])
     except (OSError, ValueError, KeyError, IndexError, pin_file.DefError) as error:
         print(f"MISS  cannot read the views: {error!r}")
         print(f"check_handoff {arguments[0]}: failed")

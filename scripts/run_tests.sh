@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 
 steps=("$@")
 if [ ${#steps[@]} -eq 0 ]; then
-  steps=(bench-signoff place check-floorplan equiv early test-flow-checks)
+  steps=(bench-signoff bench-signoff-rev2 place check-floorplan equiv early test-flow-checks)
 fi
 
 passed=0

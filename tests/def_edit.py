@@ -75,6 +75,14 @@ def detach_pin(lines, instance, pin):
     raise SystemExit(f"def_edit: no connection{connection}")
 
 
+def unfix(lines, instance):
+    for index, line in enumerate(lines):
+        if re.match(rf"\s*- {re.escape(instance)} \S+ \+ FIXED ", line):
+            lines[index] = line.replace("+ FIXED ", "+ PLACED ", 1)
+            return
+    raise SystemExit(f"def_edit: no fixed component {instance}")
+
+
 def main():
     source, target, fault, *names = sys.argv[1:]
     with open(source) as handle:
@@ -87,6 +95,8 @@ def main():
         drop_supply(lines, *names)
     elif fault == "detach-pin":
         detach_pin(lines, *names)
+    elif fault == "unfix":
+        unfix(lines, *names)
     else:
         raise SystemExit(f"def_edit: unknown fault {fault}")
     with open(target, "w") as handle:

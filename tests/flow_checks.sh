@@ -53,4 +53,19 @@ tests/def_edit.py "$flow/placed.def" "$work/gate_enable_detached.def" detach-pin
 expect_miss gate_enable_detached "MISS  scan_en tree: .* of [0-9]* clock gate test enables" \
     make -s check-floorplan-on FLOORPLAN_DEF="$flow/floorplan.def" DEF="$work/gate_enable_detached.def"
 
+# A spare gate's input taken off its cluster's tie-low net
+tests/def_edit.py "$flow/placed.def" "$work/spare_detached.def" detach-pin spare_07_nand2 A
+expect_miss spare_detached "MISS  spare cells: spare_07_nand2/A is not on spare_07_low" \
+    make -s check-floorplan-on FLOORPLAN_DEF="$flow/floorplan.def" DEF="$work/spare_detached.def"
+
+# A spare cell left free to move
+tests/def_edit.py "$flow/placed.def" "$work/spare_unfixed.def" unfix spare_07_xor2
+expect_miss spare_unfixed "MISS  spare cells: spare_07_xor2 is PLACED" \
+    make -s check-floorplan-on FLOORPLAN_DEF="$flow/floorplan.def" DEF="$work/spare_unfixed.def"
+
+# A functional flop's clock pin taken off the clock: only spares may be unclocked
+tests/def_edit.py "$flow/placed.def" "$work/flop_unclocked.def" detach-pin 'core_rst_q$_DFF_P_' CLK
+expect_miss flop_unclocked "MISS register clock pin core_rst_q.* has no clock" \
+    make -s check-placed-on DEF="$work/flop_unclocked.def" SDC=constraints/xcc_func.sdc
+
 exit $failed

@@ -64,4 +64,10 @@ awk -F '\t' 'BEGIN {OFS = "\t"} $1 == "tx0_rsp_valid" {$6 = sprintf("%.3f", $6 +
 expect_miss tx_pin_moved "MISS  tx0_rsp_valid" \
     scripts/check_handoff.py pins "$handoff/xcc/xcc_pins.tsv" "$work/tx_pin_moved.tsv"
 
+# a dma_ pin moved 0.288 um in the metal revision's pin file
+awk -F '\t' 'BEGIN {OFS = "\t"} $1 == "dma_mreq_valid" {$6 = sprintf("%.3f", $6 + 0.288)} {print}' \
+    "$handoff/xcc_metal/xcc_pins.tsv" > "$work/metal_pin_moved.tsv"
+expect_miss metal_pin_moved "MISS  dma_mreq_valid" \
+    scripts/check_handoff.py same-pins "$handoff/xcc_eco/xcc_pins.tsv" "$work/metal_pin_moved.tsv"
+
 exit $failed
