@@ -385,6 +385,9 @@ $(HANDOFF_DIR)/xcc/xcc_SS.spef: $(FLOW_DIR)/final.def signoff/xcc.toml
 $(HANDOFF_DIR)/xcc_eco/xcc_SS.spef: $(ECO_DIR)/final.def signoff/xcc_eco.toml
 	$(call handoff_spef,xcc_eco,signoff/xcc_eco.toml)
 
+$(HANDOFF_DIR)/xcc_metal/xcc_SS.spef: $(METAL_DIR)/final.def signoff/xcc_metal.toml
+	$(call handoff_spef,xcc_metal,signoff/xcc_metal.toml)
+
 $(HANDOFF_DIR)/xcc/xcc.sha256: $(HANDOFF_DIR)/xcc/xcc_SS.spef flow/views.tcl scripts/pin_file.py $(BASE_SDC)
 	$(call handoff_views,xcc,$(FLOW_DIR),$(RESULTS_DIR)/6_final.odb,constraints/xcc_func.sdc,$(BASE_SDC))
 
@@ -392,7 +395,10 @@ $(HANDOFF_DIR)/xcc_eco/xcc.sha256: $(HANDOFF_DIR)/xcc_eco/xcc_SS.spef flow/views
 	$(call handoff_views,xcc_eco,$(ECO_DIR),$(ECO_RESULTS_DIR)/6_final.odb,constraints/xcc_eco_func.sdc,$(ECO_SDCS))
 
 .PHONY: handoff check-handoff check-handoff-timing-on
-handoff: $(HANDOFF_DIR)/xcc/xcc.sha256 $(HANDOFF_DIR)/xcc_eco/xcc.sha256
+$(HANDOFF_DIR)/xcc_metal/xcc.sha256: $(HANDOFF_DIR)/xcc_metal/xcc_SS.spef flow/views.tcl scripts/pin_file.py $(ECO_SDCS)
+	$(call handoff_views,xcc_metal,$(METAL_DIR),$(METAL_RESULTS_DIR)/6_final.odb,constraints/xcc_eco_func.sdc,$(ECO_SDCS))
+
+handoff: $(HANDOFF_DIR)/xcc/xcc.sha256 $(HANDOFF_DIR)/xcc_eco/xcc.sha256 $(HANDOFF_DIR)/xcc_metal/xcc.sha256
 
 # Read-back: the router reads each LEF, and the timer each Liberty against
 # the netlist and SPEF of its corner, on one input and two output paths.
@@ -410,16 +416,23 @@ check-handoff: handoff scripts/check_handoff.tcl scripts/check_handoff.py
 	{ status=0; \
 	  $(call handoff_timing,xcc,constraints/xcc_func.sdc); \
 	  $(call handoff_timing,xcc_eco,constraints/xcc_eco_func.sdc); \
+	  $(call handoff_timing,xcc_metal,constraints/xcc_eco_func.sdc); \
 	  echo "== xcc: LEF against $(FLOW_DIR)/final.def"; \
 	  python3 scripts/check_handoff.py lef $(FLOW_DIR)/final.def $(HANDOFF_DIR)/readback/xcc/model_SS/lef_pins.txt || status=1; \
 	  echo "== xcc_eco: LEF against $(ECO_DIR)/final.def"; \
 	  python3 scripts/check_handoff.py lef $(ECO_DIR)/final.def $(HANDOFF_DIR)/readback/xcc_eco/model_SS/lef_pins.txt || status=1; \
+	  echo "== xcc_metal: LEF against $(METAL_DIR)/final.def"; \
+	  python3 scripts/check_handoff.py lef $(METAL_DIR)/final.def $(HANDOFF_DIR)/readback/xcc_metal/model_SS/lef_pins.txt || status=1; \
 	  echo "== xcc: Liberty against the flat netlist"; \
 	  python3 scripts/check_handoff.py arcs $(HANDOFF_DIR)/readback/xcc $(HANDOFF_CHECK_CORNERS) || status=1; \
 	  echo "== xcc_eco: Liberty against the flat netlist"; \
 	  python3 scripts/check_handoff.py arcs $(HANDOFF_DIR)/readback/xcc_eco $(HANDOFF_CHECK_CORNERS) || status=1; \
+	  echo "== xcc_metal: Liberty against the flat netlist"; \
+	  python3 scripts/check_handoff.py arcs $(HANDOFF_DIR)/readback/xcc_metal $(HANDOFF_CHECK_CORNERS) || status=1; \
 	  echo "== pin files, xcc against xcc_eco"; \
 	  python3 scripts/check_handoff.py pins $(HANDOFF_DIR)/xcc/xcc_pins.tsv $(HANDOFF_DIR)/xcc_eco/xcc_pins.tsv || status=1; \
+	  echo "== pin files, xcc_eco against xcc_metal"; \
+	  python3 scripts/check_handoff.py same-pins $(HANDOFF_DIR)/xcc_eco/xcc_pins.tsv $(HANDOFF_DIR)/xcc_metal/xcc_pins.tsv || status=1; \
 	  exit $$status; } | tee $(HANDOFF_DIR)/readback.txt
 
 # The timing sessions of one folder, for the read-back and its tests:
