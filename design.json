@@ -61,6 +61,7 @@
       "+test=pinned",
       "+test=core_reset",
       "+test=ring",
+      "+test=freeze",
       "+test=random",
       "+test=random2"
     ]

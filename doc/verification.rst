@@ -202,6 +202,10 @@ ring        every register and answer code; malformed packets of 2 to 12 flits;
             fetches are held; ring reset in a command's flits, before its answer,
             in an answer and in a forwarded packet, each followed by a command in
             the first cycle after the reset
+freeze      ID and CONTROL of the revision under test; the four counters while
+            FREEZE is set, through a ring reset, after FREEZE is cleared, after a
+            link-down written together with FREEZE, and after a core reset
+            (section 9)
 random      6,000 random requests over 16 logins and 160 exchanges in 16 sets, with
             random gaps, fill latency and back-pressure
 random2     the same with another seed
@@ -388,3 +392,204 @@ The following is not tested by the bench:
 
 The gate-level runs and the four-state runs are made by the sign-off checks
 and not recorded here.
+
+9. Revision 2
+=============
+
+9.1 Function
+------------
+
+Release 1.2 holds two revisions of the function in one RTL. Revision 1 is
+the function of releases 1.0 and 1.1. Revision 2 reaches the chip on a
+metal-only respin and is selected by the define ``XCC_REV2``, which the RTL,
+the testbench and the reference model all read. The design description
+``design_rev2.json`` gives the define to the design and to the bench, and
+the sign-off configuration ``signoff/xcc_rev2_bench.toml`` runs the function
+checks on it. The function is specified in "Ameiva-XCC context cache:
+interface", section 6.3. The registers that differ are given in the
+following table.
+
+============================== ============================= ==================================
+Register                       Revision 1                    Revision 2
+============================== ============================= ==================================
+ID (0x00)                      0x58434301                    0x58434302
+CONTROL (0x01) written         bits 1:0 pulse ``link_down``  bits 1:0 pulse ``link_down``, and
+                                                             bit 2 is loaded into FREEZE
+CONTROL read                   0                             FREEZE at bit 2, zero elsewhere
+HITS to BUSIES (0x04 to 0x07)  count every event             hold while FREEZE is 1, and the
+                                                             events of that time are never
+                                                             counted
+FREEZE at reset                not present                   cleared by a core reset, kept
+                                                             through a ring reset
+============================== ============================= ==================================
+
+9.2 Reference model
+-------------------
+
+The reference model holds FREEZE and the values of the four counters. It
+takes a write of CONTROL when the test issues it, and ignores bit 2 in
+revision 1. It counts an event when the bench sees it: a DONE response for
+HITS, a fetch or login fetch taken for MISSES, an abort record taken for
+ABORTS and a BUSY response for BUSIES. An event seen while the model's
+FREEZE is 1 is dropped, and a core reset clears FREEZE and the counters.
+
+The design counts an event a few cycles away from the cycle in which the
+bench sees it, and takes FREEZE at the edge that executes the write. The
+model is therefore exact only where FREEZE changes while no lookup, fetch or
+abort record is in flight, and every write of FREEZE in the runs is made
+after the block has settled. The counter checks of section 2 now take the
+model's values, which equal the event counts while FREEZE stays 0, so they
+check what they checked before. Every ID read of the other runs expects the
+ID of the revision under test.
+
+9.3 Freeze run
+--------------
+
+The run ``+test=freeze`` is the tenth run of both revisions. It first opens
+one exchange for each of 64 logins, so that every CAM entry is pinned, and
+six dirty exchanges of set 70 for one of them, so that two of the six are
+always in host memory. One round of traffic then gives 40 DONE responses,
+two fetches in set 70 and four BUSY responses for logins that are not
+resident. A round that gives no DONE, fetch or BUSY fails the run, so that a
+hold is never shown on counters that had nothing to count.
+
+The steps and the values that they expect are given in the following table.
+The last column numbers the tests asked for revision 2: counting held (1),
+events of the freeze not counted (2), CONTROL read-back (3), FREEZE written
+with a link-down bit (4), the two resets (5) and the ID (6).
+
+==== ================================== ================================ ========================== =======
+Step Action                             Revision 2 expects               Revision 1 expects         Test
+==== ================================== ================================ ========================== =======
+1    ID and CONTROL read after reset    ID 0x58434302, CONTROL 0         ID 0x58434301, CONTROL 0   3, 6
+2    CONTROL written 0xFFFFFFFC and     CONTROL 0x00000004, counters as  CONTROL 0, counters moved  1, 3
+     read, one round, counters read     read before the write            by the round
+3    ring reset, CONTROL and ID read,   CONTROL 0x00000004, counters     CONTROL 0, counters moved  5, 6
+     one round, counters read           unchanged                        by the round
+4    CONTROL written 0xFFFFFFF8 and     CONTROL 0, counters as read      CONTROL 0, counters moved  1, 2, 3
+     read, one round, counters read     before step 2 plus this round's  by all three rounds
+                                        events
+5    CONTROL written 0x00000005 and     CONTROL 0x00000004, 38 abort     CONTROL 0, ABORTS moved by 4
+     read, records and sweep awaited,   records for link 0, the READ     38
+     READ of a link 0 exchange and      answered UNKNOWN, counters
+     FRAME of a link 1 exchange         unchanged
+6    CONTROL written 0x00000002 (FREEZE the 32 records of link 1         HITS 125, MISSES 72,       2
+     cleared, link 1 down), records     counted, HITS 44, MISSES 68,     ABORTS 70, BUSIES 12
+     awaited, counters read             ABORTS 32, BUSIES 4
+7    CONTROL written 0x00000004, read   CONTROL 0 and counters 0 after   the same                   5, 6
+     and written again, core reset, ID, the reset, then HITS 16 and
+     CONTROL and counters read, eight   MISSES 4
+     exchanges opened and framed twice
+==== ================================== ================================ ========================== =======
+
+In steps 2 to 5 the counters are compared twice: with the model, and with
+the values read before FREEZE was set plus the events that the bench saw
+since FREEZE was last cleared (in revision 1, since step 2). The holds
+therefore do not rest on the model alone. The second write of step 7 makes
+the write of FREEZE the last ring command before the core reset, which
+section 9.4 explains. The run ends at core cycle 39,709 in both revisions.
+
+9.4 Results
+-----------
+
+The two sign-off runs below were made on the RTL of commit e633462 with the
+final bench. Each ended with the verdict given in the table.
+
+======== ============================================================= ==========================
+Revision Command and output folder                                     Verdict line
+======== ============================================================= ==========================
+2        ``signoff run signoff/xcc_rev2_bench.toml --only               ``SIGNOFF PARTIAL
+         lock,design,bench,coverage,mutants -j 4 --out                  xcc_rev2_bench (not signed
+         build/signoff/tb_rev2``                                        off): 5 passed``
+1        ``signoff run signoff/xcc.toml --only                          ``SIGNOFF PARTIAL xcc (not
+         lock,design,bench,coverage,mutants -j 4 --out                  signed off): 5 passed``
+         build/signoff/tb_rev1``
+======== ============================================================= ==========================
+
+The checks lock, design, bench, coverage and mutants passed in both runs,
+with the figures in the following table. The bars are those that signoff
+printed.
+
+=============================== ================= ================= ========
+Figure                          Revision 2        Revision 1        Bar
+=============================== ================= ================= ========
+runs passing                    10 of 10          10 of 10          10 of 10
+freeze run, Verilator           1.97 s            1.73 s            none
+simulation of all runs          20.6 s            19.6 s            40 s
+line coverage                   99.85 %           99.85 %           90 %
+branch coverage                 99.66 %           99.66 %           90 %
+mutants over all modules        28 of 30 caught   29 of 30 caught   85 %
+mutants in control logic        20 of 20 caught   20 of 20 caught   70 %
+=============================== ================= ================= ========
+
+The nine runs took 18.7 s together with the bench as it was before this
+section's changes (``signoff run signoff/xcc.toml --only design,bench -j 4
+--out /var/cache/xcc-tbwork/base_rev1``). Coverage misses the same two
+branches as section 6.2 describes, and the two lines of the ring node's
+default item. Mutant 18 is proved equivalent in both draws.
+
+Of the revision 2 draw, two mutants lie on the changed lines. Mutant 5 holds
+``~freeze`` at 1 in the term of ABORTS, so ABORTS counts nothing, and the
+freeze run catches it. Mutant 102, which both draws hold, sets bit 20 of
+MISSES in its adder and is caught by the workload run. No drawn mutant lies
+in the FREEZE register, its load, its read-back or the terms of the other
+three counters. The revision 1 draw has none in FREEZE logic, since that
+logic is not built there.
+
+Mutant 24 survives in both draws and is the mutant that section 6.2
+describes. Mutant 9 of the revision 2 draw survives as well. It holds the
+test enable of a clock gate at 0, and shows only when ``scan_en`` rises. The
+release configuration holds ``scan_en`` at 0 in its ``[[inserted]]`` entry,
+so the revision 1 draw sets the same mutant (number 8) aside by rule. The
+configuration of revision 2 has no such entry and counts it as a survivor.
+
+The FREEZE logic was therefore mutated by hand, one operator at a time, in
+copies of the work tree outside the repository. Each copy was built with
+``-DXCC_REV2`` by the Verilator command that signoff uses for the bench,
+and run with ``+verilator+seed+1 +test=freeze +period_ns=1.0343``. The
+results with the final bench are given in the following table. Each first
+error is a ring read that differs from the expected value.
+
+====== ============================================================== ========== =================================
+Mutant Change                                                         Result     First error
+====== ============================================================== ========== =================================
+H1     reset value of FREEZE 1                                        caught     cycle 2,261, CONTROL 0x4 for 0
+H2     reset of FREEZE lost (it keeps its value)                      caught     cycle 38,702, CONTROL 0x4 for 0
+H3     load enable with the CONTROL decode inverted                   caught     cycle 4,079, CONTROL 0 for 0x4
+H4     load enable without ``execute``                                caught     cycle 38,702, CONTROL 0x4 for 0
+H5     write data bit 2 inverted                                      caught     cycle 4,079, CONTROL 0 for 0x4
+H6     write data bit 2 held at 0                                     caught     cycle 4,079, CONTROL 0 for 0x4
+H7     FREEZE loaded from write data bit 1                            caught     cycle 4,079, CONTROL 0 for 0x4
+H8     FREEZE inverted in the CONTROL read                            caught     cycle 2,261, CONTROL 0x4 for 0
+H9     FREEZE held at 0 in the CONTROL read                           caught     cycle 4,079, CONTROL 0 for 0x4
+H10    ``freeze`` held at 0 in the term of HITS                       caught     cycle 4,277, HITS 44 for 4
+H11    ``freeze`` held at 0 in the term of MISSES                     caught     cycle 4,360, MISSES 68 for 66
+H12    ``freeze`` held at 0 in the term of ABORTS                     caught     cycle 21,139, ABORTS 38 for 0
+H13    ``freeze`` held at 0 in the term of BUSIES                     caught     cycle 4,538, BUSIES 4 for 0
+H14    ``~freeze`` inverted in the term of HITS                       caught     cycle 3,214, HITS 0 for 4
+H15    FREEZE built only above revision 2                             caught     cycle 4,079, CONTROL 0 for 0x4
+H16    revision byte of ID one less                                   caught     cycle 2,179, ID 0x58434301 for 0x58434302
+====== ============================================================== ========== =================================
+
+H4 survived the first version of the run, in which the last command before
+the core reset was the read of CONTROL. The ring keeps the words of the last
+command after its answer. With a load that no longer waits for the command
+to execute, FREEZE is loaded again from a CONTROL write as soon as the core
+reset ends. The run now repeats the write after its read-back, and H4 fails
+there. The other fifteen mutants failed the first version as well. The
+mutant logs are kept in ``/var/cache/xcc-tbwork`` (``mut_H*_freeze.log``).
+
+9.5 Not covered
+---------------
+
+The following is not tested for revision 2:
+
+* the cycle at which FREEZE takes effect, since every change of FREEZE is
+  made with no event in flight, so a design that took FREEZE a cycle early
+  or late, or held the registered event rather than the counter, passes;
+* a write of FREEZE that meets a core reset, for which the model, which
+  takes the write when it is issued, would be wrong;
+* counters read while lookups run with FREEZE set, since the register
+  checks under traffic in the ring run keep FREEZE at 0;
+* the gate-level and four-state runs (the gatesim check) of either
+  revision, which the two runs above left out.

@@ -16,6 +16,14 @@ package xcc_ref_pkg;
   localparam int MISS_ENTRIES  = 16;
   localparam int NODE_ID       = 'h58;
 
+  // revision of the function, and the ID register that carries it
+`ifdef XCC_REV2
+  localparam int        REVISION = 2;
+`else
+  localparam int        REVISION = 1;
+`endif
+  localparam bit [31:0] ID_VALUE = {24'h58_4343, 8'(REVISION)};
+
   localparam int OP_READ   = 0;
   localparam int OP_FRAME  = 1;
   localparam int OP_FIRST  = 2;
@@ -43,6 +51,12 @@ package xcc_ref_pkg;
   localparam int REASON_OPCODE   = 0;
   localparam int REASON_REGISTER = 1;
   localparam int REASON_LINK     = 2;
+
+  // event counters in register order, HITS at 0x04 to BUSIES at 0x07
+  localparam int EVENT_HIT   = 0;
+  localparam int EVENT_MISS  = 1;
+  localparam int EVENT_ABORT = 2;
+  localparam int EVENT_BUSY  = 3;
 
   // A login stays counted as pinned this long after its last response or
   // its last open exchange, because the design takes its BUSY decision a few
@@ -228,6 +242,10 @@ package xcc_ref_pkg;
     int              inflight[HANDLES];
     longint          last_pinned[HANDLES];
 
+    // registers: FREEZE and the four event counters
+    bit              freeze;
+    longint          counter[4];
+
     function new();
       for (int handle = 0; handle < HANDLES; handle++)
         login_host[handle] = '0;
@@ -243,6 +261,9 @@ package xcc_ref_pkg;
     function void reset_core();
       flushed = 0;
       unplaced = 0;
+      freeze = 0;
+      for (int event_kind = 0; event_kind < 4; event_kind++)
+        counter[event_kind] = 0;
       for (int xid = 0; xid < XIDS; xid++) begin
         state[xid] = X_FREE;
         owner[xid] = 0;
@@ -263,6 +284,27 @@ package xcc_ref_pkg;
         flushed_at[handle] = -1000000;
         last_pinned[handle] = -1000000;
       end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Registers
+    // ------------------------------------------------------------------------
+
+    // The design counts an event some cycles away from the one where the
+    // bench sees it, so the counters are exact only where FREEZE changes
+    // while no event is in flight.
+    function void count_event(int event_kind);
+      if (!freeze)
+        counter[event_kind]++;
+    endfunction
+
+    function void control_write(bit [31:0] data);
+      if (REVISION >= 2)
+        freeze = data[2];
+    endfunction
+
+    function bit [31:0] control_value();
+      return {29'd0, freeze, 2'd0};
     endfunction
 
     function int max_length(int handle);

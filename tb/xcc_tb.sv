@@ -462,10 +462,14 @@ module xcc_tb;
     outcome_context[item.label] = rsp_data[port][135:8];
     outcome_cycle[item.label] = cycle;
     status_count[status]++;
-    if (status == ST_DONE)
+    if (status == ST_DONE) begin
       count_done++;
-    if (status == ST_BUSY)
+      model.count_event(EVENT_HIT);
+    end
+    if (status == ST_BUSY) begin
       count_busy++;
+      model.count_event(EVENT_BUSY);
+    end
     if (status == ST_OPENED || ((status == ST_DONE || status == ST_FILLED) && req_op(item.data) != OP_READ))
       clean[req_xid(item.data)] = 0;
     model.note_response(item.data, cycle);
@@ -673,6 +677,7 @@ module xcc_tb;
             clean[xid] = 1;
             fetches_of[xid]++;
             count_fetch++;
+            model.count_event(EVENT_MISS);
             outstanding_fetches++;
           end else begin
             writeback_t item;
@@ -713,6 +718,7 @@ module xcc_tb;
           login_fetches_of[handle]++;
           count_login_fetch++;
           count_fetch++;
+          model.count_event(EVENT_MISS);
           outstanding_fetches++;
         end
         default:
@@ -754,6 +760,7 @@ module xcc_tb;
       if (message != "")
         fail(message);
       count_abort++;
+      model.count_event(EVENT_ABORT);
       last_progress = cycle;
     end
     last_abt_wait = abt_valid === 1'b1 && !abt_ready;
@@ -1049,10 +1056,10 @@ module xcc_tb;
 
   function automatic longint counter_value(int address);
     case (address)
-      REG_HITS:   return count_done;
-      REG_MISSES: return count_fetch;
-      REG_ABORTS: return count_abort;
-      REG_BUSIES: return count_busy;
+      REG_HITS:   return model.counter[EVENT_HIT];
+      REG_MISSES: return model.counter[EVENT_MISS];
+      REG_ABORTS: return model.counter[EVENT_ABORT];
+      REG_BUSIES: return model.counter[EVENT_BUSY];
       default:    return 0;
     endcase
   endfunction
@@ -1212,8 +1219,11 @@ module xcc_tb;
     return ring_order(RING_READ, address, data, mask);
   endfunction
 
-  // a write whose flush (kind 0 link-down, 1 logout) the model applies at once
+  // a write whose flush (kind 0 link-down, 1 logout) the model applies at once,
+  // as it does FREEZE
   function automatic int ring_write(int address, bit [31:0] data, int action_kind = -1, int action_value = 0);
+    if (address == REG_CONTROL)
+      model.control_write(data);
     if (action_kind >= 0) begin
       ring_action_t action;
       action.kind = action_kind;
@@ -1547,10 +1557,10 @@ module xcc_tb;
     settle();
     ring_drain();
     wait_sweep_end();
-    void'(ring_read(REG_HITS, 32'(count_done), '1));
-    void'(ring_read(REG_MISSES, 32'(count_fetch), '1));
-    void'(ring_read(REG_ABORTS, 32'(count_abort), '1));
-    void'(ring_read(REG_BUSIES, 32'(count_busy), '1));
+    void'(ring_read(REG_HITS, 32'(counter_value(REG_HITS)), '1));
+    void'(ring_read(REG_MISSES, 32'(counter_value(REG_MISSES)), '1));
+    void'(ring_read(REG_ABORTS, 32'(counter_value(REG_ABORTS)), '1));
+    void'(ring_read(REG_BUSIES, 32'(counter_value(REG_BUSIES)), '1));
     void'(ring_order(RING_READ, REG_STATUS, 32'h0000_0001, 32'h0000_1f03, 0, 0, model.holding_logins()));
     ring_drain();
     note($sformatf("counters: %0d DONE, %0d fetches, %0d abort records, %0d BUSY", count_done, count_fetch,
@@ -2835,7 +2845,7 @@ module xcc_tb;
     labels[3] = send(3, OP_CLOSE, handle, base + 128, -1, -1, ST_UNKNOWN);
     core_reset_end();
     wait_cycles(2);
-    void'(ring_read(REG_ID, 32'h5843_4301, '1));
+    void'(ring_read(REG_ID, ID_VALUE, '1));
     wait_initialized();
     drain();
     for (int port = 0; port < 4; port++)
@@ -2862,7 +2872,7 @@ module xcc_tb;
       if (is_open(xid))
         void'(send(index % 4, OP_FRAME, owner_of(xid), xid));
     end
-    label = ring_read(REG_ID, 32'h5843_4301, '1);
+    label = ring_read(REG_ID, ID_VALUE, '1);
     begin
       longint start;
       start = cycle;
@@ -2896,7 +2906,7 @@ module xcc_tb;
 
     // second reset during a sweep, with an evict held back and a ring command
     // answered just before
-    label = ring_read(REG_ID, 32'h5843_4301, '1);
+    label = ring_read(REG_ID, ID_VALUE, '1);
     wait_ring_label(label);
     evict_stall = 100;
     for (int index = 0; index < 100; index++) begin
@@ -2939,7 +2949,7 @@ module xcc_tb;
       core_rst_n <= 0;
       wait_cycles(60);
       ring_keep = 1;
-      kept.push_back(ring_read(REG_ID, 32'h5843_4301, '1));
+      kept.push_back(ring_read(REG_ID, ID_VALUE, '1));
       ring_foreign();
       kept.push_back(ring_read(REG_STATUS));
       kept.push_back(ring_write(REG_CONTROL, 32'h0));
@@ -2964,7 +2974,7 @@ module xcc_tb;
       wait_cycles(offset % 8 == 6 ? 8 : 1);
       core_rst_n <= 1;
       wait_initialized();
-      label = ring_read(REG_ID, 32'h5843_4301, '1);
+      label = ring_read(REG_ID, ID_VALUE, '1);
       wait_ring_label(label);
       ring_drain();
     end
@@ -2997,7 +3007,7 @@ module xcc_tb;
     int handles [$];
 
     // registers after reset
-    void'(ring_read(REG_ID, 32'h5843_4301, '1));
+    void'(ring_read(REG_ID, ID_VALUE, '1));
     label = ring_read(REG_STATUS, 32'h0000_0001, 32'h007f_1f03);
     void'(ring_read(REG_HITS, 0, '1));
     void'(ring_read(REG_MISSES, 0, '1));
@@ -3007,7 +3017,7 @@ module xcc_tb;
     void'(ring_read(REG_LOGOUT, 0, '1));
     void'(ring_write(REG_ID, 32'hdead_beef));
     void'(ring_write(REG_STATUS, 32'h0000_0000));
-    void'(ring_read(REG_ID, 32'h5843_4301, '1));
+    void'(ring_read(REG_ID, ID_VALUE, '1));
     ring_drain();
 
     // malformed commands and foreign packets, with a slow next node
@@ -3025,14 +3035,14 @@ module xcc_tb;
     for (int index = 0; index < 12; index++) begin
       ring_foreign();
       if (index % 3 == 0)
-        void'(ring_read(REG_ID, 32'h5843_4301, '1));
+        void'(ring_read(REG_ID, ID_VALUE, '1));
     end
     ring_drain();
     ring_return_percent = 60;
     ring_gap_percent = 30;
     for (int index = 0; index < 10; index++) begin
       ring_foreign();
-      void'(ring_read(REG_ID, 32'h5843_4301, '1));
+      void'(ring_read(REG_ID, ID_VALUE, '1));
     end
     ring_drain();
     ring_gap_percent = 0;
@@ -3112,7 +3122,7 @@ module xcc_tb;
     while (ring_orders.size() != 0 || ring_tx.size() > 2)
       @(posedge ring_clk);
     ring_reset_pulse();
-    label = ring_read(REG_ID, 32'h5843_4301, '1);
+    label = ring_read(REG_ID, ID_VALUE, '1);
     ring_reset_release();
     wait_ring_label(label);
     ring_drain();
@@ -3123,7 +3133,7 @@ module xcc_tb;
       @(posedge ring_clk);
     @(posedge ring_clk);
     ring_reset_pulse();
-    label = ring_read(REG_ID, 32'h5843_4301, '1);
+    label = ring_read(REG_ID, ID_VALUE, '1);
     ring_reset_release();
     wait_ring_label(label);
     ring_drain();
@@ -3145,7 +3155,7 @@ module xcc_tb;
     ring_reset_pulse();
     ring_return_percent = 60;
     ring_foreign();
-    label = ring_read(REG_ID, 32'h5843_4301, '1);
+    label = ring_read(REG_ID, ID_VALUE, '1);
     ring_reset_release();
     wait_ring_label(label);
     ring_drain();
@@ -3160,6 +3170,228 @@ module xcc_tb;
     wait_ring_label(label);
     settle();
     check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: FREEZE of the event counters
+  // ==========================================================================
+
+  localparam int FREEZE_LOGINS = 64;
+  localparam int SPILL_SET     = 70;
+
+  bit [31:0] counters_read [4];
+
+  function automatic int spill_member(int member);
+    return SPILL_SET + 128 * (member + 2);
+  endfunction
+
+  function automatic longint events_of(int event_kind);
+    case (event_kind)
+      EVENT_HIT:   return count_done;
+      EVENT_MISS:  return count_fetch;
+      EVENT_ABORT: return count_abort;
+      default:     return count_busy;
+    endcase
+  endfunction
+
+  function automatic string counter_name(int event_kind);
+    case (event_kind)
+      EVENT_HIT:   return "HITS";
+      EVENT_MISS:  return "MISSES";
+      EVENT_ABORT: return "ABORTS";
+      default:     return "BUSIES";
+    endcase
+  endfunction
+
+  // the four counters, each also checked against the model
+  task automatic read_counters();
+    int labels [4];
+    ring_drain();
+    for (int event_kind = 0; event_kind < 4; event_kind++)
+      labels[event_kind] = ring_read(REG_HITS + event_kind, 32'(counter_value(REG_HITS + event_kind)), '1);
+    ring_drain();
+    for (int event_kind = 0; event_kind < 4; event_kind++)
+      counters_read[event_kind] = ring_result.exists(labels[event_kind]) ? ring_result[labels[event_kind]] : '0;
+  endtask
+
+  // Compares the counters read last with an earlier read plus the events
+  // since a point, independent of the model's FREEZE.
+  function automatic void expect_counts(bit [31:0] base [4], longint since [4], string what);
+    for (int event_kind = 0; event_kind < 4; event_kind++) begin
+      longint expected;
+      expected = longint'(base[event_kind]) + events_of(event_kind) - since[event_kind];
+      if (longint'(counters_read[event_kind]) != expected)
+        fail($sformatf("%s: %s reads %0d, expected %0d (%0d read before, %0d events since)", what,
+                       counter_name(event_kind), counters_read[event_kind], expected, base[event_kind],
+                       events_of(event_kind) - since[event_kind]));
+    end
+  endfunction
+
+  // hits on the pinned logins' exchanges, misses in the spilled set and
+  // BUSY for logins that are not resident
+  task automatic freeze_traffic(int round);
+    longint earlier [4];
+    for (int event_kind = 0; event_kind < 4; event_kind++)
+      earlier[event_kind] = events_of(event_kind);
+    for (int index = 0; index < 32; index++) begin
+      int xid;
+      xid = 1280 + (index + 32 * round) % FREEZE_LOGINS;
+      void'(send(index % 4, OP_FRAME, owner_of(xid), xid, -1, -1, EXPECT_HIT));
+    end
+    for (int pass = 0; pass < 2; pass++)
+      for (int member = 0; member < 6; member++)
+        void'(send(member % 4, OP_FRAME, owner_of(spill_member(member)), spill_member(member)));
+    for (int index = 0; index < 4; index++)
+      void'(send(index, OP_READ, 600 + 4 * round + index, 3000 + 4 * round + index, -1, -1, ST_BUSY));
+    settle();
+    foreach (earlier[event_kind])
+      if (event_kind != EVENT_ABORT && events_of(event_kind) == earlier[event_kind])
+        fail($sformatf("round %0d of traffic gave no event for %s", round, counter_name(event_kind)));
+    note($sformatf("round %0d: %0d DONE, %0d fetches, %0d BUSY", round, events_of(EVENT_HIT) - earlier[EVENT_HIT],
+                   events_of(EVENT_MISS) - earlier[EVENT_MISS], events_of(EVENT_BUSY) - earlier[EVENT_BUSY]));
+  endtask
+
+  task automatic run_freeze();
+    int        xids [$];
+    int        handles [$];
+    int        label;
+    longint    aborts;
+    bit [31:0] frozen [4];
+    longint    since [4];
+    longint    at_freeze [4];
+    longint    at_clear [4];
+
+    fill_latency_min = 10;
+    fill_latency_max = 40;
+
+    // ID and CONTROL after reset
+    note($sformatf("revision %0d, ID %08h", REVISION, ID_VALUE));
+    void'(ring_read(REG_ID, ID_VALUE, '1));
+    void'(ring_read(REG_CONTROL, model.control_value(), '1));
+    ring_drain();
+
+    // 64 logins pinned by an open exchange each, and six dirty exchanges
+    // of one set, two of them in host memory
+    for (int index = 0; index < FREEZE_LOGINS; index++) begin
+      xids.push_back(1280 + index);
+      handles.push_back(100 + index);
+    end
+    open_all(xids, handles);
+    xids.delete();
+    handles.delete();
+    for (int member = 0; member < 6; member++) begin
+      xids.push_back(spill_member(member));
+      handles.push_back(100);
+    end
+    open_all(xids, handles);
+    touch_all(xids);
+    check_counters();
+
+    // FREEZE set by a write with every other bit high, read back alone
+    read_counters();
+    frozen = counters_read;
+    foreach (since[event_kind])
+      since[event_kind] = events_of(event_kind);
+    at_freeze = since;
+    void'(ring_write(REG_CONTROL, 32'hffff_fffc));
+    void'(ring_read(REG_CONTROL, model.control_value(), '1));
+    ring_drain();
+    freeze_traffic(0);
+    read_counters();
+    if (REVISION >= 2)
+      foreach (since[event_kind])
+        since[event_kind] = events_of(event_kind);
+    expect_counts(frozen, since, "counters while FREEZE is set");
+
+    // a ring reset keeps FREEZE
+    ring_reset_pulse();
+    label = ring_read(REG_CONTROL, model.control_value(), '1);
+    ring_reset_release();
+    wait_ring_label(label);
+    void'(ring_read(REG_ID, ID_VALUE, '1));
+    ring_drain();
+    freeze_traffic(1);
+    read_counters();
+    if (REVISION >= 2)
+      foreach (since[event_kind])
+        since[event_kind] = events_of(event_kind);
+    expect_counts(frozen, since, "counters after a ring reset with FREEZE set");
+
+    // FREEZE cleared: counting resumes, and the events of the freeze are lost
+    foreach (at_clear[event_kind])
+      at_clear[event_kind] = events_of(event_kind);
+    void'(ring_write(REG_CONTROL, 32'hffff_fff8));
+    void'(ring_read(REG_CONTROL, model.control_value(), '1));
+    ring_drain();
+    freeze_traffic(2);
+    read_counters();
+    expect_counts(frozen, since, "counters after FREEZE was cleared");
+    note($sformatf("HITS %0d at FREEZE and %0d after it, with %0d DONE while frozen and %0d after",
+                   frozen[EVENT_HIT], counters_read[EVENT_HIT], at_clear[EVENT_HIT] - at_freeze[EVENT_HIT],
+                   count_done - at_clear[EVENT_HIT]));
+    check_counters();
+
+    // FREEZE and link-down of link 0 in one write: the records are not counted
+    frozen = counters_read;
+    foreach (since[event_kind])
+      since[event_kind] = events_of(event_kind);
+    aborts = count_abort;
+    label = ring_write(REG_CONTROL, 32'h0000_0005, 0, 0);
+    void'(ring_read(REG_CONTROL, model.control_value(), '1));
+    wait_ring_label(label);
+    wait_aborts(aborts);
+    settle();
+    wait_sweep_end();
+    if (count_abort == aborts)
+      fail("no abort record after the link-down written with FREEZE");
+    void'(send(0, OP_READ, 100, 1280, -1, -1, ST_UNKNOWN));
+    void'(send(1, OP_FRAME, 101, 1281, -1, -1, EXPECT_HIT));
+    settle();
+    read_counters();
+    if (REVISION >= 2)
+      foreach (since[event_kind])
+        since[event_kind] = events_of(event_kind);
+    expect_counts(frozen, since, "counters after a link-down with FREEZE set");
+    note($sformatf("link-down of link 0 with FREEZE: %0d abort records, ABORTS reads %0d", count_abort - aborts,
+                   counters_read[EVENT_ABORT]));
+
+    // FREEZE cleared with link-down of link 1: these records count
+    aborts = count_abort;
+    label = ring_write(REG_CONTROL, 32'h0000_0002, 0, 1);
+    void'(ring_read(REG_CONTROL, model.control_value(), '1));
+    wait_ring_label(label);
+    wait_aborts(aborts);
+    check_counters();
+    note($sformatf("registers: HITS %0d, MISSES %0d, ABORTS %0d, BUSIES %0d", counter_value(REG_HITS),
+                   counter_value(REG_MISSES), counter_value(REG_ABORTS), counter_value(REG_BUSIES)));
+
+    // A core reset clears FREEZE and the counters. The write of FREEZE is
+    // repeated after its read-back so that it is the last command before
+    // the reset, because the ring keeps the last command's words after its
+    // answer and a FREEZE that loads them outside a command would be set
+    // again when the reset ends.
+    void'(ring_write(REG_CONTROL, 32'h0000_0004));
+    void'(ring_read(REG_CONTROL, model.control_value(), '1));
+    void'(ring_write(REG_CONTROL, 32'h0000_0004));
+    ring_drain();
+    core_reset_begin();
+    core_reset_end();
+    wait_initialized();
+    void'(ring_read(REG_ID, ID_VALUE, '1));
+    void'(ring_read(REG_CONTROL, model.control_value(), '1));
+    read_counters();
+    xids.delete();
+    handles.delete();
+    for (int index = 0; index < 8; index++) begin
+      xids.push_back(2000 + index);
+      handles.push_back(700 + index % 4);
+    end
+    open_all(xids, handles);
+    touch_all(xids);
+    touch_all(xids);
+    check_counters();
+    note($sformatf("registers after the core reset: HITS %0d, MISSES %0d", counter_value(REG_HITS),
+                   counter_value(REG_MISSES)));
   endtask
 
   // ==========================================================================
@@ -3295,13 +3527,14 @@ module xcc_tb;
       "pinned":     cycle_limit = 100000;
       "core_reset": cycle_limit = 120000;
       "ring":       cycle_limit = 60000;
+      "freeze":     cycle_limit = 100000;
       default:      cycle_limit = 80000;
     endcase
 
     full_reset();
     started = 1;
-    if (!(test_name inside {"workload", "latency", "misses", "flush", "pinned", "core_reset", "ring", "random",
-                            "random2"})) begin
+    if (!(test_name inside {"workload", "latency", "misses", "flush", "pinned", "core_reset", "ring", "freeze",
+                            "random", "random2"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -3368,6 +3601,14 @@ module xcc_tb;
     wait (started);
     if (test_name == "ring") begin
       run_ring();
+      end_run();
+    end
+  end
+
+  initial begin : freeze_run
+    wait (started);
+    if (test_name == "freeze") begin
+      run_freeze();
       end_run();
     end
   end
