@@ -259,25 +259,66 @@ set high_zero [gate_on [list $address_n(4) $address_n(5) $address_n(6) $address_
 set mid_zero  [gate_on [list $address_n(2) $address_n(3)] {AND2}]
 
 # ============================================================================
-# FREEZE register
+# Counter logic
 # ============================================================================
 
-# A free spare flop beside the CSR's link_down register
-set freeze_flop [take flop [centre $link_down]]
-set freeze_n [odb::dbNet_create $block freeze_n]
-$freeze_n setSigType SIGNAL
-hook $freeze_flop QN $freeze_n
-set place [centre $freeze_flop]
+# Each event register's QN (the event's complement) reaches its counter's
+# logic and its chain's next flop. The counter's side moves behind
+# OR2(QN, FREEZE), so a frozen counter sees no event; the chain keeps QN.
+# The OR2 is taken beside the counter's logic: the event registers stand by
+# the events' sources, and an OR2 there put the long wire on the FREEZE
+# side as well, 250 ps late at SS. FREEZE itself is taken at the centre of
+# the four counters, since an OR2 120 um from it was still 87 ps late.
+proc logic_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
+            continue
+        }
+        if {[string match BUF* [master_of $inst]]} {
+            set below [[$inst getFirstOutput] getNet]
+            set inner [logic_loads $below]
+            if {[llength $inner] == [llength [$below getITerms]] - 1} {
+                lappend loads $iterm
+            } else {
+                lappend loads {*}$inner
+            }
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
 
-# next FREEZE = strobe ? wdata[2] : FREEZE AND NOT reset
-set kept     [gate nor2 $place freeze_kept [list A $freeze_n B [pin_net $reset_flop QN]]]
-set wdata2   [gate inv  $place freeze_wdata2 [list A [pin_net $wdata2_flop QN]]]
-set next     [gate ao22 $place freeze_next [list A1 $strobe A2 $wdata2 B1 $strobe_n B2 $kept]]
-hook $freeze_flop D $next
-set freeze   [gate inv  $place freeze [list A $freeze_n]]
+
+# The logic loads of each event register and their centre
+set event_loads {}
+set centres {}
+foreach event {hit miss abort busy} {
+    set flop [find_inst "u_csr.${event}_seen\$*"]
+    set loads [logic_loads [pin_net $flop QN]]
+    if {[llength $loads] == 0} {
+        utl::error FLW 989 "metal_patch: [$flop getName] reaches no logic"
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    dict set event_loads $event $loads
+    dict set centres $event [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                                 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
 
 # ============================================================================
-# Clock and scan of the FREEZE register
+# Clock and scan of a spare flop
 # ============================================================================
 
 # the clock source of a register: core_clk through buffers alone, or a gate
@@ -310,10 +351,6 @@ proc span {net} {
     return [expr {double($x1 - $x0 + $y1 - $y0) / $::dbu}]
 }
 
-# The register goes into the core chain ahead of the nearest free-running
-# chain flop whose scan input comes from within 10 um, and takes that flop's
-# clock leaf and scan enable. A short scan net is routed on the lower
-# layers, and only it is rerouted.
 set chains {}
 set handle [open $::env(XCC_METAL_CHAINS_IN)]
 while {[gets $handle line] >= 0} {
@@ -324,89 +361,96 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-lassign $place x y
-set best ""
-foreach entry $chains {
-    set inst [dict get $instances [string map {\\ ""} [lindex $entry 1]]]
-    lassign [centre $inst] cx cy
-    set distance [expr {hypot($cx - $x, $cy - $y)}]
-    if {($best eq "" || $distance < [lindex $best 0]) && [free_running $inst]
-        && [span [pin_net $inst SI]] <= 10.0} {
-        set best [list $distance $inst [lindex $entry 0]]
+# A spare flop goes into the core chain ahead of the nearest free-running
+# chain flop whose scan input comes from within 10 um, and takes that flop's
+# clock leaf and scan enable. A short scan net is routed on the lower
+# layers, and only it is rerouted.
+set successors {}
+proc clock_and_chain {flop output} {
+    lassign [centre $flop] x y
+    set best ""
+    foreach entry $::chains {
+        set inst [dict get $::instances [string map {\\ ""} [lindex $entry 1]]]
+        lassign [centre $inst] cx cy
+        set distance [expr {hypot($cx - $x, $cy - $y)}]
+        if {($best eq "" || $distance < [lindex $best 0]) && [free_running $inst]
+            && [span [pin_net $inst SI]] <= 10.0 && ![dict exists $::successors [$inst getName]]} {
+            set best [list $distance $inst [lindex $entry 0]]
+        }
     }
+    lassign $best distance successor chain
+    set scan_in [pin_net $successor SI]
+    hook $flop CLK [pin_net $successor CLK]
+    hook $flop SE  [pin_net $successor SE]
+    hook $flop SI  $scan_in
+    hook $successor SI $output
+    dict set ::successors [$successor getName] [$flop getName]
+    utl::info FLW 988 "metal_patch: [$flop getName] joins chain $chain ahead of [$successor getName],\
+        [format %.1f [expr {$distance / $::dbu}]] um away"
 }
-lassign $best distance successor chain
-set scan_in [pin_net $successor SI]
-hook $freeze_flop CLK [pin_net $successor CLK]
-hook $freeze_flop SE  [pin_net $successor SE]
-hook $freeze_flop SI  $scan_in
-hook $successor   SI  $freeze_n
+
+# ============================================================================
+# FREEZE register
+# ============================================================================
+
+# FREEZE is held in four equal spare flops, one beside each counter's logic,
+# each with an inverter for the true value. The counters lie up to 120 um
+# apart, and a single flop's FREEZE, through one inverter and 90 um of wire,
+# reached the furthest counter's OR2 100 ps late at SS. Each copy loads the
+# same next value; the first, beside the ABORTS counter, feeds the CSR's own
+# logic.
+set copies {}
+foreach event {abort hit busy miss} {
+    set flop [take flop [dict get $centres $event]]
+    set flop_n [odb::dbNet_create $block freeze_n_$event]
+    $flop_n setSigType SIGNAL
+    hook $flop QN $flop_n
+    set flop_true [gate inv [centre $flop] freeze_$event [list A $flop_n]]
+    dict set copies $event [list $flop $flop_n $flop_true]
+}
+lassign [dict get $copies abort] main_flop freeze_n
+set place [centre $main_flop]
+
+# next FREEZE = strobe ? wdata[2] : FREEZE AND NOT reset
+set kept     [gate nor2 $place freeze_kept [list A $freeze_n B [pin_net $reset_flop QN]]]
+set wdata2   [gate inv  $place freeze_wdata2 [list A [pin_net $wdata2_flop QN]]]
+set next     [gate ao22 $place freeze_next [list A1 $strobe A2 $wdata2 B1 $strobe_n B2 $kept]]
+dict for {event copy} $copies {
+    lassign $copy flop flop_n
+    hook $flop D $next
+    clock_and_chain $flop $flop_n
+}
 
 set record [open $::env(XCC_METAL_CHAINS) w]
 set handle [open $::env(XCC_METAL_CHAINS_IN)]
 while {[gets $handle line] >= 0} {
-    if {[string map {\\ ""} [lindex $line 1]] eq [string map {\\ ""} [$successor getName]]} {
-        puts $record "[lindex $line 0] [$freeze_flop getName]"
+    set name [string map {\\ ""} [lindex $line 1]]
+    dict for {successor flop} $successors {
+        if {[string map {\\ ""} $successor] eq $name} {
+            puts $record "[lindex $line 0] $flop"
+        }
     }
     puts $record $line
 }
 close $handle
 close $record
-utl::info FLW 988 "metal_patch: [$freeze_flop getName] joins chain $chain ahead of [$successor getName],\
-    [format %.1f [expr {$distance / $dbu}]] um away"
 
 # ============================================================================
 # Event counters
 # ============================================================================
 
-# Each event register's QN (the event's complement) reaches its counter's
-# logic and its chain's next flop. The counter's side moves behind
-# OR2(QN, FREEZE), so a frozen counter sees no event; the chain keeps QN.
-# The OR2 is taken beside the counter's logic, where FREEZE is near: the
-# event registers stand by the events' sources, and an OR2 there put the
-# long wire on the FREEZE side as well, 250 ps late at SS.
-proc logic_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI"} {
-            continue
-        }
-        if {[string match BUF* [master_of $inst]]} {
-            set below [[$inst getFirstOutput] getNet]
-            set inner [logic_loads $below]
-            if {[llength $inner] == [llength [$below getITerms]] - 1} {
-                lappend loads $iterm
-            } else {
-                lappend loads {*}$inner
-            }
-        } else {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
-
+# Where the loads sit on one net, behind the register's own buffer, the OR2
+# takes that net, so the long wire keeps its buffer.
 foreach event {hit miss abort busy} {
-    set flop [find_inst "u_csr.${event}_seen\$*"]
-    set event_n [pin_net $flop QN]
-    set loads [logic_loads $event_n]
-    if {[llength $loads] == 0} {
-        utl::error FLW 989 "metal_patch: [$flop getName] reaches no logic"
+    set loads [dict get $event_loads $event]
+    set parents [lsort -unique [lmap iterm $loads {$iterm getNet}]]
+    if {[llength $parents] == 1} {
+        set event_n [lindex $parents 0]
+    } else {
+        set event_n [pin_net [find_inst "u_csr.${event}_seen\$*"] QN]
     }
-    set xs {}
-    set ys {}
-    foreach iterm $loads {
-        lassign [centre [$iterm getInst]] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set place [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    set gated [gate or2 $place ${event}_counted_n [list A $event_n B $freeze]]
+    set freeze [lindex [dict get $copies $event] 2]
+    set gated [gate or2 [dict get $centres $event] ${event}_counted_n [list A $event_n B $freeze]]
     foreach iterm $loads {
         hook [$iterm getInst] [[$iterm getMTerm] getName] $gated
     }
