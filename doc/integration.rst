@@ -15,34 +15,42 @@ wide and 245.97 um tall, with the core from (2.052, 3.24) to
 supply pins ``VDD`` and ``VSS``. Coordinates in this document are in um from
 the south-west corner of the die.
 
-Two revisions are built from the same repository, and both ship. The base
+Three revisions are built from the same repository, and all ship. The base
 revision ``xcc`` is built by the full flow from the RTL. The ECO revision
 ``xcc_eco`` is built from the base's routed database by
 ``flow/eco_pins.tcl``, ``flow/eco_place.tcl`` and ``flow/eco_route.tcl``,
 because the DMA engine moves to the east side of the block in the next
-stepping. The differences are given in the following table.
+stepping. The metal-only revision ``xcc_metal`` is built from the ECO
+revision's final database by ``flow/metal_patch.tcl`` and
+``flow/metal_route.tcl``, and carries revision 2 of the function on the ECO
+revision's base layers (section 11). The differences are given in the
+following table.
 
-======================== ====================================== ======================================
-Item                     Base (``xcc``)                         ECO (``xcc_eco``)
-======================== ====================================== ======================================
-sign-off configuration   ``signoff/xcc.toml``                   ``signoff/xcc_eco.toml``
-constraints, func        ``constraints/xcc_func.sdc``           ``constraints/xcc_eco_func.sdc``
-constraints, shift       ``constraints/xcc_shift.sdc``          ``constraints/xcc_eco_shift.sdc``
-source                   RTL at commit 9e04d05                  routed database of the base
-rx request input budget  42% of the core period (434.4 ps)      52% of the core period (537.8 ps),
-                                                                awaiting approval (section 10)
-``dma_`` pins            north edge, east half, M5 and M7       east edge, upper third, M4 and M6
-``dma_`` port buffers    under the north-edge pins              beside the east-edge pins
-timing repair            placement, clock tree and routing      sizing and buffers only, no added flop
-cells added or moved     --                                     at most 3% of the base's placed
-                                                                standard cells
-======================== ====================================== ======================================
+======================== ================================= ================================= ==================================
+Item                     Base (``xcc``)                    ECO (``xcc_eco``)                 Metal (``xcc_metal``)
+======================== ================================= ================================= ==================================
+sign-off configuration   ``signoff/xcc.toml``              ``signoff/xcc_eco.toml``          ``signoff/xcc_metal.toml``
+constraints, func        ``constraints/xcc_func.sdc``      ``constraints/xcc_eco_func.sdc``  as ECO
+constraints, shift       ``constraints/xcc_shift.sdc``     ``constraints/xcc_eco_shift.sdc`` as ECO
+function                 revision 1                        revision 1                        revision 2 (FREEZE, ID 0x58434302)
+source                   RTL at commit 9e04d05             routed database of the base       final database of the ECO
+rx request input budget  42% of the core period (434.4 ps) 52% of the core period (537.8 ps) as ECO
+                                                           awaiting approval (section 12)
+``dma_`` pins            north edge, east half, M5 and M7  east edge, upper third, M4 and M6 as ECO
+``dma_`` port buffers    under the north-edge pins         beside the east-edge pins         as ECO
+timing repair            placement, clock tree and routing sizing and buffers only           none: spare cells and wires only
+cells added or moved     --                                at most 3% of the base's placed   none; masks M2 to M7 and V1 to V6
+                                                           standard cells                    change
+======================== ================================= ================================= ==================================
 
 The ECO keeps the base's clock tree, SRAM placement, outline and every pin
 other than ``dma_``. Its netlist must stay equivalent to the frozen RTL
 (commit 9e04d05), and its sign-off configuration compares it with the base's
 synthesized netlist. Because no flop is added or renamed, the scan chains of
-section 7 are the same in both revisions.
+section 7 are the same in the base and the ECO revision. The metal-only
+revision keeps every cell of the ECO revision, fill included, and its
+netlist is compared with the synthesized revision-2 RTL. It puts four spare
+flops on the clock tree and into the core chains (section 11.2).
 
 2. Pins
 =======
@@ -648,9 +656,34 @@ changed label and shapes on layers that are not named.
 
 Revision 2 (``xcc_metal``) adds CONTROL bit 2, FREEZE, and reads 0x58434302
 from ID ("Ameiva-XCC context cache: interface", section 6.3). Its constraints,
-budgets and pins are those of ``xcc_eco``. FREEZE is a spare flop on the core
-clock, in core chain 4, so chain 4 holds one flop more in revision 2, and
-the chain lengths of section 7.2 otherwise hold.
+budgets and pins are those of ``xcc_eco``. The change uses 25 spares of
+eight clusters, and the patch record
+(``build/metal/orfs/reports/asap7/xcc/base/metal_patch.txt``) lists each
+spare with its place and every pin that moved. The following table gives
+the logic.
+
+=============================== ==================================================
+Function                        Spares
+=============================== ==================================================
+FREEZE                          four SDFHx1, one beside each counter's logic,
+                                all loading the same next value, each with an
+                                INVx2 for the true value
+next FREEZE                     NOR2 (FREEZE and not reset), INVx2 (write data
+                                bit 2), AO22 (the CONTROL write strobe selects)
+counting held                   one OR2 for each counter, between the event
+                                register's net and the counter's logic
+ID revision byte, CONTROL read  AND2, AO21, AO22, NAND2, NOR2, AND2, OR2, AOI21
+                                and INVx2 behind the load multiplexers of
+                                ``ans_rdata[2:0]``
+=============================== ==================================================
+
+The four copies of FREEZE sit in the clusters nearest to the four counters,
+which lie up to 120 um apart: one flop for all missed setup at SS by 87 ps.
+Each copy is clocked from the leaf net of the chain flop that follows it,
+and joins the core chains: two in chain 4, one in chain 5 and one in chain
+10. Those chains hold one or two flops more in revision 2 than section 7.2
+gives, and the chain order file of the revision is
+``build/metal/scan_chains.txt``.
 
 12. Revision status
 ===================

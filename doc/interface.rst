@@ -67,20 +67,20 @@ every cycle, and it reserves the room for each request that it issues.
 2.3 DMA interface
 -----------------
 
-============== ===== ===== ==========================================================
-Port           Dir   Width Description
-============== ===== ===== ==========================================================
-dma_mreq_valid out   1     miss request valid
-dma_mreq_ready in    1     miss request accepted
-dma_mreq_data  out   64    miss request (section 4.1)
-dma_evict_valid out  1     evict valid
-dma_evict_ready in   1     evict accepted
-dma_evict_data out   128   context of a written-back exchange
-dma_fill_val   in    1     fill beat valid; needs a credit (section 4.3)
-dma_fill_data  in    128   fill beat
-dma_fill_tag   in    5     miss entry that the beat answers
-dma_fill_ret   out   1     returns one fill credit, one cycle per credit
-============== ===== ===== ==========================================================
+=============== ===== ===== ==========================================================
+Port            Dir   Width Description
+=============== ===== ===== ==========================================================
+dma_mreq_valid  out   1     miss request valid
+dma_mreq_ready  in    1     miss request accepted
+dma_mreq_data   out   64    miss request (section 4.1)
+dma_evict_valid out   1     evict valid
+dma_evict_ready in    1     evict accepted
+dma_evict_data  out   128   context of a written-back exchange
+dma_fill_val    in    1     fill beat valid; needs a credit (section 4.3)
+dma_fill_data   in    128   fill beat
+dma_fill_tag    in    5     miss entry that the beat answers
+dma_fill_ret    out   1     returns one fill credit, one cycle per credit
+=============== ===== ===== ==========================================================
 
 2.4 Abort queue
 ---------------
