@@ -200,8 +200,9 @@ given in the following table.
 ====== ========== ======================================================================
 Addr   Name       Implementation
 ====== ========== ======================================================================
-0x00   ID         constant 0x58434301
-0x01   CONTROL    ``link_down`` pulses for one cycle with write data [1:0]
+0x00   ID         constant 0x58434301; revision 2: 0x58434302
+0x01   CONTROL    ``link_down`` pulses for one cycle with write data [1:0]; revision 2:
+                  FREEZE takes write data [2], and a read returns FREEZE in bit 2
 0x02   LOGOUT     ``logout_valid`` with ``logout_handle`` = write data [10:0]
 0x03   STATUS     ``init_done``, ``sweep_busy``, ``miss_in_use``, ``logins_resident``
 0x04   HITS       32-bit counter of ``hit_event``
@@ -214,6 +215,13 @@ Addr   Name       Implementation
 is answered at that edge. A LOGOUT write that arrives while an earlier
 request is still offered waits until that one is taken. The counters count
 one-cycle event pulses, wrap at 2^32 and are cleared only by a core reset.
+
+In revision 2 (define ``XCC_REV2``) the register ``freeze`` holds CONTROL
+bit 2. It is loaded by an executed CONTROL write and cleared by the core
+reset, and a ring reset leaves it. Each counter adds its registered event
+only while ``freeze`` is 0, so the four counters hold while it is 1 and the
+events of that time are lost. In revision 1 ``freeze`` is the constant 0, and
+a read of CONTROL returns zero.
 
 5. Reset of one domain
 ======================
