@@ -248,3 +248,14 @@ $(addprefix release-,$(REVISIONS)): release-%:
 .PHONY: test-handoff-checks
 test-handoff-checks: handoff
 	tests/handoff_checks.sh $(HANDOFF_DIR) $(FLOW_DIR)/final.def
+
+# Worst paths through the metal revision's spare cells at SS and FF, for the
+# run record: make metal-paths (SDC=.. for another mode)
+.PHONY: metal-paths
+metal-paths: $(METAL_DIR)/final.def scripts/metal_paths.tcl
+	for corner in SS FF; do \
+	    XCC_CORNER=$$corner XCC_ODB=$(CURDIR)/$(METAL_RESULTS_DIR)/6_final.odb \
+	    XCC_SDC=$(CURDIR)/$(or $(SDC),constraints/xcc_eco_func.sdc) XCC_SPEF=$(CURDIR)/$(METAL_DIR)/final.spef \
+	    $(call ORFS_RUN,scripts/metal_paths.tcl) > $(METAL_DIR)/paths_$$corner.log 2>&1 || exit 1; \
+	    sed -n '/^metal_paths:/,$$p' $(METAL_DIR)/paths_$$corner.log > $(METAL_DIR)/paths_$$corner.txt; \
+	done
