@@ -415,9 +415,15 @@ set place [centre $main_flop]
 set kept     [gate nor2 $place freeze_kept [list A $freeze_n B [pin_net $reset_flop QN]]]
 set wdata2   [gate inv  $place freeze_wdata2 [list A [pin_net $wdata2_flop QN]]]
 set next     [gate ao22 $place freeze_next [list A1 $strobe A2 $wdata2 B1 $strobe_n B2 $kept]]
+# The AO22 drives the first copy, and a buffer beside it each other copy:
+# driving all four over 120 um, it gave their D pins a 430 ps slew at SS.
 dict for {event copy} $copies {
     lassign $copy flop flop_n
-    hook $flop D $next
+    if {$flop eq $main_flop} {
+        hook $flop D $next
+    } else {
+        hook $flop D [gate buf $place freeze_next_$event [list A $next]]
+    }
     clock_and_chain $flop $flop_n
 }
 
