@@ -656,8 +656,8 @@ changed label and shapes on layers that are not named.
 
 Revision 2 (``xcc_metal``) adds CONTROL bit 2, FREEZE, and reads 0x58434302
 from ID ("Ameiva-XCC context cache: interface", section 6.3). Its constraints,
-budgets and pins are those of ``xcc_eco``. The change uses 25 spares of
-eight clusters, and the patch record
+budgets and pins are those of ``xcc_eco``. The change uses 28 spares of
+five clusters, and the patch record
 (``build/metal/orfs/reports/asap7/xcc/base/metal_patch.txt``) lists each
 spare with its place and every pin that moved. The following table gives
 the logic.
@@ -669,7 +669,8 @@ FREEZE                          four SDFHx1, one beside each counter's logic,
                                 all loading the same next value, each with an
                                 INVx2 for the true value
 next FREEZE                     NOR2 (FREEZE and not reset), INVx2 (write data
-                                bit 2), AO22 (the CONTROL write strobe selects)
+                                bit 2), AO22 (the CONTROL write strobe selects),
+                                and a BUFx2 beside the AO22 for each far copy
 counting held                   one OR2 for each counter, between the event
                                 register's net and the counter's logic
 ID revision byte, CONTROL read  AND2, AO21, AO22, NAND2, NOR2, AND2, OR2, AOI21
