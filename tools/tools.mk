@@ -267,6 +267,14 @@ ECO_DIR         := build/eco
 ECO_ORFS_DIR    := $(ECO_DIR)/orfs
 ECO_RESULTS_DIR := $(ECO_ORFS_DIR)/results/asap7/xcc/base
 ECO_SDC         := constraints/xcc_eco_func.sdc
+
+# The metal-only revision's folders, named here for the hand-off rules
+# below, which come ahead of its own section
+METAL_DIR         := build/metal
+METAL_SYNTH_DIR   := $(METAL_DIR)/synth
+METAL_ORFS_DIR    := $(METAL_DIR)/orfs
+METAL_RESULTS_DIR := $(METAL_ORFS_DIR)/results/asap7/xcc/base
+METAL_CHAINS      := $(METAL_DIR)/scan_chains.txt
 ECO_SETUP_MARGIN := 5
 ECO_HOLD_MARGIN  := 10
 
@@ -460,11 +468,6 @@ mutant-proof:
 # the revision-2 RTL for the equivalence check, the patch onto spare cells
 # in the ECO's final database, the reroute of the changed nets, and the
 # stock flow's final report and GDS merge. Fill and cells stay as they are.
-METAL_DIR         := build/metal
-METAL_SYNTH_DIR   := $(METAL_DIR)/synth
-METAL_ORFS_DIR    := $(METAL_DIR)/orfs
-METAL_RESULTS_DIR := $(METAL_ORFS_DIR)/results/asap7/xcc/base
-METAL_CHAINS      := $(METAL_DIR)/scan_chains.txt
 
 $(METAL_SYNTH_DIR)/xcc.v: tools/synth.tcl $(RTL_FILES) constraints/xcc_common.sdc
 	rm -rf $(METAL_SYNTH_DIR)
