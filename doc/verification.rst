@@ -523,8 +523,8 @@ mutants in control logic        20 of 20 caught   20 of 20 caught   70 %
 =============================== ================= ================= ========
 
 The nine runs took 18.7 s together with the bench as it was before this
-section's changes (``signoff run signoff/xcc.toml --only design,bench -j 4
---out /var/cache/xcc-tbwork/base_rev1``). Coverage misses the same two
+section's changes (``signoff run signoff/xcc.toml --only design,bench -j 4``
+in a copy of the work tree outside the repository). Coverage misses the same two
 branches as section 6.2 describes, and the two lines of the ring node's
 default item. Mutant 18 is proved equivalent in both draws.
 
@@ -577,7 +577,13 @@ command after its answer. With a load that no longer waits for the command
 to execute, FREEZE is loaded again from a CONTROL write as soon as the core
 reset ends. The run now repeats the write after its read-back, and H4 fails
 there. The other fifteen mutants failed the first version as well. The
-mutant logs are kept in ``/var/cache/xcc-tbwork`` (``mut_H*_freeze.log``).
+mutants' copies and logs were made outside the repository and are not
+committed.
+
+The metal revision's own configuration (``signoff/xcc_metal.toml``) holds
+``scan_en`` at 0 like the other two, and in its whole sign-off run of run
+031 the revision 2 draw ended with 29 of 30 and 20 of 20 mutants caught,
+mutant 9 set aside by that rule, and the same coverage.
 
 9.5 Not covered
 ---------------
