@@ -34,3 +34,4 @@ ci-dry-run-slew-margin,2026-12-20,the flow of run 009 on a clean clone,detailed 
 030-metal-revision,2026-12-21,f474bd1 to 3658a55 in the main checkout,metal revision: patch reroute and sign-off with --only,,,,0,0,65743,,four layouts: setup -250 and -87 ps at SS then met; slew 430 ps at the FREEZE copies' D pins then at most 183 ps; equiv and rtl pass; frozen passes with M8 M9 V7 V8 V9 Pad held; masks M2-M7 V1-V6 changed; 28 spares 61 nets
 031-signoff-three,2026-12-21,3658a55 on a fresh clone (built from the RTL by make),whole sign-off of the three revisions with --record side by side,0.0475,0.0,0.0123,0,0,65680,,SIGNOFF PASS xcc (28) xcc_eco (29) xcc_metal (29; its first run was stopped by the out-of-memory killer and rerun alone by make signoff-xcc_metal); standard cells 13.95 13.95 13.96 mW; setup +47.5 +37.6 +18.5 ps; own checks of the three passed; masks M2-M7 V1-V6
 033-handoff-views,2026-12-21,df764e2 in the clone of run 031,hand-off views of the three revisions and their read-back,,,,,,,,LEF pins 1238 of 1238 in each; Liberty arcs within 0.2 ps of flat timing at SS TT FF; pin files: base against ECO differ in the 331 dma_ ports only and ECO against metal not at all; 4 of 4 planted faults caught
+032-release,2026-12-21,3658a55 in the clone of run 031,release runs of the three revisions,0.0376,0.0,0.0123,0,0,65743,,SIGNOFF PASS xcc_eco (30 passed) and SIGNOFF PASS xcc_metal (30 passed) with --release; record 19 of 19 each; the base release run was stopped by the out-of-memory killer with 13 checks passed and not rerun
