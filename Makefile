@@ -249,6 +249,14 @@ $(addprefix release-,$(REVISIONS)): release-%:
 test-handoff-checks: handoff
 	tests/handoff_checks.sh $(HANDOFF_DIR) $(FLOW_DIR)/final.def
 
+# Wiring of the metal revision against the ECO revision's, layer by layer,
+# for the run record: make metal-wiring
+.PHONY: metal-wiring
+metal-wiring: $(METAL_DIR)/final.def scripts/metal_wiring.py
+	python3 scripts/metal_wiring.py $(ECO_DIR)/final.def $(METAL_DIR)/final.def \
+	    $(METAL_RESULTS_DIR)/metal_1_nets.txt --above M4 --report $(METAL_DIR)/wiring.txt > /dev/null
+	head -8 $(METAL_DIR)/wiring.txt
+
 # Worst paths through the metal revision's spare cells at SS and FF, for the
 # run record: make metal-paths (SDC=.. for another mode)
 .PHONY: metal-paths
