@@ -513,3 +513,25 @@ $(METAL_DIR)/final.def: $(METAL_RESULTS_DIR)/6_1_fill.odb $(FINISH_HOOKS)
 	cp $(METAL_RESULTS_DIR)/6_final.spef $(METAL_DIR)/final.spef
 	cp $(METAL_RESULTS_DIR)/6_final.gds $(METAL_DIR)/final.gds
 	cp $(METAL_RESULTS_DIR)/6_final.def $@
+
+# A trial route of the metal patch that keeps the changed nets' wires and
+# holds those that stay low to M2..M4 (tools/metal_route_trial.tcl), beside
+# the route stage and not part of it; its wiring against the ECO revision's
+# is written by scripts/metal_wiring.py: make metal-route-trial
+METAL_TRIAL_DIR := build/metal_trial
+
+.PHONY: metal-route-trial
+metal-route-trial: $(METAL_RESULTS_DIR)/metal_1_patch.odb tools/metal_route_trial.tcl scripts/metal_wiring.py
+	rm -rf $(METAL_TRIAL_DIR)
+	mkdir -p $(METAL_TRIAL_DIR)
+	XCC_METAL_IN=$(CURDIR)/$< XCC_METAL_NETS=$(CURDIR)/$(METAL_RESULTS_DIR)/metal_1_nets.txt \
+	    XCC_TRIAL_DEF=$(CURDIR)/$(METAL_TRIAL_DIR)/route.def XCC_TRIAL_TOP=M4 \
+	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	    WORK_HOME=$(CURDIR)/$(METAL_TRIAL_DIR)/orfs OPENROAD_EXE=$(shell command -v $(PNR)) NUM_CORES=$(THREADS) \
+	    DONT_USE_CELLS='$$(XCC_DONT_USE_CELLS)' \
+	    run RUN_LOG_NAME_STEM=metal_route_trial RUN_SCRIPT=$(CURDIR)/tools/metal_route_trial.tcl \
+	    > $(METAL_TRIAL_DIR)/route.log 2>&1 || { tail -20 $(METAL_TRIAL_DIR)/route.log; exit 1; }
+	grep -h 'FLW-099[46]\|DRT-0199' $(METAL_TRIAL_DIR)/route.log | tail -4
+	python3 scripts/metal_wiring.py $(ECO_DIR)/final.def $(METAL_TRIAL_DIR)/route.def \
+	    $(METAL_RESULTS_DIR)/metal_1_nets.txt --above M4 --report $(METAL_TRIAL_DIR)/wiring.txt > /dev/null
+	head -8 $(METAL_TRIAL_DIR)/wiring.txt
