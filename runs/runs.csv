@@ -35,3 +35,5 @@ ci-dry-run-slew-margin,2026-12-20,the flow of run 009 on a clean clone,detailed 
 031-signoff-three,2026-12-21,3658a55 on a fresh clone (built from the RTL by make),whole sign-off of the three revisions with --record side by side,0.0475,0.0,0.0123,0,0,65680,,SIGNOFF PASS xcc (28) xcc_eco (29) xcc_metal (29; its first run was stopped by the out-of-memory killer and rerun alone by make signoff-xcc_metal); standard cells 13.95 13.95 13.96 mW; setup +47.5 +37.6 +18.5 ps; own checks of the three passed; masks M2-M7 V1-V6
 033-handoff-views,2026-12-21,df764e2 in the clone of run 031,hand-off views of the three revisions and their read-back,,,,,,,,LEF pins 1238 of 1238 in each; Liberty arcs within 0.2 ps of flat timing at SS TT FF; pin files: base against ECO differ in the 331 dma_ ports only and ECO against metal not at all; 4 of 4 planted faults caught
 032-release,2026-12-21,3658a55 in the clone of run 031,release runs of the three revisions,0.0376,0.0,0.0123,0,0,65743,,SIGNOFF PASS xcc_eco (30 passed) and SIGNOFF PASS xcc_metal (30 passed) with --release; record 19 of 19 each; the base release run was stopped by the out-of-memory killer with 13 checks passed and not rerun
+034-release-base,2026-12-22,07514ed in the clone of run 031 (no build step ran again since 3658a55),release run of the base alone,0.0475,0.0,0.0123,,0,,10419,SIGNOFF PASS xcc (29 passed) with --release; record 18 of 18 within 2% of run 031; 60 min with nothing else running; closes the base's release bar left open by run 032
+035-metal-wiring,2026-12-22,880fc4a and 5154453 on the build of 3658a55 in the main checkout,wiring report of the metal revision and a trial route of its patch,,,,,,,,release route: 61 changed nets and 97 other nets rerouted on M2-M7 V1-V6; trial keeping wires with 57 nets held to M2-M4: 3 other nets moved but the same 12 masks because the busy and miss nets and a VIA45 of the hit net change above M4
