@@ -651,6 +651,19 @@ passes. GDS properties, text fonts and timestamps are not compared.
 ``make test-gds-checks`` shows it failing on a moved cell, a swapped cell, a
 changed label and shapes on layers that are not named.
 
+Which masks change follows from the nets that the patch cuts and joins, not
+from the patch's size. Step 3 routes each changed net again whole, so a net
+that ran up to M7 in the base changes M7 too, and the router moves
+neighbouring wires to make way. ``make metal-wiring`` counts the wire and
+via segments removed and added on each layer, for the changed nets and for
+all others. A trial route that keeps the changed nets' wires and holds
+those that stay low to M2..M4 (``make metal-route-trial``) moved 3 other
+nets where step 3 moved 97, but for revision 2 it changed the same twelve
+masks: a cut branch with no pin left goes, and a new input joins its net at
+the nearest wire, whatever its layer (run 035). For a later change, read the
+layers of the nets to be cut before choosing them, and prefer nets that stay
+at or below M4.
+
 11.2 Revision 2
 ---------------
 
