@@ -116,6 +116,11 @@ export MAX_ROUTING_LAYER = M7
 # (105, 51, 25 .. 3, 2, 1 by fives; run 022).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 
+# The repairs after the first route leave no final figure of their own, so
+# the stage ends by printing the congestion of the routes that detailed
+# routing follows (run 036).
+export POST_GLOBAL_ROUTE_TCL = $(XCC_ROOT)/flow/route_overflow.tcl
+
 export POST_DETAIL_ROUTE_TCL = $(XCC_ROOT)/flow/route_again.tcl
 
 # ============================================================================

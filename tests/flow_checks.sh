@@ -68,4 +68,16 @@ tests/def_edit.py "$flow/placed.def" "$work/flop_unclocked.def" detach-pin 'core
 expect_miss flop_unclocked "MISS register clock pin core_rst_q.* has no clock" \
     make -s check-placed-on DEF="$work/flop_unclocked.def" SDC=constraints/xcc_func.sdc
 
+# The global route for detailing one track over on M4, or its table cut off.
+# The clean table is that of run 036's routing stage.
+sed -e 's/^\(M4 .*\)0 \/  0 \/  0$/\11 \/  0 \/  1/' -e 's/^\(Total .*\)0 \/  0 \/  0$/\11 \/  0 \/  1/' \
+    tests/cases/route_overflow.log > "$work/route_overflow_m4.txt"
+expect_miss route_overflow_m4 "check_overflow: FAIL, the global route for detailing is 1 tracks over" \
+    python3 scripts/check_overflow.py "$work/route_overflow_m4.txt"
+grep -v '^route_overflow: end' tests/cases/route_overflow.log > "$work/route_overflow_cut.txt"
+expect_miss route_overflow_cut "check_overflow: FAIL, the final global route's table .* is cut off" \
+    python3 scripts/check_overflow.py "$work/route_overflow_cut.txt"
+python3 scripts/check_overflow.py tests/cases/route_overflow.log > "$work/route_overflow_clean.log" 2>&1 \
+    || { echo "FAIL  route_overflow_clean: the check failed on the clean table"; failed=1; }
+
 exit $failed
