@@ -116,7 +116,7 @@ check-floorplan-on:
 # Each stage starts from the database of the one before, so a change of the
 # routing settings reruns routing and finishing alone.
 CTS_HOOKS    := flow/cts_prepare.tcl flow/cts_repair.tcl
-ROUTE_HOOKS  := flow/route_again.tcl
+ROUTE_HOOKS  := flow/route_overflow.tcl flow/route_again.tcl
 FINISH_HOOKS := flow/layer_rc.tcl
 
 $(FLOW_DIR)/cts.done: $(FLOW_DIR)/placed.def $(CTS_HOOKS) $(FLOW_SDC)
@@ -125,9 +125,10 @@ $(FLOW_DIR)/cts.done: $(FLOW_DIR)/placed.def $(CTS_HOOKS) $(FLOW_SDC)
 	grep -h 'CTS-0901\|^worst slack\|^tns' $(ORFS_DIR)/logs/asap7/xcc/base/4_1_cts.log
 	touch $@
 
-$(FLOW_DIR)/routed.def: $(FLOW_DIR)/cts.done $(ROUTE_HOOKS)
+$(FLOW_DIR)/routed.def: $(FLOW_DIR)/cts.done $(ROUTE_HOOKS) scripts/check_overflow.py
 	$(ORFS) clean_route > /dev/null
 	$(ORFS) route > $(FLOW_DIR)/route.log 2>&1 || { tail -30 $(FLOW_DIR)/route.log; exit 1; }
+	python3 scripts/check_overflow.py $(ORFS_DIR)/logs/asap7/xcc/base/5_1_grt.log
 	XCC_ODB=$(CURDIR)/$(RESULTS_DIR)/5_route.odb XCC_DEF=$(CURDIR)/$@ \
 	    $(call ORFS_RUN,flow/export.tcl) > /dev/null
 
