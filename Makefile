@@ -159,7 +159,7 @@ test-eco-checks: $(ECO_DIR)/final.def
 # revision 2 on the ECO revision's base layers, its own checks of what
 # sign-off does not measure, and the fail tests of those checks
 
-METAL_LAYERS := M2,M3,M4,M5,M6,M7,V1,V2,V3,V4,V5,V6
+METAL_LAYERS := M2,M3,M4,V1,V2,V3
 
 .PHONY: metal synth-rev2 check-metal-gds check-metal-clock-tree check-metal-slvt sim-metal-reset-x
 .PHONY: sim-metal-scan-shift metal-checks test-gds-checks

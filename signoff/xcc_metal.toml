@@ -93,14 +93,14 @@ reason = "bits 4:0 of the request word are reserved and ignored (Ameiva-XCC cont
 
 # Every cell, fill included, keeps its master and place. The frozen check
 # holds the layers that it names unchanged, so these are the layers that the
-# change leaves alone. The change's own masks (M2 to M7, V1 to V6) are named
+# change leaves alone. The change's own masks (M2 to M4, V1 to V3) are named
 # in the GDS comparison of the integration notes, section 11. M1 is left out
 # here: a new VIA12 lands on M1 inside a cell's pin, which this check counts
 # as an M1 change although the M1 mask stays the same.
 [frozen]
 start  = "build/eco/final.def"
 keep   = ["base_layers", "outline", "pins"]
-layers = ["M8", "M9", "V7", "V8", "V9", "Pad"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9", "Pad"]
 reason = "revision 2 is wired onto spare cells of the ECO revision's base layers, as a metal-only respin"
 
 [[goal]]
