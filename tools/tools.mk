@@ -495,16 +495,20 @@ $(METAL_RESULTS_DIR)/metal_1_patch.odb: $(ECO_DIR)/final.def flow/metal_patch.tc
 	    || { tail -20 $(METAL_DIR)/metal_patch.log; exit 1; }
 	grep -h 'FLW-0988\|FLW-0990' $(METAL_DIR)/metal_patch.log
 
-# The routed database stands in for the fill step's, which the stock flow's
-# last steps read.
-$(METAL_RESULTS_DIR)/6_1_fill.odb: $(METAL_RESULTS_DIR)/metal_1_patch.odb flow/metal_route.tcl
+# The wired database stands in for the fill step's, which the stock flow's
+# last steps read. The stage cuts and keeps the ECO revision's wires and
+# routes the new connections alone (flow/metal_wire.tcl), with the router's
+# per-net layer range and checks from tools/metal_wire_hooks.tcl.
+$(METAL_RESULTS_DIR)/6_1_fill.odb: $(METAL_RESULTS_DIR)/metal_1_patch.odb flow/metal_wire.tcl tools/metal_wire_hooks.tcl
 	XCC_METAL_IN=$(CURDIR)/$< XCC_METAL_ODB=$(CURDIR)/$@ \
 	    XCC_METAL_NETS=$(CURDIR)/$(METAL_RESULTS_DIR)/metal_1_nets.txt \
-	    $(call ORFS_METAL_RUN,flow/metal_route.tcl) > $(METAL_DIR)/metal_route.log 2>&1 \
-	    || { tail -20 $(METAL_DIR)/metal_route.log; exit 1; }
+	    XCC_METAL_PATCH=$(CURDIR)/$(METAL_ORFS_DIR)/reports/asap7/xcc/base/metal_patch.txt \
+	    XCC_METAL_HOOKS=$(CURDIR)/tools/metal_wire_hooks.tcl \
+	    $(call ORFS_METAL_RUN,flow/metal_wire.tcl) > $(METAL_DIR)/metal_wire.log 2>&1 \
+	    || { tail -20 $(METAL_DIR)/metal_wire.log; exit 1; }
 	cp $(ECO_RESULTS_DIR)/6_final.sdc $(METAL_RESULTS_DIR)/6_1_fill.sdc
 	cp $(ECO_RESULTS_DIR)/6_final.sdc $(METAL_RESULTS_DIR)/6_final.sdc
-	grep -h 'FLW-0992\|GRT-9010\|GRT-9011\|DRT-0199\|Number of violations' $(METAL_DIR)/metal_route.log | tail -5
+	grep -h 'FLW-099[3456]\|DRT-0199\|DRT-9905' $(METAL_DIR)/metal_wire.log | tail -6
 
 $(METAL_DIR)/final.def: $(METAL_RESULTS_DIR)/6_1_fill.odb $(FINISH_HOOKS)
 	$(ORFS_METAL) do-6_report > $(METAL_DIR)/finish.log 2>&1 \
@@ -514,25 +518,3 @@ $(METAL_DIR)/final.def: $(METAL_RESULTS_DIR)/6_1_fill.odb $(FINISH_HOOKS)
 	cp $(METAL_RESULTS_DIR)/6_final.spef $(METAL_DIR)/final.spef
 	cp $(METAL_RESULTS_DIR)/6_final.gds $(METAL_DIR)/final.gds
 	cp $(METAL_RESULTS_DIR)/6_final.def $@
-
-# A trial route of the metal patch that keeps the changed nets' wires and
-# holds those that stay low to M2..M4 (tools/metal_route_trial.tcl), beside
-# the route stage and not part of it; its wiring against the ECO revision's
-# is written by scripts/metal_wiring.py: make metal-route-trial
-METAL_TRIAL_DIR := build/metal_trial
-
-.PHONY: metal-route-trial
-metal-route-trial: $(METAL_RESULTS_DIR)/metal_1_patch.odb tools/metal_route_trial.tcl scripts/metal_wiring.py
-	rm -rf $(METAL_TRIAL_DIR)
-	mkdir -p $(METAL_TRIAL_DIR)
-	XCC_METAL_IN=$(CURDIR)/$< XCC_METAL_NETS=$(CURDIR)/$(METAL_RESULTS_DIR)/metal_1_nets.txt \
-	    XCC_TRIAL_DEF=$(CURDIR)/$(METAL_TRIAL_DIR)/route.def XCC_TRIAL_TOP=M4 \
-	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	    WORK_HOME=$(CURDIR)/$(METAL_TRIAL_DIR)/orfs OPENROAD_EXE=$(shell command -v $(PNR)) NUM_CORES=$(THREADS) \
-	    DONT_USE_CELLS='$$(XCC_DONT_USE_CELLS)' \
-	    run RUN_LOG_NAME_STEM=metal_route_trial RUN_SCRIPT=$(CURDIR)/tools/metal_route_trial.tcl \
-	    > $(METAL_TRIAL_DIR)/route.log 2>&1 || { tail -20 $(METAL_TRIAL_DIR)/route.log; exit 1; }
-	grep -h 'FLW-099[46]\|DRT-0199' $(METAL_TRIAL_DIR)/route.log | tail -4
-	python3 scripts/metal_wiring.py $(ECO_DIR)/final.def $(METAL_TRIAL_DIR)/route.def \
-	    $(METAL_RESULTS_DIR)/metal_1_nets.txt --above M4 --report $(METAL_TRIAL_DIR)/wiring.txt > /dev/null
-	head -8 $(METAL_TRIAL_DIR)/wiring.txt
