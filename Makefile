@@ -257,6 +257,53 @@ metal-wiring: $(METAL_DIR)/final.def scripts/metal_wiring.py
 	    $(METAL_RESULTS_DIR)/metal_1_nets.txt --above M4 --report $(METAL_DIR)/wiring.txt > /dev/null
 	head -8 $(METAL_DIR)/wiring.txt
 
+# ============================================================================
+# SLVT cells by stage
+# ============================================================================
+# For the run record: the cells of each threshold in every stage database,
+# the worst setup path at SS through each SLVT cell of one stage, and their
+# leakage at TT against LVT and RVT. SLVT_BUILD names the flow folder of
+# another build, such as a clone of an older release beside this one, and
+# SLVT_NAMES a list of cells in place of the stage's SLVT cells.
+#   make slvt-stages slvt-paths slvt-leakage [SLVT_BUILD=..] [SLVT_STAGE=..] [SLVT_NAMES=..]
+
+SLVT_BUILD   ?= $(FLOW_DIR)
+SLVT_STAGE   ?= 6_final
+SLVT_RESULTS  = $(abspath $(SLVT_BUILD))/orfs/results/asap7/xcc/base
+SLVT_DIR      = $(abspath $(SLVT_BUILD))/slvt
+SLVT_STAGES  := 1_synth 2_floorplan 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_route 6_final
+
+.PHONY: slvt-stages slvt-paths slvt-leakage
+slvt-stages: scripts/vt_census.tcl
+	mkdir -p $(SLVT_DIR)
+	for stage in $(SLVT_STAGES); do \
+	    XCC_ODB=$(SLVT_RESULTS)/$$stage.odb XCC_LIST=$(SLVT_DIR)/$$stage.tsv \
+	    $(call ORFS_RUN,scripts/vt_census.tcl) > $(SLVT_DIR)/census_$$stage.log 2>&1 \
+	    || { tail -5 $(SLVT_DIR)/census_$$stage.log; exit 1; }; \
+	    grep '^census' $(SLVT_DIR)/census_$$stage.log; \
+	done | tee $(SLVT_DIR)/stages.txt
+
+# Only the final database has extracted wires, and a stage ahead of the
+# clock tree is timed with ideal clocks.
+slvt-paths: scripts/slvt_paths.tcl scripts/slvt_units.py
+	mkdir -p $(SLVT_DIR)
+	XCC_ODB=$(SLVT_RESULTS)/$(SLVT_STAGE).odb XCC_SDC=$(CURDIR)/constraints/xcc_func.sdc \
+	    XCC_OUT=$(SLVT_DIR)/paths_$(SLVT_STAGE).tsv \
+	    $(if $(filter 6_final,$(SLVT_STAGE)),XCC_SPEF=$(SLVT_RESULTS)/6_final.spef) \
+	    $(if $(filter 1_% 2_% 3_%,$(SLVT_STAGE)),XCC_IDEAL_CLOCKS=1) \
+	    $(if $(SLVT_NAMES),XCC_NAMES=$(abspath $(SLVT_NAMES))) \
+	    $(call ORFS_RUN,scripts/slvt_paths.tcl) > $(SLVT_DIR)/paths_$(SLVT_STAGE).log 2>&1 \
+	    || { tail -20 $(SLVT_DIR)/paths_$(SLVT_STAGE).log; exit 1; }
+	python3 scripts/slvt_units.py $(SLVT_DIR)/paths_$(SLVT_STAGE).tsv
+
+slvt-leakage: scripts/vt_leakage.py scripts/leakage_tt.tcl
+	mkdir -p $(SLVT_DIR)
+	python3 scripts/vt_leakage.py $(ASAP7_LIB_DIR) $(SLVT_RESULTS)/6_final.v $(SLVT_NAMES)
+	XCC_ODB=$(SLVT_RESULTS)/6_final.odb XCC_SDC=$(CURDIR)/constraints/xcc_func.sdc \
+	    $(call ORFS_RUN,scripts/leakage_tt.tcl) > $(SLVT_DIR)/power_tt.log 2>&1 \
+	    || { tail -20 $(SLVT_DIR)/power_tt.log; exit 1; }
+	grep -A9 '^Group' $(SLVT_DIR)/power_tt.log
+
 # Worst paths through the metal revision's spare cells at SS and FF, for the
 # run record: make metal-paths (SDC=.. for another mode)
 .PHONY: metal-paths
