@@ -51,6 +51,12 @@ after placement, and release 1.1 has 167 fewer. After global routing, release
 1.1 keeps 1,793 and release 1.2 keeps 3,693, so the share is set by the
 global-route stage's repair.
 
+The ECO revision was rebuilt in each clone with ``make eco``. Its stage
+adds 21 SLVT cells to release 1.1's base (1,814 of 64,889, 2.80%) and 13
+to release 1.2's (3,706 of 65,743, 5.64%), all in its placement step, and
+its routing changes no threshold. The rise of the ECO revision's share is
+therefore the base's.
+
 3. Cause
 --------
 
@@ -250,8 +256,10 @@ flow folder from this checkout.
 =========================================== ======================================
 Figure                                      Command
 =========================================== ======================================
-builds of both releases                     ``make finish``
-SLVT cells of each stage                    ``make slvt-stages [SLVT_BUILD=..]``
+builds of both releases                     ``make finish``, ``make eco``
+SLVT cells of each stage                    ``make slvt-stages [SLVT_BUILD=..]``;
+                                            for the ECO revision ``SLVT_BUILD=build/eco``
+                                            and its stage names in ``SLVT_STAGES``
 threshold changes of a stage                ``python3 scripts/vt_changes.py``
                                             on two stage lists of ``slvt/``
 units and slack at the end                  ``make slvt-paths [SLVT_BUILD=..]``
@@ -266,9 +274,6 @@ log lines                                   ``4_1_cts.log`` and ``5_1_grt.log`` 
 8. Not checked
 --------------
 
-* The ECO revision of release 1.1 was not rebuilt. In release 1.2 the ECO
-  stage adds 13 SLVT cells to the base's 3,693 (3,706, 5.64%), all in its
-  placement step, so the rise of the ECO revision's share is the base's.
 * The slack before the swap was timed on placement wires with ideal clocks,
   not on the global routes that the repairs saw.
 * The share of the spare clusters and of the new column gaps in the slower
