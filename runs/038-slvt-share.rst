@@ -1,8 +1,8 @@
 .. ==========================================================================
-.. 036-slvt-share.rst : where the base's SLVT cells come from
+.. 038-slvt-share.rst : where the base's SLVT cells come from
 .. ==========================================================================
 
-Run 036: the SLVT share of releases 1.1 and 1.2
+Run 038: the SLVT share of releases 1.1 and 1.2
 ===============================================
 
 The SLVT share of the base rose from 2.77% in release 1.1 to 5.62% in
