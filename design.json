@@ -62,6 +62,8 @@
       "+test=core_reset",
       "+test=ring",
       "+test=freeze",
+      "+test=freeze_cut",
+      "+test=freeze_reset",
       "+test=random",
       "+test=random2"
     ]

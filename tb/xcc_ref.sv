@@ -307,6 +307,14 @@ package xcc_ref_pkg;
       return {29'd0, freeze, 2'd0};
     endfunction
 
+    // Where the bench has derived the cycle at which FREEZE changed, it
+    // hands over the counters and FREEZE that it checked.
+    function void take_registers(bit [31:0] values [4], bit freeze_value);
+      for (int event_kind = 0; event_kind < 4; event_kind++)
+        counter[event_kind] = values[event_kind];
+      freeze = freeze_value;
+    endfunction
+
     function int max_length(int handle);
       return int'(login_host[handle][15:0]);
     endfunction

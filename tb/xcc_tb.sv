@@ -213,6 +213,9 @@ module xcc_tb;
   longint     count_fetch = 0;
   longint     count_abort = 0;
 
+  // core cycle of every counted event, in register order, since the core reset
+  longint     event_cycles [4][$];
+
   // Orders stay small where the tests place them and are expanded once a
   // cycle, because every call site of a function is inlined.
   typedef struct {
@@ -319,6 +322,8 @@ module xcc_tb;
   int           abt_stall = 0;
   bit           hold_all_fills = 0;
   bit           evict_hold = 0;
+  bit           mreq_hold = 0;
+  bit           abt_hold = 0;
   int           plru_guard [128][2];
   bit           plru_armed [128];
   int           plru_checked = 0;
@@ -384,6 +389,10 @@ module xcc_tb;
   int     init_cycles = 0;
   int     core_resets = 0;
 
+  // times of the last core edges, for the crossing window of a ring command
+  localparam int EDGE_HISTORY = 16384;
+  realtime core_edge_time [EDGE_HISTORY];
+
   // flush requests that arrive from the ring domain
   typedef struct {
     int kind;
@@ -422,6 +431,8 @@ module xcc_tb;
     count_busy = 0;
     count_fetch = 0;
     count_abort = 0;
+    for (int event_kind = 0; event_kind < 4; event_kind++)
+      event_cycles[event_kind].delete();
     ring_actions.delete();
     core_reset_mark = 1;
     model.reset_core();
@@ -464,10 +475,12 @@ module xcc_tb;
     status_count[status]++;
     if (status == ST_DONE) begin
       count_done++;
+      event_cycles[EVENT_HIT].push_back(cycle);
       model.count_event(EVENT_HIT);
     end
     if (status == ST_BUSY) begin
       count_busy++;
+      event_cycles[EVENT_BUSY].push_back(cycle);
       model.count_event(EVENT_BUSY);
     end
     if (status == ST_OPENED || ((status == ST_DONE || status == ST_FILLED) && req_op(item.data) != OP_READ))
@@ -677,6 +690,7 @@ module xcc_tb;
             clean[xid] = 1;
             fetches_of[xid]++;
             count_fetch++;
+            event_cycles[EVENT_MISS].push_back(cycle);
             model.count_event(EVENT_MISS);
             outstanding_fetches++;
           end else begin
@@ -718,6 +732,7 @@ module xcc_tb;
           login_fetches_of[handle]++;
           count_login_fetch++;
           count_fetch++;
+          event_cycles[EVENT_MISS].push_back(cycle);
           model.count_event(EVENT_MISS);
           outstanding_fetches++;
         end
@@ -760,6 +775,7 @@ module xcc_tb;
       if (message != "")
         fail(message);
       count_abort++;
+      event_cycles[EVENT_ABORT].push_back(cycle);
       model.count_event(EVENT_ABORT);
       last_progress = cycle;
     end
@@ -828,6 +844,7 @@ module xcc_tb;
     bit shadow;
     bit functional;
     cycle++;
+    core_edge_time[cycle % EDGE_HISTORY] = $realtime;
 
     // reset phases as seen at the port register
     low = core_rst_n !== 1'b1;
@@ -933,9 +950,9 @@ module xcc_tb;
       else
         fill_val <= 0;
     end
-    mreq_ready <= functional && !bus_rng.percent(mreq_stall);
+    mreq_ready <= functional && !mreq_hold && !bus_rng.percent(mreq_stall);
     evict_ready <= functional && !evict_hold && !bus_rng.percent(evict_stall);
-    abt_ready <= functional && !bus_rng.percent(abt_stall);
+    abt_ready <= functional && !abt_hold && !bus_rng.percent(abt_stall);
 
     if (cycle > cycle_limit && !finished) begin
       fail($sformatf("watchdog: the run passed its limit of %0d cycles", cycle_limit));
@@ -966,9 +983,10 @@ module xcc_tb;
     longint     low;
     int         label;
     longint     issued;
+    bit         timed;
   } ring_command_t;
 
-  bit [9:0]      ring_tx [$];
+  bit [10:0]     ring_tx [$];
   ring_command_t ring_pending [$];
   packet_t       forward_expect [$];
   packet_t       ring_rx;
@@ -988,6 +1006,17 @@ module xcc_tb;
   int            core_low_ring_edges = 0;
   bit [31:0]     ring_result [int];
   int            ring_result_code [int];
+
+  // Flit 10 of ring_tx marks the last flit of a timed command. The bench
+  // keeps the ring edge that took it and the edge that brought the first
+  // flit of its answer.
+  bit            ring_timed = 0;
+  bit            timed_last_driven = 0;
+  realtime       timed_transfer_time = 0;
+  realtime       timed_answer_time = 0;
+  bit            timed_transfer_seen = 0;
+  bit            timed_answer_seen = 0;
+  realtime       ring_rx_start_time = 0;
 
   function automatic void ring_reset_start();
     ring_orders.delete();
@@ -1027,6 +1056,10 @@ module xcc_tb;
     end
     if (packet.length != (code == 'h81 ? 8 : 4))
       fail($sformatf("ring answer code %02h has %0d flits", code, packet.length));
+    if (command.timed) begin
+      timed_answer_time = ring_rx_start_time;
+      timed_answer_seen = 1;
+    end
     ring_result[command.label] = data;
     ring_result_code[command.label] = code;
     if (code == 'h81 && (data & command.mask) != (command.data & command.mask))
@@ -1150,6 +1183,8 @@ module xcc_tb;
           fail("ring packet started before the previous one ended");
           ring_rx.length = 0;
         end
+        if (ring_out_bop)
+          ring_rx_start_time = $realtime;
         if (!ring_out_bop && ring_rx.length == 0)
           fail("ring flit outside a packet");
         else if (ring_rx.length < 16)
@@ -1162,6 +1197,13 @@ module xcc_tb;
         fail("ring_out_val is unknown");
     end
 
+    // the node takes the timed command's last flit at this edge
+    if (timed_last_driven && !low) begin
+      timed_transfer_time = $realtime;
+      timed_transfer_seen = 1;
+    end
+    timed_last_driven = 0;
+
     // next cycle
     take_ring_orders();
     ring_out_ret <= 0;
@@ -1172,8 +1214,9 @@ module xcc_tb;
         down_held--;
       end
       if (ring_tx.size() != 0 && ring_credits > 0 && !ring_rng.percent(ring_gap_percent)) begin
-        bit [9:0] flit;
+        bit [10:0] flit;
         flit = ring_tx.pop_front();
+        timed_last_driven = flit[10];
         ring_in_val <= 1;
         ring_in_bop <= flit[9];
         ring_in_eop <= flit[8];
@@ -1201,6 +1244,7 @@ module xcc_tb;
     bit          kept;
     bit          live;
     int          label;
+    bit          timed;
   } ring_order_t;
 
   ring_order_t ring_orders [$];
@@ -1209,7 +1253,7 @@ module xcc_tb;
                                     int count = 0, int command_code = 0, int resident_low = -1);
     ring_order_t order;
     order = '{kind, address, data, mask, count, command_code, resident_low, core_quiet && !ring_keep, ring_keep,
-              ring_live, ring_label};
+              ring_live, ring_label, ring_timed};
     ring_orders.push_back(order);
     ring_label++;
     return order.label;
@@ -1279,6 +1323,7 @@ module xcc_tb;
       command.low = counter_value(order.address);
       command.label = order.label;
       command.issued = ring_cycle;
+      command.timed = order.timed;
       flits[0] = 8'(NODE_ID);
       flits[1] = 8'(BENCH_NODE);
       flits[2] = order.kind == RING_READ ? 8'h01 : (order.kind == RING_WRITE ? 8'h02 : 8'(order.command_code));
@@ -1295,7 +1340,7 @@ module xcc_tb;
           command.address = 0;
       end
       for (int index = 0; index < count; index++)
-        ring_tx.push_back({index == 0, index == count - 1, flits[index]});
+        ring_tx.push_back({order.timed && index == count - 1, index == 0, index == count - 1, flits[index]});
       ring_pending.push_back(command);
     end
   endfunction
@@ -3395,6 +3440,426 @@ module xcc_tb;
   endtask
 
   // ==========================================================================
+  // Runs: the cycle at which FREEZE takes effect, and FREEZE around resets
+  // ==========================================================================
+
+  localparam int CUT_STREAM  = 40;
+  localparam int CUT_SWEEP   = 40;
+  localparam int CUT_SPILL   = 70;
+  localparam int CUT_SETS    = 16;
+
+  typedef struct {
+    longint low;
+    longint high;
+  } span_t;
+
+  int cut_misses [2][$];
+
+  // first core edge at or after a time, and last one at or before it
+  function automatic longint edge_at_or_after(realtime at);
+    longint at_edge;
+    at_edge = cycle;
+    if (core_edge_time[at_edge % EDGE_HISTORY] < at)
+      return at_edge + 1;
+    while (cycle - at_edge < EDGE_HISTORY - 2 && core_edge_time[(at_edge - 1) % EDGE_HISTORY] >= at)
+      at_edge--;
+    return at_edge;
+  endfunction
+
+  function automatic longint edge_at_or_before(realtime at);
+    longint at_edge;
+    at_edge = cycle;
+    while (cycle - at_edge < EDGE_HISTORY - 2 && core_edge_time[at_edge % EDGE_HISTORY] > at)
+      at_edge--;
+    return at_edge;
+  endfunction
+
+  // Cycles, numbered by the core at_edge that ends them, in which the timed
+  // command can execute: from the ring at_edge that took its last flit to the
+  // one that brought the first flit of its answer.
+  function automatic span_t command_window();
+    span_t window;
+    window.low = edge_at_or_after(timed_transfer_time + 2.0 * ring_period_ns) + 2;
+    window.high = timed_answer_seen ? edge_at_or_before(timed_answer_time - 4.0 * ring_period_ns) : cycle;
+    return window;
+  endfunction
+
+  // Cut cycles that a counter admits when `old_count` of its events logged
+  // from index `first` on fell on the old side of the change of FREEZE
+  function automatic span_t cut_span(int event_kind, int first, longint old_count);
+    span_t  span;
+    longint total;
+    total = event_cycles[event_kind].size() - first;
+    if (old_count < 0 || old_count > total) begin
+      span.low = 1;
+      span.high = 0;
+      return span;
+    end
+    span.low = old_count == 0 ? 0 : event_cycles[event_kind][first + old_count - 1] + 1;
+    span.high = old_count == total ? cycle + 1000000 : event_cycles[event_kind][first + old_count];
+    return span;
+  endfunction
+
+  function automatic string span_text(span_t span);
+    if (span.low > span.high)
+      return "none";
+    if (span.low == 0 || span.high > cycle)
+      return $sformatf("%0s to %0s", span.low == 0 ? "open" : $sformatf("%0d", span.low),
+                       span.high > cycle ? "open" : $sformatf("%0d", span.high));
+    return $sformatf("%0d to %0d", span.low, span.high);
+  endfunction
+
+  // The four counters must admit one common cut, inside the window of the
+  // write, and each must have seen events on both sides of it.
+  function automatic void check_cut(string what, span_t window, int first [4], longint old_count [4]);
+    span_t common;
+    string text;
+    common = window;
+    text = "";
+    for (int event_kind = 0; event_kind < 4; event_kind++) begin
+      span_t span;
+      span = cut_span(event_kind, first[event_kind], old_count[event_kind]);
+      text = {text, $sformatf("%s %s, ", counter_name(event_kind), span_text(span))};
+      if (span.low > span.high)
+        fail($sformatf("%s: %s counted %0d of %0d events on the old side", what, counter_name(event_kind),
+                       old_count[event_kind], event_cycles[event_kind].size() - first[event_kind]));
+      else if (span.low == 0 || span.high > cycle)
+        fail($sformatf("%s: no %s event on one side of the cut, so the test shows nothing for it", what,
+                       counter_name(event_kind)));
+      else if (span.high < window.low || span.low > window.high)
+        fail($sformatf("%s: %s admits cycles %0d to %0d, outside the window %0d to %0d", what,
+                       counter_name(event_kind), span.low, span.high, window.low, window.high));
+      if (span.low > common.low)
+        common.low = span.low;
+      if (span.high < common.high)
+        common.high = span.high;
+    end
+    note($sformatf("%s: cut admitted by %swindow %0d to %0d", what, text, window.low, window.high));
+    if (common.low > common.high)
+      fail($sformatf("%s: the four counters and the window share no cycle", what));
+    else
+      note($sformatf("%s: common cut %s", what, span_text(common)));
+  endfunction
+
+  // DONE and BUSY answers in turn, one a cycle: hits on rx0 and tx0, logins
+  // that are not resident on rx1 and tx1
+  task automatic cut_stream(int round);
+    for (int index = 0; index < CUT_STREAM; index++) begin
+      int xid;
+      xid = 1280 + (2 * index + round) % 60;
+      void'(send(0, OP_FRAME, owner_of(xid), xid, -1, -1, EXPECT_HIT));
+      xid = 1280 + (2 * index + 1 + round) % 60;
+      void'(send(2, OP_READ, owner_of(xid), xid, -1, -1, EXPECT_HIT));
+      void'(send(1, OP_READ, 600 + index % 8, 3000 + index % 8, -1, -1, ST_BUSY));
+      void'(send(3, OP_READ, 608 + index % 8, 3008 + index % 8, -1, -1, ST_BUSY));
+    end
+  endtask
+
+  // 64 pinned logins, 16 spilled sets that leave 32 contexts in host
+  // memory, and two logins with 40 more exchanges each for the sweeps
+  task automatic cut_setup();
+    int xids [$];
+    int handles [$];
+    for (int index = 0; index < FREEZE_LOGINS; index++) begin
+      xids.push_back(1280 + index);
+      handles.push_back(100 + index);
+    end
+    open_all(xids, handles);
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      xids.delete();
+      handles.delete();
+      for (int index = 0; index < CUT_SWEEP; index++) begin
+        xids.push_back(400 + 128 * sweep + index);
+        handles.push_back(163 - sweep);
+      end
+      open_all(xids, handles);
+    end
+    xids.delete();
+    handles.delete();
+    for (int set = CUT_SPILL; set < CUT_SPILL + CUT_SETS; set++)
+      for (int member = 0; member < 6; member++) begin
+        xids.push_back(set + 128 * (member + 2));
+        handles.push_back(100 + set - CUT_SPILL);
+      end
+    open_all(xids, handles);
+    touch_all(xids);
+    settle();
+    for (int round = 0; round < 2; round++)
+      cut_misses[round].delete();
+    foreach (xids[index])
+      if (in_host[xids[index]])
+        cut_misses[cut_misses[0].size() > cut_misses[1].size()].push_back(xids[index]);
+    note($sformatf("%0d and %0d contexts in host memory for the two rounds", cut_misses[0].size(),
+                   cut_misses[1].size()));
+  endtask
+
+  // One write of CONTROL amid traffic. Fetches wait in the miss entries
+  // and abort records in their queue, both let go just before the write can
+  // execute, while DONE and BUSY answers alternate.
+  task automatic cut_write(bit [31:0] data, int round, string what);
+    span_t     window;
+    bit [31:0] before_read [4];
+    longint    since [4];
+    int        first [4];
+    longint    old_side [4];
+    int        label;
+    int        lead;
+
+    settle();
+    wait_sweep_end();
+    read_counters();
+    before_read = counters_read;
+    foreach (first[event_kind]) begin
+      first[event_kind] = event_cycles[event_kind].size();
+      since[event_kind] = events_of(event_kind);
+    end
+
+    // Fetches held in the miss entries and abort records in their queue.
+    // The misses are sent once the tag sweep has passed their sets, which
+    // they would hold up, and before the directory sweep reaches the swept
+    // login's records, which would hold up their directory reads.
+    mreq_hold = 1;
+    abt_hold = 1;
+    hold_all_fills = 1;
+    void'(send(round, OP_LOGOUT, 163 - round, 3100 + round, -1, -1, ST_LOGGED_OUT));
+    wait_cycles(600);
+    foreach (cut_misses[round][index])
+      void'(send(index % 4, OP_READ, owner_of(cut_misses[round][index]), cut_misses[round][index]));
+    for (int count = 0; count < 4000 && abt_valid !== 1'b1; count++)
+      wait_cycles(1);
+    if (abt_valid !== 1'b1)
+      fail($sformatf("%s: no abort record offered", what));
+    wait_cycles(20);
+
+    // the write amid the answers
+    cut_stream(round);
+    wait_cycles(16);
+    timed_transfer_seen = 0;
+    timed_answer_seen = 0;
+    ring_timed = 1;
+    label = ring_write(REG_CONTROL, data);
+    ring_timed = 0;
+    wait (timed_transfer_seen);
+    lead = int'(2.0 * ring_period_ns / core_period_ns) - 2;
+    wait_cycles(lead - 6);
+    mreq_hold = 0;
+    wait_cycles(6);
+    abt_hold = 0;
+    wait_ring_label(label);
+    window = command_window();
+    wait_cycles(100);
+    hold_all_fills = 0;
+    settle();
+    wait_sweep_end();
+
+    // counters as the design holds them
+    if (REVISION < 2) begin
+      read_counters();
+      expect_counts(before_read, since, {what, ", revision 1"});
+      note($sformatf("%s: revision 1 counts all %0d DONE, %0d fetches, %0d records and %0d BUSY", what,
+                     events_of(EVENT_HIT) - since[EVENT_HIT], events_of(EVENT_MISS) - since[EVENT_MISS],
+                     events_of(EVENT_ABORT) - since[EVENT_ABORT], events_of(EVENT_BUSY) - since[EVENT_BUSY]));
+    end else begin
+      int labels [4];
+      for (int event_kind = 0; event_kind < 4; event_kind++)
+        labels[event_kind] = ring_read(REG_HITS + event_kind);
+      ring_drain();
+      for (int event_kind = 0; event_kind < 4; event_kind++) begin
+        longint logged;
+        longint counted;
+        counters_read[event_kind] = ring_result.exists(labels[event_kind]) ? ring_result[labels[event_kind]] : '0;
+        logged = event_cycles[event_kind].size() - first[event_kind];
+        counted = longint'(counters_read[event_kind]) - longint'(before_read[event_kind]);
+        old_side[event_kind] = data[2] ? counted : logged - counted;
+      end
+      check_cut(what, window, first, old_side);
+      model.take_registers(counters_read, data[2]);
+    end
+
+    // the swept login takes an exchange again, so that it stays pinned
+    void'(send(0, OP_OPEN, 163 - round, 1343 - round, -1, -1, ST_OPENED));
+    drain();
+  endtask
+
+  task automatic run_freeze_cut();
+    fill_latency_min = 10;
+    fill_latency_max = 40;
+    cut_setup();
+    check_counters();
+    cut_write(32'h0000_0004, 0, "FREEZE set");
+    void'(ring_read(REG_CONTROL, model.control_value(), '1));
+    cut_write(32'h0000_0000, 1, "FREEZE cleared");
+    void'(ring_read(REG_CONTROL, model.control_value(), '1));
+    check_counters();
+  endtask
+
+  // A write of CONTROL with FREEZE and a core reset asserted a number of
+  // core cycles after the ring node took the write's last flit, or, for a
+  // negative number, as the write is queued
+  task automatic write_into_reset(int delay, ref int dropped);
+    int        label;
+    int        control_label;
+    longint    reset_from;
+    longint    reset_to;
+    bit        answered;
+    span_t     window;
+    bit [31:0] expected;
+    bit [31:0] registers [4];
+    string     outcome;
+
+    settle();
+    ring_drain();
+    timed_transfer_seen = 0;
+    timed_answer_seen = 0;
+    ring_timed = 1;
+    label = ring_write(REG_CONTROL, 32'h0000_0004);
+    ring_timed = 0;
+    if (delay >= 0) begin
+      wait (timed_transfer_seen);
+      wait_cycles(delay);
+    end
+    core_reset_begin(16);
+    reset_from = core_reset_cycle + 1;
+    core_reset_end();
+    reset_to = cycle + 1;
+    wait_initialized();
+    ring_drain();
+
+    // dropped, executed before the reset (cleared by it) or after it
+    answered = ring_result.exists(label);
+    window = command_window();
+    expected = 0;
+    if (!answered) begin
+      outcome = "dropped";
+      dropped++;
+    end else if (window.high < reset_from) begin
+      outcome = "executed before the reset";
+    end else if (window.low > reset_to) begin
+      outcome = "executed after the reset";
+      expected = REVISION >= 2 ? 32'h0000_0004 : 32'h0;
+    end else begin
+      outcome = "answered";
+      fail($sformatf("write of FREEZE answered with a window %0d to %0d that meets the core reset of %0d to %0d",
+                     window.low, window.high, reset_from, reset_to));
+    end
+    control_label = ring_read(REG_CONTROL, expected, '1);
+    ring_drain();
+    note($sformatf("write of FREEZE, core reset %s (core in reset %0d to %0d): %s, CONTROL %08h",
+                   delay < 0 ? "as the write was queued" : $sformatf("%0d cycles after its transfer", delay),
+                   reset_from, reset_to, outcome,
+                   ring_result.exists(control_label) ? ring_result[control_label] : 32'hffff_ffff));
+
+    // the counters follow the FREEZE that the design holds
+    foreach (registers[event_kind])
+      registers[event_kind] = 32'(model.counter[event_kind]);
+    model.take_registers(registers, expected[2]);
+    begin
+      int xids [$];
+      int handles [$];
+      for (int index = 0; index < 4; index++) begin
+        xids.push_back(2000 + index);
+        handles.push_back(700 + index);
+      end
+      open_all(xids, handles);
+      touch_all(xids);
+    end
+    check_counters();
+    if (expected[2]) begin
+      void'(ring_write(REG_CONTROL, 32'h0));
+      ring_drain();
+    end
+  endtask
+
+  task automatic run_freeze_reset();
+    int        xids [$];
+    int        handles [$];
+    int        dropped;
+    bit [31:0] frozen [4];
+    longint    since [4];
+    longint    ready_at;
+    int        delays [7] = '{-1, 0, 3, 6, 9, 14, 24};
+
+    fill_latency_min = 10;
+    fill_latency_max = 40;
+    for (int index = 0; index < FREEZE_LOGINS; index++) begin
+      xids.push_back(1280 + index);
+      handles.push_back(100 + index);
+    end
+    open_all(xids, handles);
+    xids.delete();
+    handles.delete();
+    for (int member = 0; member < 6; member++) begin
+      xids.push_back(spill_member(member));
+      handles.push_back(100);
+    end
+    open_all(xids, handles);
+    touch_all(xids);
+    check_counters();
+
+    // ring reset while FREEZE is set and answers, fetches and records flow
+    void'(ring_write(REG_CONTROL, 32'h0000_0004));
+    void'(ring_read(REG_CONTROL, model.control_value(), '1));
+    read_counters();
+    frozen = counters_read;
+    foreach (since[event_kind])
+      since[event_kind] = events_of(event_kind);
+    cut_stream(0);
+    for (int pass = 0; pass < 2; pass++)
+      for (int member = 0; member < 6; member++)
+        void'(send(member % 4, OP_FRAME, owner_of(spill_member(member)), spill_member(member)));
+    void'(send(1, OP_LOGOUT, 163, 3100, -1, -1, ST_LOGGED_OUT));
+    wait_cycles(40);
+    ring_reset_pulse();
+    ring_reset_release();
+    settle();
+    wait_sweep_end();
+    void'(ring_read(REG_CONTROL, model.control_value(), '1));
+    read_counters();
+    if (REVISION >= 2)
+      foreach (since[event_kind])
+        since[event_kind] = events_of(event_kind);
+    expect_counts(frozen, since, "counters after a ring reset amid traffic with FREEZE set");
+    void'(send(0, OP_OPEN, 163, 1343, -1, -1, ST_OPENED));
+    drain();
+    cut_stream(1);
+    settle();
+    read_counters();
+    if (REVISION >= 2)
+      foreach (since[event_kind])
+        since[event_kind] = events_of(event_kind);
+    expect_counts(frozen, since, "counters after a ring reset amid traffic, FREEZE still set");
+
+    // core reset while FREEZE is set and answers flow; the requests queued
+    // in the reset are taken at the first ready edge and their events count
+    cut_stream(0);
+    wait_cycles(40);
+    core_reset_begin();
+    for (int index = 0; index < 4; index++)
+      void'(send(index, OP_OPEN, 700 + index, 2000 + index, -1, -1, ST_OPENED));
+    core_reset_end();
+    wait_initialized();
+    ready_at = init_done_cycle;
+    void'(ring_read(REG_CONTROL, model.control_value(), '1));
+    drain();
+    for (int index = 0; index < 4; index++)
+      void'(send(index, OP_FRAME, 700 + index, 2000 + index, -1, -1, EXPECT_HIT));
+    settle();
+    if (event_cycles[EVENT_MISS].size() == 0)
+      fail("no fetch after the core reset");
+    else
+      note($sformatf("first event after the core reset: a fetch at cycle %0d, %0d cycles after req_ready rose",
+                     event_cycles[EVENT_MISS][0], event_cycles[EVENT_MISS][0] - ready_at));
+    check_counters();
+
+    // a write of FREEZE that meets a core reset
+    dropped = 0;
+    foreach (delays[index])
+      write_into_reset(delays[index], dropped);
+    if (dropped == 0)
+      fail("no write of FREEZE was dropped by a core reset");
+  endtask
+
+  // ==========================================================================
   // Run: random traffic
   // ==========================================================================
 
@@ -3528,13 +3993,15 @@ module xcc_tb;
       "core_reset": cycle_limit = 120000;
       "ring":       cycle_limit = 60000;
       "freeze":     cycle_limit = 100000;
+      "freeze_cut": cycle_limit = 60000;
+      "freeze_reset": cycle_limit = 100000;
       default:      cycle_limit = 80000;
     endcase
 
     full_reset();
     started = 1;
     if (!(test_name inside {"workload", "latency", "misses", "flush", "pinned", "core_reset", "ring", "freeze",
-                            "random", "random2"})) begin
+                            "freeze_cut", "freeze_reset", "random", "random2"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -3609,6 +4076,22 @@ module xcc_tb;
     wait (started);
     if (test_name == "freeze") begin
       run_freeze();
+      end_run();
+    end
+  end
+
+  initial begin : freeze_cut_run
+    wait (started);
+    if (test_name == "freeze_cut") begin
+      run_freeze_cut();
+      end_run();
+    end
+  end
+
+  initial begin : freeze_reset_run
+    wait (started);
+    if (test_name == "freeze_reset") begin
+      run_freeze_reset();
       end_run();
     end
   end
