@@ -231,6 +231,14 @@ sim-reset-x-on: $(SIM_DIR)/cells.v
 sim-scan-shift-on: $(SIM_DIR)/cells.v
 	$(call SIM_RUN,scripts/scan_shift_tb.sv,$(NETLIST),/dev/stdout,$(call chain_lengths,$(CHAINS)))
 
+# One run of the testbench on a netlist of revision 2:
+#   make sim-bench-on NETLIST=.. TEST=freeze_cut
+BENCH_PERIOD := $(shell python3 -c "import json; print(json.load(open('design_rev2.json'))['clocks'][0]['period_ns'])")
+
+.PHONY: sim-bench-on
+sim-bench-on: $(SIM_DIR)/cells.v
+	$(call SIM_RUN,tb/xcc_tb.sv,-DXCC_REV2 --timescale 1ns/1ps $(NETLIST) tb/xcc_ref.sv,/dev/stdout,+test=$(TEST) +period_ns=$(BENCH_PERIOD))
+
 # ============================================================================
 # Equivalence
 # ============================================================================
