@@ -5,6 +5,8 @@
 # usage: netlist_edit.py IN OUT cut-output PORT
 #        netlist_edit.py IN OUT tie-scan-input FLOP
 #        netlist_edit.py IN OUT tie-test-enable GATE
+#        netlist_edit.py IN OUT delay-flop FLOP
+#        netlist_edit.py IN OUT tie-data-low FLOP
 
 import re
 import sys
@@ -52,6 +54,41 @@ def tie_test_enable(text, gate):
     return text[:start] + tied + text[end:]
 
 
+def find_instance(text, name):
+    start = text.find(" %s (" % name)
+    if start < 0:
+        sys.exit("netlist_edit: no instance %s" % name)
+    return start + 1, text.find(");", start)
+
+
+def delay_flop(text, flop):
+    # one more flop on the clock of FLOP, between its data net and its D pin
+    start, end = find_instance(text, flop)
+    instance = text[start:end]
+    data = re.search(r"\.D\(([^)]*)\)", instance)
+    clock = re.search(r"\.CLK\(([^)]*)\)", instance)
+    if not data or not clock:
+        sys.exit("netlist_edit: %s has no D or CLK pin" % flop)
+    late = "%s_late" % flop
+    added = (" SDFHx1_ASAP7_75t_R %s_extra (.CLK(%s),\n    .QN(%s_n),\n    .D(%s),\n    .SE(1'b0),\n"
+             "    .SI(1'b0));\n INVx2_ASAP7_75t_R %s_extra_inv (.A(%s_n),\n    .Y(%s));\n"
+             % (flop, clock.group(1), late, data.group(1), flop, late, late))
+    instance = instance.replace(data.group(0), ".D(%s)" % late)
+    line_start = text.rfind("\n", 0, start) + 1
+    text = text[:line_start] + added + text[line_start:start] + instance + text[end:]
+    header_end = text.find(");", text.find("module ")) + 2
+    return text[:header_end] + "\n wire %s;\n wire %s_n;" % (late, late) + text[header_end:]
+
+
+def tie_data_low(text, flop):
+    # FLOP takes no write: its D pin is held at 0
+    start, end = find_instance(text, flop)
+    instance, count = re.subn(r"\.D\([^)]*\)", ".D(1'b0)", text[start:end])
+    if count != 1:
+        sys.exit("netlist_edit: %s has no D pin" % flop)
+    return text[:start] + instance + text[end:]
+
+
 def main():
     source, target, operation, argument = sys.argv[1:5]
     with open(source) as netlist:
@@ -62,6 +99,10 @@ def main():
         text = tie_scan_input(text, argument)
     elif operation == "tie-test-enable":
         text = tie_test_enable(text, argument)
+    elif operation == "delay-flop":
+        text = delay_flop(text, argument)
+    elif operation == "tie-data-low":
+        text = tie_data_low(text, argument)
     else:
         sys.exit("netlist_edit: unknown operation %s" % operation)
     with open(target, "w") as netlist:
