@@ -3474,8 +3474,8 @@ module xcc_tb;
     return at_edge;
   endfunction
 
-  // Cycles, numbered by the core at_edge that ends them, in which the timed
-  // command can execute: from the ring at_edge that took its last flit to the
+  // Cycles, numbered by the core edge that ends them, in which the timed
+  // command can execute: from the ring edge that took its last flit to the
   // one that brought the first flit of its answer.
   function automatic span_t command_window();
     span_t window;
@@ -3536,7 +3536,8 @@ module xcc_tb;
     end
     note($sformatf("%s: cut admitted by %swindow %0d to %0d", what, text, window.low, window.high));
     if (common.low > common.high)
-      fail($sformatf("%s: the four counters and the window share no cycle", what));
+      fail($sformatf("%s: the four counters and the window share no cycle (%swindow %0d to %0d)", what, text,
+                     window.low, window.high));
     else
       note($sformatf("%s: common cut %s", what, span_text(common)));
   endfunction
