@@ -412,6 +412,40 @@ block's outputs in cycle t is added at the end of cycle t + 1. It is counted
 if FREEZE is 0 in cycle t + 1. FREEZE takes its new value at the end of the
 cycle in which the core domain executes the CONTROL write.
 
+The execution cycle cannot be seen at the ports, because the command
+crosses from ``ring_clk``. It lies in a window that follows from the
+crossing ("Ameiva-XCC context cache: ports, register ring and crossings",
+sections 2.1, 3.1, 3.2 and 4.1). Core cycles are numbered here by the core
+edge that ends them, so the execution cycle carries the number of the edge
+at which FREEZE takes its new value. Ring edge R is the edge that takes the
+write's last flit from ``ring_in``, and ring edge A is the edge at which the
+next node samples the first flit of the answer on ``ring_out``. The bounds
+are given in the following table.
+
+======== ================================================ ==============================================
+Bound    Execution cycle                                  Derivation
+======== ================================================ ==============================================
+earliest two core edges after the first core edge at or   the flit is written into the input buffer at
+         after ring edge R + 2                            R and consumed at R + 1 at the earliest; the
+                                                          command toggle changes at least one ring cycle
+                                                          after the last field is stored; the toggle's
+                                                          two-flop synchronizer shows it after two core
+                                                          edges, and the write executes in the cycle
+                                                          that ends at the next edge
+latest   the last core edge at or before ring edge A - 4  the answer toggle changes at the execution
+                                                          edge; its synchronizer shows it after two ring
+                                                          edges; the node captures the answer one ring
+                                                          cycle later and loads the first flit into its
+                                                          output flop at the next edge, which the next
+                                                          node samples one edge after that
+======== ================================================ ==============================================
+
+A synchronizer that resolves one edge late moves the execution, or the
+answer, one edge later, so both bounds still hold. With the ring clock of
+4.83 core cycles and a credit ready for the answer, the window is about
+three core cycles wide: the earliest cycle is about 12 core cycles after
+ring edge R, and the latest about 19 core cycles before ring edge A.
+
 7. Resets and initialization
 ============================
 
