@@ -153,63 +153,70 @@ Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. Only workload and latency print ``FIGURE`` lines. The runs
 and their content are given in the following table.
 
-=========== ==========================================================================
-Run         Content
-=========== ==========================================================================
-workload    exchanges 0 to 127 opened in order after reset (all in way 0), 256 more
-            opened, then four saturated ports of FRAME and READ, first on the one-way
-            group, then on all 384; prints ``FIGURE hit_lookups_per_kcycle``
-latency     one hit on each port with the pipeline idle, printing
-            ``FIGURE hit_latency_cycles``; first lookups of logins 0 and 2047, with a
-            TOO_LONG frame; contexts of ten exchanges in all ways of two sets driven
-            past 2^24 bytes by 300 frames of up to 65,535 bytes, with misses and
-            write-backs; six pseudo-LRU rounds over 122 sets of five exchanges
-misses      back-to-back frames of one exchange, from one and from four ports; a tag
-            cleared by CLOSE and reused; 16 sets of 8 exchanges with misses, fills,
-            write-backs and evicts under back-pressure; 800 reads that leave clean
-            victims; 16 simultaneous misses into sets of four dirty contexts; lookups
-            of 64 victims while their evicts are held, in four rounds that give each
-            miss entry victims of four sets; a held fetch on one streaming exchange
-            while three ports hit; hits on the victim set during a miss; two misses to
-            one set; OPEN into a set while the old owner's frames stream; M1 at 30
-            offsets; M3, M4, a login miss with every entry busy, M3 with one entry
-            free; M2 on one port (CAM entry 0) and on two ports
-flush       logout by opcode with a fill held through the whole sweep; OPEN by a
-            login being swept; lookups that miss around a bump; link-down of each
-            link with a fill held; logout by register; two logouts of one login;
-            misses of the login at CAM entry 0 one to four cycles before its LOGOUT,
-            with an OPEN among them and fills waiting behind two held evicts; 96
-            CLOSEs streamed into a directory sweep, twice, each exchange reopened by
-            another login
-pinned      64 logins pinned: BUSY at once without a fetch while closing frames
-            flow; a login fill returning when no login is evictable; OPEN of the only
-            evictable login while another login's fill installs, at seven offsets;
-            logout of a pinned login, its abort records, and the login evictable
-            after its sweep; M2 with every other login pinned; each of the 64 CAM
-            entries freed and taken by a new login in turn; link-down of both links,
-            which bumps all 64 logins in one sweep, and reads of their exchanges
-            after the first record
-core_reset  core reset with fetches, fill beats and write-backs in flight; first
-            requests taken at the edge where ``req_ready`` rises; exchanges from
-            before the reset answered UNKNOWN; a second reset during a sweep with an
-            evict held back; ring commands around both resets; ring flits sent while
-            the ring node sees a core reset of 400 cycles, and a STATUS read answered
-            during initialization; core resets of one and of eight cycles at 16
-            phases of a ring command
-ring        every register and answer code; malformed packets of 2 to 12 flits;
-            foreign packets under slow and bursty credits; counters after traffic;
-            STATUS and the four counters read six times while lookups run and three
-            fetches are held; ring reset in a command's flits, before its answer,
-            in an answer and in a forwarded packet, each followed by a command in
-            the first cycle after the reset
-freeze      ID and CONTROL of the revision under test; the four counters while
-            FREEZE is set, through a ring reset, after FREEZE is cleared, after a
-            link-down written together with FREEZE, and after a core reset
-            (section 9)
-random      6,000 random requests over 16 logins and 160 exchanges in 16 sets, with
-            random gaps, fill latency and back-pressure
-random2     the same with another seed
-=========== ==========================================================================
+============ ==========================================================================
+Run          Content
+============ ==========================================================================
+workload     exchanges 0 to 127 opened in order after reset (all in way 0), 256 more
+             opened, then four saturated ports of FRAME and READ, first on the one-way
+             group, then on all 384; prints ``FIGURE hit_lookups_per_kcycle``
+latency      one hit on each port with the pipeline idle, printing
+             ``FIGURE hit_latency_cycles``; first lookups of logins 0 and 2047, with a
+             TOO_LONG frame; contexts of ten exchanges in all ways of two sets driven
+             past 2^24 bytes by 300 frames of up to 65,535 bytes, with misses and
+             write-backs; six pseudo-LRU rounds over 122 sets of five exchanges
+misses       back-to-back frames of one exchange, from one and from four ports; a tag
+             cleared by CLOSE and reused; 16 sets of 8 exchanges with misses, fills,
+             write-backs and evicts under back-pressure; 800 reads that leave clean
+             victims; 16 simultaneous misses into sets of four dirty contexts; lookups
+             of 64 victims while their evicts are held, in four rounds that give each
+             miss entry victims of four sets; a held fetch on one streaming exchange
+             while three ports hit; hits on the victim set during a miss; two misses to
+             one set; OPEN into a set while the old owner's frames stream; M1 at 30
+             offsets; M3, M4, a login miss with every entry busy, M3 with one entry
+             free; M2 on one port (CAM entry 0) and on two ports
+flush        logout by opcode with a fill held through the whole sweep; OPEN by a
+             login being swept; lookups that miss around a bump; link-down of each
+             link with a fill held; logout by register; two logouts of one login;
+             misses of the login at CAM entry 0 one to four cycles before its LOGOUT,
+             with an OPEN among them and fills waiting behind two held evicts; 96
+             CLOSEs streamed into a directory sweep, twice, each exchange reopened by
+             another login
+pinned       64 logins pinned: BUSY at once without a fetch while closing frames
+             flow; a login fill returning when no login is evictable; OPEN of the only
+             evictable login while another login's fill installs, at seven offsets;
+             logout of a pinned login, its abort records, and the login evictable
+             after its sweep; M2 with every other login pinned; each of the 64 CAM
+             entries freed and taken by a new login in turn; link-down of both links,
+             which bumps all 64 logins in one sweep, and reads of their exchanges
+             after the first record
+core_reset   core reset with fetches, fill beats and write-backs in flight; first
+             requests taken at the edge where ``req_ready`` rises; exchanges from
+             before the reset answered UNKNOWN; a second reset during a sweep with an
+             evict held back; ring commands around both resets; ring flits sent while
+             the ring node sees a core reset of 400 cycles, and a STATUS read answered
+             during initialization; core resets of one and of eight cycles at 16
+             phases of a ring command
+ring         every register and answer code; malformed packets of 2 to 12 flits;
+             foreign packets under slow and bursty credits; counters after traffic;
+             STATUS and the four counters read six times while lookups run and three
+             fetches are held; ring reset in a command's flits, before its answer,
+             in an answer and in a forwarded packet, each followed by a command in
+             the first cycle after the reset
+freeze       ID and CONTROL of the revision under test; the four counters while
+             FREEZE is set, through a ring reset, after FREEZE is cleared, after a
+             link-down written together with FREEZE, and after a core reset
+             (section 9)
+freeze_cut   FREEZE set and cleared amid DONE and BUSY answers in turn, with held
+             fetches and held abort records let go at the write; the cut cycle
+             that each counter admits, checked against the write's window
+             (section 9.4)
+freeze_reset a ring reset and a core reset in mid-freeze with traffic, the first
+             events after that core reset, and a write of FREEZE that meets a core
+             reset at seven offsets (section 9.4)
+random       6,000 random requests over 16 logins and 160 exchanges in 16 sets, with
+             random gaps, fill latency and back-pressure
+random2      the same with another seed
+============ ==========================================================================
 
 Every run ends by reading the counters and STATUS after the block has
 settled. The hit latency is measured from the edge that takes the request to
@@ -436,8 +443,10 @@ FREEZE is 1 is dropped, and a core reset clears FREEZE and the counters.
 The design counts an event a few cycles away from the cycle in which the
 bench sees it, and takes FREEZE at the edge that executes the write. The
 model is therefore exact only where FREEZE changes while no lookup, fetch or
-abort record is in flight, and every write of FREEZE in the runs is made
-after the block has settled. The counter checks of section 2 now take the
+abort record is in flight, and every write of FREEZE in the freeze run is
+made after the block has settled. Where the runs of section 9.4 change
+FREEZE amid traffic, the bench derives the cut itself and then hands the
+counters and FREEZE that it has checked to the model. The counter checks of section 2 now take the
 model's values, which equal the event counts while FREEZE stays 0, so they
 check what they checked before. Every ID read of the other runs expects the
 ID of the revision under test.
@@ -487,115 +496,272 @@ the values read before FREEZE was set plus the events that the bench saw
 since FREEZE was last cleared (in revision 1, since step 2). The holds
 therefore do not rest on the model alone. The second write of step 7 makes
 the write of FREEZE the last ring command before the core reset, which
-section 9.4 explains. The run ends at core cycle 39,709 in both revisions.
+section 9.6 explains. The run ends at core cycle 39,709 in both revisions.
 
-9.4 Results
+9.4 FREEZE at the cycle
+-----------------------
+
+The runs ``freeze_cut`` and ``freeze_reset`` check the rule of the
+interface, section 6.3, at the cycle, with events in flight. The execution
+cycle of a CONTROL write cannot be seen at the ports, so the bench derives
+it from the counters.
+
+The bench logs the core cycle of every counted event at the ports: a DONE
+or BUSY response at ``rsp_valid``, a fetch of either kind taken on
+``dma_mreq`` and an abort record taken on ``abt_``. A cycle carries the
+number of the core edge at which the bench samples it, which is the
+numbering of the interface document. By the rule, an event of cycle t lies
+on the old side of a change of FREEZE that executes in cycle e when t < e.
+The counters are read with the block settled before the write (B) and again
+after it (V), and the events in between are logged. The number n of events
+on the old side is V - B for the write that sets FREEZE, and N - (V - B) for
+the write that clears it, where N is the number logged. With the logged
+cycles t1 < t2 < ..., a counter then admits exactly the cut cycles e with
+t(n) < e <= t(n + 1).
+
+The four ranges must share a cycle, and that cycle must lie in the window of
+the write, which the interface gives in section 6.3 from the ring edge that
+takes the write's last flit and the ring edge at which the bench samples the
+first flit of the answer. Each counter must also have an event on both sides
+of the cut, so that no range is open and no counter is checked on nothing.
+For every write the log prints the four ranges, the window and the common
+cycle.
+
+``freeze_cut`` pins 64 logins with one exchange each (x=1280 to 1343),
+gives logins 163 and 162 forty more exchanges each, and leaves 32 contexts
+in host memory in 16 sets of six dirty exchanges. The write that sets
+FREEZE and the write that clears it are each made as follows:
+
+* ``abt_ready``, ``dma_mreq_ready`` and every fill are held, and one of the
+  two logins is logged out by opcode;
+* 600 cycles later, when the tag sweep has passed the spilled sets, 16
+  lookups of contexts in host memory are sent, and the directory sweep
+  fills the abort queue and stops;
+* 160 lookups follow that are answered DONE (``rx0``, ``tx0``) and BUSY
+  (``rx1``, ``tx1``) in turn, one answer in every cycle;
+* the write is queued 16 cycles into these answers; ``dma_mreq_ready`` is
+  let go one core cycle after the ring edge that takes its last flit, and
+  ``abt_ready`` seven cycles after it, just before the earliest cycle of the
+  window.
+
+The fetches and the records are ordered this way because they share the
+directory: a miss entry that waits for its fetch stops the tag sweep at its
+set, and a sweep that waits for room in the abort queue stops the directory
+reads of new misses. Around the write the events are then as dense as the
+function allows: an answer in every cycle, alternating between DONE and
+BUSY, 16 fetches on consecutive cycles, and six abort records on
+consecutive cycles, after which the directory sweep posts one record in
+every three to six cycles.
+
+``freeze_reset`` covers FREEZE around the resets, in the steps of the
+following table. Its fourth step meets the case of the interface, section
+7.1, and of "Ameiva-XCC context cache: ports, register ring and crossings",
+section 5.3: a command that has not been answered when the core reset comes
+is dropped without an answer, so it is never executed, and the reset clears
+FREEZE. A command that is still in the ring node's buffer is passed to the
+core after the reset and executed then.
+
+==== =============================================== ===============================================
+Step Action                                          Expected
+==== =============================================== ===============================================
+1    FREEZE set, DONE and BUSY answers, fetches and  CONTROL 0x4 after the reset, the counters as
+     a logout's abort records flowing, ring reset    read before the traffic, and still after more
+     in their midst                                  traffic
+2    FREEZE still set, answers flowing, core reset;  CONTROL 0 after the reset; the counters equal
+     four OPENs queued in the reset, taken at the    the events since the reset, the first of them a
+     first ready edge, then four FRAMEs              login fetch six cycles after ``req_ready`` rose
+3    a write of FREEZE, core reset asserted as the   answered after the reset: CONTROL 0x4 and the
+     write is queued                                 counters held at 0 through traffic
+4    a write of FREEZE, core reset asserted 0, 3, 6, dropped: no answer, CONTROL 0, the counters
+     9, 14 and 24 core cycles after the ring edge    count; or executed before the reset: answered,
+     that takes its last flit                        CONTROL 0; an answer whose window meets the
+                                                     reset fails the run; at least one write must be
+                                                     dropped
+==== =============================================== ===============================================
+
+In revision 1 both runs expect CONTROL 0 throughout and every event
+counted, so they check that nothing is frozen.
+
+9.5 Results
 -----------
 
-The two sign-off runs below were made on the RTL of commit e633462 with the
-final bench. Each ended with the verdict given in the table.
+The runs below were made on the RTL of commit e633462, which release 1.2
+holds unchanged, with the bench of this section.
 
 ======== ============================================================= ==========================
 Revision Command and output folder                                     Verdict line
 ======== ============================================================= ==========================
-2        ``signoff run signoff/xcc_rev2_bench.toml --only               ``SIGNOFF PARTIAL
+2        ``signoff run signoff/xcc_rev2_bench.toml --only               ``SIGNOFF FAIL
          lock,design,bench,coverage,mutants -j 4 --out                  xcc_rev2_bench (not signed
-         build/signoff/tb_rev2``                                        off): 5 passed``
+         build/signoff/tb_rev2``                                        off): 1 passed``, with
+                                                                        bench failed on
+                                                                        ``freeze_cut``, coverage
+                                                                        and mutants not run, lock
+                                                                        not applicable
 1        ``signoff run signoff/xcc.toml --only                          ``SIGNOFF PARTIAL xcc (not
-         lock,design,bench,coverage,mutants -j 4 --out                  signed off): 5 passed``
-         build/signoff/tb_rev1``
+         lock,design,bench,coverage,mutants -j 4 --out                  signed off): 4 passed``,
+         build/signoff/tb_rev1``                                        lock not applicable
 ======== ============================================================= ==========================
 
-The checks lock, design, bench, coverage and mutants passed in both runs,
-with the figures in the following table. The bars are those that signoff
-printed.
+The lock check is not applicable in this work tree, which has no shared
+lock file beside it. Other work shared the machine during both runs, so the
+simulation times vary by a few seconds from run to run. The two new runs
+raise the branch coverage of revision 1 from 99.66 % to 99.83 %.
+
+The figures are given in the following table.
 
 =============================== ================= ================= ========
 Figure                          Revision 2        Revision 1        Bar
 =============================== ================= ================= ========
-runs passing                    10 of 10          10 of 10          10 of 10
-freeze run, Verilator           1.97 s            1.73 s            none
-simulation of all runs          20.6 s            19.6 s            40 s
-line coverage                   99.85 %           99.85 %           90 %
-branch coverage                 99.66 %           99.66 %           90 %
-mutants over all modules        28 of 30 caught   29 of 30 caught   85 %
-mutants in control logic        20 of 20 caught   20 of 20 caught   70 %
+runs passing                    11 of 12          12 of 12          12 of 12
+freeze_cut run, Verilator       1.59 s            1.31 s            none
+freeze_reset run, Verilator     2.03 s            1.50 s            none
+simulation of all runs          20.9 s            22.9 s            40 s
+line coverage                   not run           99.85 %           90 %
+branch coverage                 not run           99.83 %           90 %
+mutants over all modules        not run           29 of 30 caught   85 %
+mutants in control logic        not run           20 of 20 caught   70 %
 =============================== ================= ================= ========
 
-The nine runs took 18.7 s together with the bench as it was before this
-section's changes (``signoff run signoff/xcc.toml --only design,bench -j 4``
-in a copy of the work tree outside the repository). Coverage misses the same two
-branches as section 6.2 describes, and the two lines of the ring node's
-default item. Mutant 18 is proved equivalent in both draws.
+At revision 2 the run ``freeze_cut`` fails, and it stays in the bench as a
+listed miss. The RTL and the interface disagree on the cycle at which a DONE
+or BUSY answer is counted. The interface counts an event of cycle t if
+FREEZE is 0 in cycle t + 1. The counters of ``xcc_csr`` count the answer
+that stage S6 issues (``hit_event``, ``busy_event``), which is registered
+once (``hit_seen``, ``busy_seen``) in the same cycle in which the port's
+response register raises ``rsp_valid``. A DONE or BUSY answer at the ports
+in cycle t is therefore counted if FREEZE is 0 in cycle t, one cycle early.
+Fetches and abort records are handshakes at the ports and are counted as
+the interface states. The ranges in the run's log are given for both
+writes in the following table.
 
-Of the revision 2 draw, two mutants lie on the changed lines. Mutant 5 holds
-``~freeze`` at 1 in the term of ABORTS, so ABORTS counts nothing, and the
-freeze run catches it. Mutant 102, which both draws hold, sets bit 20 of
-MISSES in its adder and is caught by the workload run. No drawn mutant lies
-in the FREEZE register, its load, its read-back or the terms of the other
-three counters. The revision 1 draw has none in FREEZE logic, since that
-logic is not built there.
+========= ============= ============= ============= ============= =============
+Write     HITS          MISSES        ABORTS        BUSIES        Window
+========= ============= ============= ============= ============= =============
+set       8071 to 8072  8071          8071          8072 to 8073  8071 to 8073
+cleared   23841 to      23840         23840         23840 to      23840 to
+          23842                                     23841         23842
+========= ============= ============= ============= ============= =============
 
-Mutant 24 survives in both draws and is the mutant that section 6.2
-describes. Mutant 9 of the revision 2 draw survives as well. It holds the
-test enable of a clock gate at 0, and shows only when ``scan_en`` rises. The
-release configuration holds ``scan_en`` at 0 in its ``[[inserted]]`` entry,
-so the revision 1 draw sets the same mutant (number 8) aside by rule. The
-configuration of revision 2 has no such entry and counts it as a survivor.
+MISSES and ABORTS both admit only the first cycle of the window, while the
+answers of that cycle (a BUSY at 8071, a DONE at 23840) fall on the old side
+of the cut. The four counters therefore do not stop at one cycle, nor start
+again at one, and a snapshot can hold one answer more, or one less, than
+the interface allows. The failure stops the coverage and mutant checks of
+revision 2, which need every run to pass.
 
-The FREEZE logic was therefore mutated by hand, one operator at a time, in
-copies of the work tree outside the repository. Each copy was built with
-``-DXCC_REV2`` by the Verilator command that signoff uses for the bench,
-and run with ``+verilator+seed+1 +test=freeze +period_ns=1.0343``. The
-results with the final bench are given in the following table. Each first
-error is a ring read that differs from the expected value.
+To give the figures that the failure leaves out, the same command was run
+on a copy of the work tree outside the repository whose ``design_rev2.json``
+lists the other eleven runs. It ended with ``SIGNOFF PARTIAL xcc_rev2_bench
+(not signed off): 4 passed``, with 21.2 s of simulation, 99.85 % of lines,
+99.66 % of branches, 28 of 30 mutants caught over all modules and 20 of 20
+in control logic. Mutant 24 is the one that section 6.2 describes. Mutant 9
+holds the test enable of a clock gate at 0 and shows only when ``scan_en``
+rises. The release configuration sets it aside by its ``[[inserted]]`` entry,
+which the configuration of revision 2 does not have, and in the metal
+revision's whole sign-off of run 031 it was set aside by that rule.
 
-====== ============================================================== ========== =================================
-Mutant Change                                                         Result     First error
-====== ============================================================== ========== =================================
-H1     reset value of FREEZE 1                                        caught     cycle 2,261, CONTROL 0x4 for 0
-H2     reset of FREEZE lost (it keeps its value)                      caught     cycle 38,702, CONTROL 0x4 for 0
-H3     load enable with the CONTROL decode inverted                   caught     cycle 4,079, CONTROL 0 for 0x4
-H4     load enable without ``execute``                                caught     cycle 38,702, CONTROL 0x4 for 0
-H5     write data bit 2 inverted                                      caught     cycle 4,079, CONTROL 0 for 0x4
-H6     write data bit 2 held at 0                                     caught     cycle 4,079, CONTROL 0 for 0x4
-H7     FREEZE loaded from write data bit 1                            caught     cycle 4,079, CONTROL 0 for 0x4
-H8     FREEZE inverted in the CONTROL read                            caught     cycle 2,261, CONTROL 0x4 for 0
-H9     FREEZE held at 0 in the CONTROL read                           caught     cycle 4,079, CONTROL 0 for 0x4
-H10    ``freeze`` held at 0 in the term of HITS                       caught     cycle 4,277, HITS 44 for 4
-H11    ``freeze`` held at 0 in the term of MISSES                     caught     cycle 4,360, MISSES 68 for 66
-H12    ``freeze`` held at 0 in the term of ABORTS                     caught     cycle 21,139, ABORTS 38 for 0
-H13    ``freeze`` held at 0 in the term of BUSIES                     caught     cycle 4,538, BUSIES 4 for 0
-H14    ``~freeze`` inverted in the term of HITS                       caught     cycle 3,214, HITS 0 for 4
-H15    FREEZE built only above revision 2                             caught     cycle 4,079, CONTROL 0 for 0x4
-H16    revision byte of ID one less                                   caught     cycle 2,179, ID 0x58434301 for 0x58434302
-====== ============================================================== ========== =================================
+The routed netlist of the metal revision was run with the bench by the
+simulator (``make sim-bench-on NETLIST=build/metal/final.v TEST=NAME
+THREADS=4``), in four states from unknown, with the kit's cell models, the
+project's SRAM models and no delays, and not by the gatesim check. Every run
+of ``design_rev2.json`` was made on it. Two copies of the netlist were then
+edited with ``tests/netlist_edit.py``: in the first, the FREEZE flop beside
+MISSES (``spare_30_flop``) takes its data through one more flop on its clock
+(``delay-flop``), so it lags by one cycle; in the second, the D pin of the
+FREEZE flop beside BUSIES (``spare_16_flop``) is held low (``tie-data-low``),
+so that copy takes no write that sets FREEZE. The results are given in the
+following table. The times include the simulator's build of each run.
 
-H4 survived the first version of the run, in which the last command before
-the core reset was the read of CONTROL. The ring keeps the words of the last
-command after its answer. With a load that no longer waits for the command
-to execute, FREEZE is loaded again from a CONTROL write as soon as the core
-reset ends. The run now repeats the write after its read-back, and H4 fails
-there. The other fifteen mutants failed the first version as well. The
-mutants' copies and logs were made outside the repository and are not
-committed.
+================================ ================================= ==========================================
+Netlist                          Runs and time                     Result
+================================ ================================= ==========================================
+metal revision, as routed        all 12 runs, 108 s                11 pass; ``freeze_cut`` fails as on the
+                                                                   RTL: MISSES and ABORTS admit 8081 and
+                                                                   HITS 8082 to 8083 at the set, and MISSES
+                                                                   and ABORTS admit 23850 and BUSIES 23851
+                                                                   to 23852 at the clear
+MISSES copy one cycle late       freeze, freeze_cut, freeze_reset, ``freeze_cut`` differs: MISSES admits 8082
+                                 23 s                              at the set and 23851 at the clear; the
+                                                                   other two pass
+BUSIES copy without writes       freeze, freeze_cut, freeze_reset, all three fail; ``freeze`` first at cycle
+                                 24 s                              4,534 (BUSIES 4 where 0 was frozen)
+================================ ================================= ==========================================
 
-The metal revision's own configuration (``signoff/xcc_metal.toml``) holds
-``scan_en`` at 0 like the other two, and in its whole sign-off run of run
-031 the revision 2 draw ended with 29 of 30 and 20 of 20 mutants caught,
-mutant 9 set aside by that rule, and the same coverage.
+The late copy is caught only as M1 is, through the ranges of a run that
+fails on the unchanged netlist as well.
 
-9.5 Not covered
+9.6 Mutants
+-----------
+
+The FREEZE logic of revision 2 is mutated by hand, one change at a time, in
+patches of ``rtl/xcc_csr.sv`` under ``tests/cases/`` (``freeze_*.patch``).
+``tests/freeze_mutants.sh`` copies the RTL under ``build/mutants/``, applies
+each patch, builds the bench with ``-DXCC_REV2`` by the Verilator command of
+the sign-off bench check, and makes every run of ``design_rev2.json`` with
+``+verilator+seed+1`` and the core period, four at a time. Each run leaves a
+signature: its verdict (or a hang or a crash) and its error lines. The
+unchanged RTL is built and run first, and a mutant is caught when the
+signature of one of its runs differs from the unchanged RTL's. Because
+``freeze_cut`` fails on the unchanged RTL, a mutant is caught in that run
+only where it changes the errors, and with them the ranges that they name.
+The script fails when a mutant survives, a patch does not apply, a build
+fails or a run of the unchanged RTL ends without a verdict. It was seen to
+fail on ``tests/cases/unchanged_rtl.patch``, which adds a comment line
+(``SURVIVED  unchanged_rtl``, exit 1).
+
+The results of ``tests/freeze_mutants.sh`` (all patches, 29 minutes on four
+cores) are given in the following table. Mutants M1 to M4 are new; H1 to H16
+are the hand mutants of release 1.2, now kept as patches.
+
+====== ============================================================ ======== ======================================
+Mutant Change                                                       Result   Runs whose signature differs
+====== ============================================================ ======== ======================================
+M1     FREEZE of MISSES one cycle late, through a register          caught   freeze_cut
+M2     ABORTS not gated by FREEZE                                   caught   freeze, freeze_cut, freeze_reset
+M3     FREEZE cleared by the ring reset seen in the core domain     caught   freeze, freeze_reset
+M4     FREEZE loaded from write data bit 1                          caught   flush, freeze, freeze_cut,
+                                                                             freeze_reset, pinned
+H1     reset value of FREEZE 1                                      caught   all 12
+H2     reset of FREEZE lost (it keeps its value)                    caught   freeze, freeze_reset
+H3     load enable with the CONTROL decode inverted                 caught   freeze, freeze_cut, freeze_reset,
+                                                                             ring
+H4     load enable without ``execute``                              caught   freeze, freeze_cut, freeze_reset
+H5     write data bit 2 inverted                                    caught   flush, freeze, freeze_cut,
+                                                                             freeze_reset, pinned
+H6     write data bit 2 held at 0                                   caught   freeze, freeze_cut, freeze_reset
+H7     FREEZE loaded from write data bit 1                          caught   flush, freeze, freeze_cut,
+                                                                             freeze_reset, pinned
+H8     FREEZE inverted in the CONTROL read                          caught   freeze, freeze_cut, freeze_reset,
+                                                                             ring
+H9     FREEZE held at 0 in the CONTROL read                         caught   freeze, freeze_cut, freeze_reset
+H10    ``freeze`` held at 0 in the term of HITS                     caught   freeze, freeze_cut, freeze_reset
+H11    ``freeze`` held at 0 in the term of MISSES                   caught   freeze, freeze_cut, freeze_reset
+H12    ``freeze`` held at 0 in the term of ABORTS                   caught   freeze, freeze_cut, freeze_reset
+H13    ``freeze`` held at 0 in the term of BUSIES                   caught   freeze, freeze_cut, freeze_reset
+H14    ``~freeze`` inverted in the term of HITS                     caught   all but core_reset
+H15    FREEZE built only above revision 2                           caught   freeze, freeze_cut, freeze_reset
+H16    revision byte of ID one less                                 caught   core_reset, freeze, ring
+====== ============================================================ ======== ======================================
+
+M1 is caught by ``freeze_cut`` alone, through its ranges: MISSES admits
+cycle 8072 in place of 8071 at the write that sets FREEZE. On an RTL that
+counted DONE and BUSY answers as the interface states, the same mutant
+would fail the run outright, because MISSES and ABORTS would then admit
+different cycles. M4 is the same change as H7, written again for this
+section. H4 survived the first version of the freeze run, in which the last
+command before the core reset was the read of CONTROL. The ring keeps the
+words of the last command after its answer, so with a load that no longer
+waits for the command to execute, FREEZE is loaded again from a CONTROL
+write as soon as the core reset ends. The freeze run therefore repeats the
+write after its read-back.
+
+9.7 Not covered
 ---------------
 
 The following is not tested for revision 2:
 
-* the cycle at which FREEZE takes effect, since every change of FREEZE is
-  made with no event in flight, so a design that took FREEZE a cycle early
-  or late, or held the registered event rather than the counter, passes;
-* a write of FREEZE that meets a core reset, for which the model, which
-  takes the write when it is issued, would be wrong;
 * counters read while lookups run with FREEZE set, since the register
   checks under traffic in the ring run keep FREEZE at 0;
 * the gate-level and four-state runs (the gatesim check) of either
-  revision, which the two runs above left out.
+  revision, which the runs above left out.
