@@ -1007,9 +1007,9 @@ module xcc_tb;
   bit [31:0]     ring_result [int];
   int            ring_result_code [int];
 
-  // Flit 10 of ring_tx marks the last flit of a timed command. The bench
-  // keeps the ring edge that took it and the edge that brought the first
-  // flit of its answer.
+  // Bit 10 of a ring_tx entry marks the last flit of a timed command. The
+  // bench keeps the ring edge that took it and the edge that brought the
+  // first flit of its answer.
   bit            ring_timed = 0;
   bit            timed_last_driven = 0;
   realtime       timed_transfer_time = 0;
