@@ -52,6 +52,7 @@ foreach net $nets {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 utl::info FLW 962 "eco_route: [llength $nets] nets routed again"
+source [file join [file dirname [info script]] route_overflow.tcl]
 
 write_db $::env(XCC_ECO_GRT_ODB)
 

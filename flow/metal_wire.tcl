@@ -367,6 +367,7 @@ foreach net $routed {
     $net setDoNotTouch $net_held
 }
 global_route -end_incremental
+source [file join [file dirname [info script]] route_overflow.tcl]
 
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -verbose 1
