@@ -317,13 +317,15 @@ $(ECO_RESULTS_DIR)/eco_2_place.odb: $(ECO_RESULTS_DIR)/eco_1_pins.odb flow/eco_p
 	    || { tail -20 $(ECO_DIR)/eco_place.log; exit 1; }
 	grep -h 'FLW-0953\|FLW-0954\|^worst slack\|^tns' $(ECO_DIR)/eco_place.log
 
-$(ECO_RESULTS_DIR)/5_route.odb: $(ECO_RESULTS_DIR)/eco_2_place.odb flow/eco_route.tcl
+$(ECO_RESULTS_DIR)/5_route.odb: $(ECO_RESULTS_DIR)/eco_2_place.odb flow/eco_route.tcl flow/route_overflow.tcl \
+                                scripts/check_overflow.py
 	XCC_ECO_IN=$(CURDIR)/$< XCC_ECO_ODB=$(CURDIR)/$@ \
 	    XCC_ECO_GRT_ODB=$(CURDIR)/$(ECO_RESULTS_DIR)/eco_3_grt.odb \
 	    XCC_ECO_NETS="$(CURDIR)/$(ECO_RESULTS_DIR)/eco_1_nets.txt $(CURDIR)/$(ECO_RESULTS_DIR)/eco_2_nets.txt" \
 	    $(call ORFS_ECO_RUN,flow/eco_route.tcl) > $(ECO_DIR)/eco_route.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/eco_route.log; exit 1; }
 	grep -h 'FLW-0962\|GRT-9010\|GRT-9011\|DRT-0199\|Number of violations' $(ECO_DIR)/eco_route.log | tail -5
+	python3 scripts/check_overflow.py $(ECO_DIR)/eco_route.log
 
 # The stock flow's fill, final report and GDS merge on the ECO's routed
 # database, by their step targets, so that nothing before them is remade.
@@ -507,7 +509,8 @@ $(METAL_RESULTS_DIR)/metal_1_patch.odb: $(ECO_DIR)/final.def flow/metal_patch.tc
 # last steps read. The stage cuts and keeps the ECO revision's wires and
 # routes the new connections alone (flow/metal_wire.tcl), with the router's
 # per-net layer range and checks from tools/metal_wire_hooks.tcl.
-$(METAL_RESULTS_DIR)/6_1_fill.odb: $(METAL_RESULTS_DIR)/metal_1_patch.odb flow/metal_wire.tcl tools/metal_wire_hooks.tcl
+$(METAL_RESULTS_DIR)/6_1_fill.odb: $(METAL_RESULTS_DIR)/metal_1_patch.odb flow/metal_wire.tcl tools/metal_wire_hooks.tcl \
+                                  flow/route_overflow.tcl scripts/check_overflow.py
 	XCC_METAL_IN=$(CURDIR)/$< XCC_METAL_ODB=$(CURDIR)/$@ \
 	    XCC_METAL_NETS=$(CURDIR)/$(METAL_RESULTS_DIR)/metal_1_nets.txt \
 	    XCC_METAL_PATCH=$(CURDIR)/$(METAL_ORFS_DIR)/reports/asap7/xcc/base/metal_patch.txt \
@@ -517,6 +520,7 @@ $(METAL_RESULTS_DIR)/6_1_fill.odb: $(METAL_RESULTS_DIR)/metal_1_patch.odb flow/m
 	cp $(ECO_RESULTS_DIR)/6_final.sdc $(METAL_RESULTS_DIR)/6_1_fill.sdc
 	cp $(ECO_RESULTS_DIR)/6_final.sdc $(METAL_RESULTS_DIR)/6_final.sdc
 	grep -h 'FLW-099[3456]\|DRT-0199\|DRT-9905' $(METAL_DIR)/metal_wire.log | tail -6
+	python3 scripts/check_overflow.py $(METAL_DIR)/metal_wire.log
 
 $(METAL_DIR)/final.def: $(METAL_RESULTS_DIR)/6_1_fill.odb $(FINISH_HOOKS)
 	$(ORFS_METAL) do-6_report > $(METAL_DIR)/finish.log 2>&1 \
