@@ -22,7 +22,7 @@ revision ``xcc`` is built by the full flow from the RTL. The ECO revision
 because the DMA engine moves to the east side of the block in the next
 stepping. The metal-only revision ``xcc_metal`` is built from the ECO
 revision's final database by ``flow/metal_patch.tcl`` and
-``flow/metal_route.tcl``, and carries revision 2 of the function on the ECO
+``flow/metal_wire.tcl``, and carries revision 2 of the function on the ECO
 revision's base layers (section 11). The differences are given in the
 following table.
 
@@ -39,7 +39,7 @@ rx request input budget  42% of the core period (434.4 ps) 52% of the core perio
 ``dma_`` pins            north edge, east half, M5 and M7  east edge, upper third, M4 and M6 as ECO
 ``dma_`` port buffers    under the north-edge pins         beside the east-edge pins         as ECO
 timing repair            placement, clock tree and routing sizing and buffers only           none: spare cells and wires only
-cells added or moved     --                                at most 3% of the base's placed   none; masks M2 to M7 and V1 to V6
+cells added or moved     --                                at most 3% of the base's placed   none; masks M2 to M4 and V1 to V3
                                                            standard cells                    change
 ======================== ================================= ================================= ==================================
 
@@ -632,10 +632,32 @@ three steps.
    goes into that flop's scan chain, ahead of it, with that flop's scan
    enable. The step writes the spares used, every pin change, the changed
    nets and the new chain order.
-3. ``flow/metal_route.tcl`` takes the wires off every changed net and routes
-   them again by incremental global route and detailed route. Cells and
-   fill stay as they are. The stock flow's final report and GDS merge then
-   write the revision's database, netlist, SPEF and GDS.
+3. ``flow/metal_wire.tcl`` keeps every wire of ``xcc_eco`` and routes only
+   the new connections. Cells and fill stay as they are. The stock flow's
+   final report and GDS merge then write the revision's database, netlist,
+   SPEF and GDS.
+
+Step 3 edits the wires of the changed nets in the database before the
+router sees them.
+
+- A cut is made at the lowest via: the via12 that lands on a pin which the
+  patch moved off its net is taken out, and the branch above it stays on
+  the net as a stub of metal. Nothing else of the branch changes.
+- A new pin of a net whose wiring stays at or below M4 is routed on M2 to
+  M4 with the router's per-net layer range, and joins the net's wire
+  wherever the router finds it nearest within those layers.
+- A new pin of a net with wire above M4 joins that net at the M2 landing of
+  its nearest cut, so the stub of that cut carries it. For the route it
+  goes to a temporary net whose second pin is a box where the landing was,
+  and the two are merged afterwards.
+- The router removes, on every call, wire that ends at no pin. Each cut
+  branch therefore holds a temporary block pin at its landing during the
+  route, which is taken off after it.
+
+After the merge the router's check of the wiring must find only dead ends,
+which are the stubs, and ``scripts/metal_stubs.py`` lists each stub's
+layers and length. The change then touches M2 to M4 and V1 to V3 alone,
+and M1 keeps its mask because a new via12 lands inside a cell's pin.
 
 Sign-off's frozen check (``signoff/xcc_metal.toml``) requires the same cells
 in the same places as in ``xcc_eco``, fill included, the same outline and
@@ -651,18 +673,17 @@ passes. GDS properties, text fonts and timestamps are not compared.
 ``make test-gds-checks`` shows it failing on a moved cell, a swapped cell, a
 changed label and shapes on layers that are not named.
 
-Which masks change follows from the nets that the patch cuts and joins, not
-from the patch's size. Step 3 routes each changed net again whole, so a net
-that ran up to M7 in the base changes M7 too, and the router moves
-neighbouring wires to make way. ``make metal-wiring`` counts the wire and
-via segments removed and added on each layer, for the changed nets and for
-all others. A trial route that keeps the changed nets' wires and holds
-those that stay low to M2..M4 (``make metal-route-trial``) moved 3 other
-nets where step 3 moved 97, but for revision 2 it changed the same twelve
-masks: a cut branch with no pin left goes, and a new input joins its net at
-the nearest wire, whatever its layer (run 035). For a later change, read the
-layers of the nets to be cut before choosing them, and prefer nets that stay
-at or below M4.
+Which masks change follows from the nets that the patch cuts and joins and
+from the way they are wired, not from the patch's size. Routing each
+changed net again whole, as release 1.2 did, changed every layer that such
+a net used, so three event nets and a clock leaf that run up to M7 took
+the change to twelve masks (runs 035 and 037). With cuts at the lowest via
+and joins at a cut's landing, no wire above M4 is touched. For a later
+change, choose spares near the loads that move, since a join at a cut's
+landing then stays short; join new inputs of high nets at a cut of the
+same net where one exists, and otherwise at a landing that reaches M2;
+and keep long new nets, which the router would otherwise lift to M5 and
+above, to M2 to M4.
 
 11.2 Revision 2
 ---------------
