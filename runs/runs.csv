@@ -38,3 +38,5 @@ ci-dry-run-slew-margin,2026-12-20,the flow of run 009 on a clean clone,detailed 
 034-release-base,2026-12-22,07514ed in the clone of run 031 (no build step ran again since 3658a55),release run of the base alone,0.0475,0.0,0.0123,,0,,10419,SIGNOFF PASS xcc (29 passed) with --release; record 18 of 18 within 2% of run 031; 60 min with nothing else running; closes the base's release bar left open by run 032
 035-metal-wiring,2026-12-22,880fc4a and 5154453 on the build of 3658a55 in the main checkout,wiring report of the metal revision and a trial route of its patch,,,,,,,,release route: 61 changed nets and 97 other nets rerouted on M2-M7 V1-V6; trial keeping wires with 57 nets held to M2-M4: 3 other nets moved but the same 12 masks because the busy and miss nets and a VIA45 of the hit net change above M4
 038-slvt-share,2026-12-22,505cccd and 8f4b442 rebuilt in clones; trial from the clock-tree database of 8f4b442 in a scratch work tree,final GDS and ECO of both releases; trial routed and finished; sign-off --only slack of release 1.2 and trial,0.0452,0.0,0.0103,,0,65680,,SLVT 1793 (2.77%) in 1.1 and 3693 (5.62%) in 1.2 set by the whole-design setup repairs after the clock tree (4673 against 5529) and after global route (takes back 3063 against 2264); the ECO stage adds 21 and 13 SLVT; added cells on u_miss and u_login paths with 37 ps or more at SS; standard-cell leakage at TT 40.9 against 61.8 uW; trial recover_power with 10 ps margin after global route: 2770 (4.22%) 49.9 uW but setup +45.2 (release +47.5) and hold +10.3 (+12.3) ps so not proposed as is
+036-route-overflow,2026-12-22,c0c4cd6 and fdc428b on the clock-tree database of 8f4b442 in the main checkout,global route and detailed route of the base,,,,0,0,,,the routes handed to detailed routing have no overflow on any layer (printed by an empty incremental session); the repairs' own routes had left 119 tracks; first route 1 track on 1 edge as in run 029; routed DEF and guides byte for byte unchanged
+037-metal-wiring-kept,2026-12-22,558fe55 to 7f67279 on the ECO database of 8f4b442 in the main checkout,metal revision wired onto kept routes and signed off without --record,0.0190,0.0,0.0123,0,0,65743,,SIGNOFF PASS xcc_metal (30 passed); masks M2-M4 V1-V3 (6; 12 before); 58 cuts leaving 38 stubs (M2 10.6 M3 1.3 M4 1.0 um); 3 joins at cut landings; 4 other nets moved on M2-M4; five tries recorded
