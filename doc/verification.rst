@@ -604,7 +604,11 @@ Revision Command and output folder                                     Verdict l
 ======== ============================================================= ==========================
 
 The lock check is not applicable in this work tree, which has no shared
-lock file beside it. Other work shared the machine during both runs, so the
+lock file beside it. The run ``freeze_cut`` of revision 2 is then put on
+the pending list (``signoff/pending``), with the coverage and mutant checks
+that it stops, and ``make bench-signoff-rev2`` in the main checkout at
+a5349ea ended ``SIGNOFF PARTIAL xcc_metal (not signed off): 2 passed; open:
+bench, coverage, mutants``, with exit 0. Other work shared the machine during both runs, so the
 simulation times vary by a few seconds from run to run. The two new runs
 raise the branch coverage of revision 1 from 99.66 % to 99.83 %.
 

@@ -40,3 +40,4 @@ ci-dry-run-slew-margin,2026-12-20,the flow of run 009 on a clean clone,detailed 
 038-slvt-share,2026-12-22,505cccd and 8f4b442 rebuilt in clones; trial from the clock-tree database of 8f4b442 in a scratch work tree,final GDS and ECO of both releases; trial routed and finished; sign-off --only slack of release 1.2 and trial,0.0452,0.0,0.0103,,0,65680,,SLVT 1793 (2.77%) in 1.1 and 3693 (5.62%) in 1.2 set by the whole-design setup repairs after the clock tree (4673 against 5529) and after global route (takes back 3063 against 2264); the ECO stage adds 21 and 13 SLVT; added cells on u_miss and u_login paths with 37 ps or more at SS; standard-cell leakage at TT 40.9 against 61.8 uW; trial recover_power with 10 ps margin after global route: 2770 (4.22%) 49.9 uW but setup +45.2 (release +47.5) and hold +10.3 (+12.3) ps so not proposed as is
 036-route-overflow,2026-12-22,c0c4cd6 and fdc428b on the clock-tree database of 8f4b442 in the main checkout,global route and detailed route of the base,,,,0,0,,,the routes handed to detailed routing have no overflow on any layer (printed by an empty incremental session); the repairs' own routes had left 119 tracks; first route 1 track on 1 edge as in run 029; routed DEF and guides byte for byte unchanged
 037-metal-wiring-kept,2026-12-22,558fe55 to 7f67279 on the ECO database of 8f4b442 in the main checkout,metal revision wired onto kept routes and signed off without --record,0.0190,0.0,0.0123,0,0,65743,,SIGNOFF PASS xcc_metal (30 passed); masks M2-M4 V1-V3 (6; 12 before); 58 cuts leaving 38 stubs (M2 10.6 M3 1.3 M4 1.0 um); 3 joins at cut landings; 4 other nets moved on M2-M4; five tries recorded
+039-freeze-cut,2026-12-22,75ef9ba to 6a6227a (bench branch) and a5349ea in the main checkout,bench runs of both revisions and FREEZE mutants,,,,,,,,freeze_cut fails at revision 2: DONE and BUSY counted one cycle before the interface's rule (HITS 8071-8072 MISSES 8071 ABORTS 8071 BUSIES 8072-8073 window 8071-8073); kept as a listed miss with pending rows; revision 1 passes 12 of 12; 20 of 20 FREEZE mutants caught
