@@ -203,20 +203,23 @@ test-gds-checks:
 # Sign-off
 # ============================================================================
 # The three revisions, each by one whole run of the sign-off command with
-# --record, side by side on SIGNOFF_CORES cores each, and then the own checks
-# of each. The command writes its figures to runs/signoff.csv under a file
+# --record, SIGNOFF_JOBS at a time on SIGNOFF_CORES cores each, and then the
+# own checks of each. Three side by side rose to 46.7 of the machine's 47 GB
+# in their first eight minutes and the base's run was killed for memory
+# (run 040), so two run together and the third follows. The command writes its figures to runs/signoff.csv under a file
 # lock, so the runs may end together. Every step runs even when one before
 # it fails, and any failure fails the target. Each run's lines go to
 # build/signoff/NAME.log and are printed when it ends.
 
-SIGNOFF_CORES := 5
+SIGNOFF_CORES := 7
+SIGNOFF_JOBS  := 2
 REVISIONS     := xcc xcc_eco xcc_metal
 
 .PHONY: signoff-runs $(addprefix signoff-,$(REVISIONS))
 
 signoff: $(FLOW_DIR)/final.def views $(ECO_DIR)/final.def $(METAL_DIR)/final.def $(METAL_SYNTH_DIR)/xcc.v
 	status=0; \
-	$(MAKE) --no-print-directory -k -j3 signoff-runs || status=1; \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-runs || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory -k eco-checks || status=1; \
 	$(MAKE) --no-print-directory -k metal-checks || status=1; \
@@ -230,11 +233,11 @@ $(addprefix signoff-,$(REVISIONS)): signoff-%:
 	status=$$?; cat $(SIGNOFF_DIR)/$*.log; exit $$status
 
 # The release runs, after make signoff has recorded the figures that they
-# compare with, side by side as above
+# compare with, SIGNOFF_JOBS at a time as above
 .PHONY: release release-runs $(addprefix release-,$(REVISIONS))
 
 release:
-	$(MAKE) --no-print-directory -k -j3 release-runs
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) release-runs
 
 release-runs: $(addprefix release-,$(REVISIONS))
 
