@@ -28,7 +28,9 @@ clusters at the nearest free row run      10 on 10 edges; a cluster stood at
 clusters 8 um clear of a regfile's sides  2 on 2 edges, in the top gap
 and 6 um clear of every macro's ends
 the same, upper gaps 5 um, lower 4 um     1 on 1 edge after the first routes,
-(4.5 um each before)                      none after the stage's repairs
+(4.5 um each before)                      0 on every layer for the routes
+                                          that detailed routing follows
+                                          (run 036; see the correction)
 ========================================= ====================================
 
 The last layout was kept. The first routes of the stage left one track over
@@ -37,6 +39,17 @@ global route stored no congestion marker, and detailed routing, which
 follows those routes, ended with no marker after its second call. The first
 global route is therefore not entirely clean, and this is written down in
 the README.
+
+Correction (run 036): the "none after the stage's repairs" above rested on
+a missing congestion marker, not on a printed figure. The repairs route
+their own nets, so the incremental route after hold repair took 0 nets and
+printed no final table; the 119 tracks that it named had been left by the
+repairs' own routes and were rerouted without a figure. Every one of the
+66,751 nets, the 4,361 nets of hold buffers among them, had a global route
+before detailed routing. The routing stage now closes an empty incremental
+session that prints the congestion table of the routes that detailed
+routing follows, and an own check fails on a missing, cut-off or nonzero
+table: the base gives 0 on every layer, M1 to M7 (runs 036 and 041).
 
 Spares
 ------
