@@ -41,3 +41,7 @@ ci-dry-run-slew-margin,2026-12-20,the flow of run 009 on a clean clone,detailed 
 036-route-overflow,2026-12-22,c0c4cd6 and fdc428b on the clock-tree database of 8f4b442 in the main checkout,global route and detailed route of the base,,,,0,0,,,the routes handed to detailed routing have no overflow on any layer (printed by an empty incremental session); the repairs' own routes had left 119 tracks; first route 1 track on 1 edge as in run 029; routed DEF and guides byte for byte unchanged
 037-metal-wiring-kept,2026-12-22,558fe55 to 7f67279 on the ECO database of 8f4b442 in the main checkout,metal revision wired onto kept routes and signed off without --record,0.0190,0.0,0.0123,0,0,65743,,SIGNOFF PASS xcc_metal (30 passed); masks M2-M4 V1-V3 (6; 12 before); 58 cuts leaving 38 stubs (M2 10.6 M3 1.3 M4 1.0 um); 3 joins at cut landings; 4 other nets moved on M2-M4; five tries recorded
 039-freeze-cut,2026-12-22,75ef9ba to 6a6227a (bench branch) and a5349ea in the main checkout,bench runs of both revisions and FREEZE mutants,,,,,,,,freeze_cut fails at revision 2: DONE and BUSY counted one cycle before the interface's rule (HITS 8071-8072 MISSES 8071 ABORTS 8071 BUSIES 8072-8073 window 8071-8073); kept as a listed miss with pending rows; revision 1 passes 12 of 12; 20 of 20 FREEZE mutants caught
+040-signoff-memory,2026-12-22,a5349ea in a fresh clone,make signoff: three revisions built; three sign-off runs side by side,,,,,,,,final DEFs byte for byte the main checkout's; three sign-off runs at five cores each reached 46.7 of 47 GB and the kernel stopped the base's run after crossings; the machine was shut down before the other two ended and their logs were lost; led to two runs at a time (8646265)
+041-signoff-three,2026-12-22,8646265 in a fresh clone,make signoff: three revisions built and signed off two at a time with their own checks,0.0190,0.0,0.0123,0,0,65743,10423.8,SIGNOFF PASS xcc (28 passed) and SIGNOFF PASS xcc_eco (29 passed); SIGNOFF OPEN xcc_metal (25 passed; bench coverage mutants gatesim open on freeze_cut); every own check passed; metal masks M2-M4 V1-V3; DEFs as run 040; two runs at a time peaked at 42.0 GB; figures are the metal revision's (base setup 0.0475)
+042-release,2026-12-22,8646265 in the clone of run 041 (no build step ran again),release runs of the three revisions,0.0190,0.0,0.0123,,0,65743,10423.8,SIGNOFF PASS xcc (29 passed; record 18 of 18) and SIGNOFF PASS xcc_eco (30 passed; record 19 of 19); SIGNOFF FAIL xcc_metal (26 passed; record 19 of 19; bench coverage mutants gatesim failed on freeze_cut's pending rows); figures are the metal revision's
+043-handoff-views,2026-12-22,22f851b (design of 8646265) in a fresh clone,hand-off views of the three revisions rebuilt and read back,,,,,,,,LEF pins 1238 of 1238 in each; Liberty arcs within 0.2 ps of flat timing at SS TT FF; pin files: base against ECO differ in the 331 dma_ ports only and ECO against metal not at all; 4 of 4 planted faults caught; DEFs as runs 040 and 041; 26 min
