@@ -231,6 +231,32 @@ module xcc_csr (
   logic abort_seen;
   logic busy_seen;
 
+  // An event at the ports in cycle t counts at the end of cycle t + 1, if
+  // FREEZE is 0 in cycle t + 1 (interface, section 6.3). Fetches and abort
+  // records are taken at the ports, so their registers are that one cycle.
+  // DONE and BUSY answers are taken from the pipeline's last stage, one
+  // cycle ahead of the ports, so revision 2 gives them a second register.
+  // It has no reset: it takes the first register's 0 in the first cycle of
+  // a core reset. Revision 1 counts them from the first register.
+  logic hit_counted;
+  logic busy_counted;
+
+  if (xcc_pkg::XCC_REVISION >= 2) begin : g_answer_late
+    logic hit_late;
+    logic busy_late;
+
+    always_ff @(posedge clk) begin
+      hit_late  <= hit_seen;
+      busy_late <= busy_seen;
+    end
+
+    assign hit_counted  = hit_late;
+    assign busy_counted = busy_late;
+  end else begin : g_answer_seen
+    assign hit_counted  = hit_seen;
+    assign busy_counted = busy_seen;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hit_seen   <= 1'b0;
@@ -246,10 +272,10 @@ module xcc_csr (
       miss_seen  <= miss_event;
       abort_seen <= abort_event;
       busy_seen  <= busy_event;
-      hits       <= hits + {31'd0, hit_seen & ~freeze};
+      hits       <= hits + {31'd0, hit_counted & ~freeze};
       misses     <= misses + {31'd0, miss_seen & ~freeze};
       aborts     <= aborts + {31'd0, abort_seen & ~freeze};
-      busies     <= busies + {31'd0, busy_seen & ~freeze};
+      busies     <= busies + {31'd0, busy_counted & ~freeze};
     end
   end
 
