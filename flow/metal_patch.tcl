@@ -393,30 +393,69 @@ proc clock_and_chain {flop output} {
 # FREEZE register
 # ============================================================================
 
-# FREEZE is held in four equal spare flops, one beside each counter's logic,
-# each with an inverter for the true value. The counters lie up to 120 um
-# apart, and a single flop's FREEZE, through one inverter and 90 um of wire,
-# reached the furthest counter's OR2 100 ps late at SS. Each copy loads the
-# same next value; the first, beside the ABORTS counter, feeds the CSR's own
-# logic.
+# FREEZE is held in spare flops beside the counters' logic. The counters lie
+# up to 120 um apart, and a single flop's FREEZE, through one inverter and
+# 90 um of wire, reached the furthest counter's OR2 100 ps late at SS. Each
+# counter takes the nearest flop, free or already a copy, so two counters
+# whose logic lies together share one. Each copy loads the same next value;
+# the first, beside the ABORTS counter, feeds the CSR's own logic.
+proc distance {inst place} {
+    lassign [centre $inst] x y
+    lassign $place px py
+    return [expr {hypot($x - $px, $y - $py)}]
+}
+
 set copies {}
+set copy_of {}
 foreach event {abort hit busy miss} {
-    set flop [take flop [dict get $centres $event]]
+    set place [dict get $centres $event]
+    set owner ""
+    set nearest ""
+    foreach flop [dict get $free flop] {
+        set d [distance $flop $place]
+        if {$nearest eq "" || $d < $nearest} {
+            set nearest $d
+        }
+    }
+    dict for {other copy} $copies {
+        set d [distance [lindex $copy 0] $place]
+        if {$nearest eq "" || $d < $nearest} {
+            set nearest $d
+            set owner $other
+        }
+    }
+    if {$owner ne ""} {
+        dict set copy_of $event $owner
+        utl::info FLW 991 "metal_patch: the $event counter shares the $owner counter's FREEZE flop,\
+            [format %.1f [expr {$nearest / $dbu}]] um away"
+        continue
+    }
+    set flop [take flop $place]
     set flop_n [odb::dbNet_create $block freeze_n_$event]
     $flop_n setSigType SIGNAL
     hook $flop QN $flop_n
-    set flop_true [gate inv [centre $flop] freeze_$event [list A $flop_n]]
-    dict set copies $event [list $flop $flop_n $flop_true]
+    dict set copies $event [list $flop $flop_n]
+    dict set copy_of $event $event
 }
 lassign [dict get $copies abort] main_flop freeze_n
 set place [centre $main_flop]
+
+# the true FREEZE of a copy, from an inverter beside it
+proc freeze_true {owner} {
+    lassign [dict get $::copies $owner] flop flop_n flop_true
+    if {$flop_true eq ""} {
+        set flop_true [gate inv [centre $flop] freeze_$owner [list A $flop_n]]
+        dict set ::copies $owner [list $flop $flop_n $flop_true]
+    }
+    return $flop_true
+}
 
 # next FREEZE = strobe ? wdata[2] : FREEZE AND NOT reset
 set kept     [gate nor2 $place freeze_kept [list A $freeze_n B [pin_net $reset_flop QN]]]
 set wdata2   [gate inv  $place freeze_wdata2 [list A [pin_net $wdata2_flop QN]]]
 set next     [gate ao22 $place freeze_next [list A1 $strobe A2 $wdata2 B1 $strobe_n B2 $kept]]
 # The AO22 drives the first copy, and a buffer beside it each other copy:
-# driving all four over 120 um, it gave their D pins a 430 ps slew at SS.
+# driving four copies over 120 um, it gave their D pins a 430 ps slew at SS.
 dict for {event copy} $copies {
     lassign $copy flop flop_n
     if {$flop eq $main_flop} {
@@ -425,6 +464,43 @@ dict for {event copy} $copies {
         hook $flop D [gate buf $place freeze_next_$event [list A $next]]
     }
     clock_and_chain $flop $flop_n
+}
+
+# ============================================================================
+# Event counters
+# ============================================================================
+
+# Fetches and abort records are taken at the ports, so their registers hold
+# the event in the cycle in which it counts, behind OR2(QN, FREEZE). DONE and
+# BUSY answers are taken one stage ahead of the ports. Each gets a second
+# register, a spare flop on the first one's QN beside the counter, and a
+# NAND2 of its QN (the event) and FREEZE's complement.
+# Where the loads sit on one net, behind the register's own buffer, the new
+# gate takes that net, so the long wire keeps its buffer.
+foreach event {hit miss abort busy} {
+    set loads [dict get $event_loads $event]
+    set parents [lsort -unique [lmap iterm $loads {$iterm getNet}]]
+    if {[llength $parents] == 1} {
+        set event_n [lindex $parents 0]
+    } else {
+        set event_n [pin_net [find_inst "u_csr.${event}_seen\$*"] QN]
+    }
+    set owner [dict get $copy_of $event]
+    if {$event in {miss abort}} {
+        set freeze [freeze_true $owner]
+        set gated [gate or2 [dict get $centres $event] ${event}_counted_n [list A $event_n B $freeze]]
+    } else {
+        set late_flop [take flop [dict get $centres $event]]
+        set late [odb::dbNet_create $block ${event}_late]
+        $late setSigType SIGNAL
+        hook $late_flop QN $late
+        hook $late_flop D $event_n
+        clock_and_chain $late_flop $late
+        set gated [gate nand2 [dict get $centres $event] ${event}_counted_n [list A $late B [lindex [dict get $copies $owner] 1]]]
+    }
+    foreach iterm $loads {
+        hook [$iterm getInst] [[$iterm getMTerm] getName] $gated
+    }
 }
 
 set record [open $::env(XCC_METAL_CHAINS) w]
@@ -440,27 +516,6 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 close $record
-
-# ============================================================================
-# Event counters
-# ============================================================================
-
-# Where the loads sit on one net, behind the register's own buffer, the OR2
-# takes that net, so the long wire keeps its buffer.
-foreach event {hit miss abort busy} {
-    set loads [dict get $event_loads $event]
-    set parents [lsort -unique [lmap iterm $loads {$iterm getNet}]]
-    if {[llength $parents] == 1} {
-        set event_n [lindex $parents 0]
-    } else {
-        set event_n [pin_net [find_inst "u_csr.${event}_seen\$*"] QN]
-    }
-    set freeze [lindex [dict get $copies $event] 2]
-    set gated [gate or2 [dict get $centres $event] ${event}_counted_n [list A $event_n B $freeze]]
-    foreach iterm $loads {
-        hook [$iterm getInst] [[$iterm getMTerm] getName] $gated
-    }
-}
 
 # ============================================================================
 # Read data
