@@ -254,13 +254,15 @@ test-handoff-checks: handoff
 
 # Wiring of the metal revision against the ECO revision's, layer by layer,
 # and the stub left above each cut, for the run record: make metal-wiring
+CELL_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+
 .PHONY: metal-wiring
 metal-wiring: $(METAL_DIR)/final.def scripts/metal_wiring.py scripts/metal_stubs.py
 	python3 scripts/metal_wiring.py $(ECO_DIR)/final.def $(METAL_DIR)/final.def \
 	    $(METAL_RESULTS_DIR)/metal_1_nets.txt --above M4 --report $(METAL_DIR)/wiring.txt > /dev/null
 	head -8 $(METAL_DIR)/wiring.txt
 	python3 scripts/metal_stubs.py $(METAL_DIR)/final.def $(METAL_ORFS_DIR)/reports/asap7/xcc/base/metal_wire.txt \
-	    --report $(METAL_DIR)/stubs.txt > /dev/null
+	    $(foreach vt,R L SL,--lef $(CELL_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --report $(METAL_DIR)/stubs.txt > /dev/null
 	tail -1 $(METAL_DIR)/stubs.txt
 
 # ============================================================================
