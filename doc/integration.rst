@@ -690,7 +690,7 @@ above, to M2 to M4.
 
 Revision 2 (``xcc_metal``) adds CONTROL bit 2, FREEZE, and reads 0x58434302
 from ID ("Ameiva-XCC context cache: interface", section 6.3). Its constraints,
-budgets and pins are those of ``xcc_eco``. The change uses 28 spares of
+budgets and pins are those of ``xcc_eco``. The change uses 26 spares of
 five clusters, and the patch record
 (``build/metal/orfs/reports/asap7/xcc/base/metal_patch.txt``) lists each
 spare with its place and every pin that moved. The following table gives
@@ -699,26 +699,42 @@ the logic.
 =============================== ==================================================
 Function                        Spares
 =============================== ==================================================
-FREEZE                          four SDFHx1, one beside each counter's logic,
-                                all loading the same next value, each with an
+FREEZE                          three SDFHx1, in the clusters nearest to the
+                                counters' logic, all loading the same next
+                                value; the MISSES and ABORTS copies each with an
                                 INVx2 for the true value
 next FREEZE                     NOR2 (FREEZE and not reset), INVx2 (write data
                                 bit 2), AO22 (the CONTROL write strobe selects),
                                 and a BUFx2 beside the AO22 for each far copy
-counting held                   one OR2 for each counter, between the event
-                                register's net and the counter's logic
+DONE and BUSY one cycle later   one SDFHx1 for each, on the event register's
+                                net beside the counter's logic
+counting held                   OR2 of the event register's net and FREEZE for
+                                MISSES and ABORTS; NAND2 of the later register
+                                and FREEZE's complement for HITS and BUSIES
 ID revision byte, CONTROL read  AND2, AO21, AO22, NAND2, NOR2, AND2, OR2, AOI21
                                 and INVx2 behind the load multiplexers of
                                 ``ans_rdata[2:0]``
 =============================== ==================================================
 
-The four copies of FREEZE sit in the clusters nearest to the four counters,
-which lie up to 120 um apart: one flop for all missed setup at SS by 87 ps.
-Each copy is clocked from the leaf net of the chain flop that follows it,
-and joins the core chains: two in chain 4, one in chain 5 and one in chain
-10. Those chains hold one or two flops more in revision 2 than section 7.2
-gives, and the chain order file of the revision is
+The counters lie up to 120 um apart, and one flop of FREEZE for all of them
+missed setup at SS by 87 ps. Each counter therefore takes the nearest flop,
+either a free spare or a copy that another counter already holds. BUSIES
+shares the HITS copy, 9.6 um from its logic. A DONE or BUSY answer is taken
+from the pipeline's last stage, one cycle before it reaches the ports, so
+the later register makes all four counters follow the interface's rule.
+Gating those two events with FREEZE's next value instead would save three
+spares, but the next value is late in the cycle and the counters' carry
+logic follows it, so that form misses setup at SS by about 440 ps (run 045).
+
+Each new flop is clocked from the leaf net of the chain flop that follows
+it, and joins the core chains: two in chain 4 and one each in chains 3, 5
+and 10. Those chains hold one or two flops more in revision 2 than section
+7.2 gives, and the chain order file of the revision is
 ``build/metal/scan_chains.txt``.
+
+Releases 1.2 and 1.3 of the metal revision used 28 spares and counted DONE
+and BUSY answers if FREEZE was 0 in the cycle in which they reached the
+ports, one cycle before the interface's rule. Release 1.4 replaces them.
 
 12. Revision status
 ===================
