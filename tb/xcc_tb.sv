@@ -3861,6 +3861,408 @@ module xcc_tb;
   endtask
 
   // ==========================================================================
+  // Run: the four counters read while events flow with FREEZE set
+  // ==========================================================================
+
+  localparam int READ_ROUNDS    = 8;
+  localparam int READ_BACKLOG   = 48;
+  localparam int READ_GROUPS    = 8;
+
+  bit     read_feeding = 0;
+  int     read_step = 0;
+  longint read_spill_at [int];
+
+  // events of a counter logged from index `first` on, before cut cycle `cut`
+  function automatic longint events_before(int event_kind, int first, longint cut);
+    longint count;
+    count = 0;
+    for (int index = first; index < event_cycles[event_kind].size(); index++)
+      if (event_cycles[event_kind][index] < cut)
+        count++;
+    return count;
+  endfunction
+
+  // events of a counter logged from index `first` on, in cycles low to high
+  function automatic longint events_within(int event_kind, int first, longint low, longint high);
+    longint count;
+    count = 0;
+    for (int index = first; index < event_cycles[event_kind].size(); index++)
+      if (event_cycles[event_kind][index] >= low && event_cycles[event_kind][index] <= high)
+        count++;
+    return count;
+  endfunction
+
+  // one lookup on each port: DONE on rx0 and tx0, BUSY on rx1 and tx1, as
+  // in cut_stream
+  function automatic void read_stream(int step);
+    int xid;
+    xid = 1280 + (2 * step) % 60;
+    void'(send(0, OP_FRAME, owner_of(xid), xid, -1, -1, EXPECT_HIT));
+    xid = 1280 + (2 * step + 1) % 60;
+    void'(send(2, OP_READ, owner_of(xid), xid, -1, -1, EXPECT_HIT));
+    void'(send(1, OP_READ, 600 + step % 8, 3000 + step % 8, -1, -1, ST_BUSY));
+    void'(send(3, OP_READ, 608 + step % 8, 3008 + step % 8, -1, -1, ST_BUSY));
+  endfunction
+
+  // Keeps a short backlog of answers, so that they flow one a cycle and a
+  // lookup sent beside them is taken within a few tens of cycles
+  initial begin : read_feeder
+    forever begin
+      @(posedge core_clk);
+      while (read_feeding && pending_total() < READ_BACKLOG)
+        read_stream(read_step++);
+    end
+  end
+
+  // first core edge at or after a time, which may lie in the next cycles
+  function automatic longint edge_ahead(realtime at);
+    realtime last;
+    realtime period;
+    last = core_edge_time[cycle % EDGE_HISTORY];
+    if (at <= last)
+      return edge_at_or_after(at);
+    period = last - core_edge_time[(cycle - 1) % EDGE_HISTORY];
+    return cycle + longint'($ceil((at - last) / period - 1.0e-6));
+  endfunction
+
+  // One timed read of a register: its value and the window of cycles in
+  // which it can execute. With `release_kind` EVENT_MISS or EVENT_ABORT, the
+  // held fetches or abort records are let go so that they are taken in the
+  // cycle before the window's first and in its first three, which puts
+  // events of that kind beside the read.
+  task automatic timed_read(int address, int release_kind, output bit [31:0] value, output span_t window,
+                            output bit answered);
+    int label;
+    timed_transfer_seen = 0;
+    timed_answer_seen = 0;
+    ring_timed = 1;
+    label = ring_read(address);
+    ring_timed = 0;
+    if (release_kind == EVENT_MISS || release_kind == EVENT_ABORT) begin
+      longint low;
+      wait (timed_transfer_seen);
+      low = edge_ahead(timed_transfer_time + 2.0 * ring_period_ns) + 2;
+      while (cycle < low - 3)
+        @(posedge core_clk);
+      if (release_kind == EVENT_MISS)
+        mreq_hold = 0;
+      else
+        abt_hold = 0;
+      while (cycle < low + 1)
+        @(posedge core_clk);
+      mreq_hold = 1;
+      abt_hold = 1;
+    end
+    wait_ring_label(label);
+    answered = ring_result.exists(label);
+    value = answered ? ring_result[label] : '0;
+    window = command_window();
+  endtask
+
+  // One write of CONTROL amid DONE and BUSY answers, made as freeze_cut
+  // makes it: the fetches of `misses` and the abort records of a logout by
+  // opcode are held, and let go just before the write can execute.
+  task automatic read_run_write(bit [31:0] data, int round, int misses [$], string what, output span_t window);
+    int label;
+    int lead;
+    mreq_hold = 1;
+    abt_hold = 1;
+    hold_all_fills = 1;
+    void'(send(round, OP_LOGOUT, 163 - round, 3100 + round, -1, -1, ST_LOGGED_OUT));
+    wait_cycles(600);
+    foreach (misses[index])
+      void'(send(index % 4, OP_READ, owner_of(misses[index]), misses[index]));
+    for (int count = 0; count < 4000 && abt_valid !== 1'b1; count++)
+      wait_cycles(1);
+    if (abt_valid !== 1'b1)
+      fail($sformatf("%s: no abort record offered", what));
+    wait_cycles(20);
+    cut_stream(round);
+    wait_cycles(16);
+    timed_transfer_seen = 0;
+    timed_answer_seen = 0;
+    ring_timed = 1;
+    label = ring_write(REG_CONTROL, data);
+    ring_timed = 0;
+    wait (timed_transfer_seen);
+    lead = int'(2.0 * ring_period_ns / core_period_ns) - 2;
+    wait_cycles(lead - 6);
+    mreq_hold = 0;
+    wait_cycles(6);
+    abt_hold = 0;
+    wait_ring_label(label);
+    window = command_window();
+  endtask
+
+  // Contexts of the spilled sets that are surely in host memory, so that a
+  // lookup of each is a fetch; none looked up in the last 400 cycles
+  function automatic void spilled_in_host(ref int xids [$], input int most);
+    xids.delete();
+    for (int member = 0; member < 6; member++)
+      for (int set = CUT_SPILL; set < CUT_SPILL + CUT_SETS; set++) begin
+        int xid;
+        xid = set + 128 * (member + 2);
+        if (xids.size() < most && in_host[xid] && !fetch_outstanding(xid) &&
+            !(read_spill_at.exists(xid) && cycle - read_spill_at[xid] < 400))
+          xids.push_back(xid);
+      end
+  endfunction
+
+  // FREEZE is set amid traffic, as in freeze_cut. While it is set, DONE and
+  // BUSY answers keep flowing one a cycle, fetches of spilled contexts are
+  // made and the swept login's abort records trickle out, and the four
+  // counters are read one at a time. At revision 2 every read must equal the
+  // snapshot: the count before the first read plus the logged events before
+  // one cut cycle inside the write's window, the same cycle for every read
+  // of all four counters. FREEZE is then cleared amid traffic, and the
+  // totals must count the events before the first cut and from the second
+  // on, and none in between; both cuts are checked by the ranges of
+  // freeze_cut. At revision 1 nothing holds: each read lies between the
+  // events counted at the start and at the end of its window, and the
+  // totals count every event.
+  task automatic run_freeze_read();
+    span_t     set_window;
+    span_t     clear_window;
+    span_t     common;
+    bit [31:0] before_read [4];
+    bit [31:0] held [4];
+    bit        held_seen [4];
+    bit [31:0] final_read [4];
+    longint    since [4];
+    int        first [4];
+    int        first_clear [4];
+    longint    old_side [4];
+    longint    frozen_events [4];
+    longint    set_at;
+    longint    reads_end;
+    longint    events_at_set [4];
+    int        reads;
+    int        reads_of [4];
+    int        reads_met [4];
+    longint    window_events;
+    int        next_spill;
+    int        spill [$];
+    int        label;
+
+    fill_latency_min = 10;
+    fill_latency_max = 40;
+    cut_setup();
+
+    // The swept login of the first write takes 32 more exchanges, in sets
+    // that hold nothing else, in groups of four every 128 exchange IDs. The
+    // directory sweep reaches a group about every 390 cycles, so its abort
+    // records wait in the queue for the next read of ABORTS.
+    begin
+      int xids [$];
+      int handles [$];
+      for (int index = 0; index < READ_GROUPS * 4; index++) begin
+        xids.push_back(86 + index + 128 * (4 + index / 4));
+        handles.push_back(163);
+      end
+      open_all(xids, handles);
+    end
+    check_counters();
+
+    // counters before the write that sets FREEZE
+    settle();
+    wait_sweep_end();
+    read_counters();
+    before_read = counters_read;
+    foreach (first[event_kind]) begin
+      first[event_kind] = event_cycles[event_kind].size();
+      since[event_kind] = events_of(event_kind);
+      held_seen[event_kind] = 0;
+    end
+
+    read_run_write(32'h0000_0004, 0, cut_misses[0], "FREEZE set", set_window);
+    set_at = cycle;
+    foreach (events_at_set[event_kind])
+      events_at_set[event_kind] = events_of(event_kind);
+    note($sformatf("FREEZE set: window %0d to %0d, answered at %0d", set_window.low, set_window.high, set_at));
+    if (REVISION >= 2)
+      for (longint cut = set_window.low; cut <= set_window.high; cut++)
+        note($sformatf("FREEZE set: snapshot if it takes effect at the end of cycle %0d: HITS %0d, MISSES %0d, ABORTS %0d, BUSIES %0d",
+                       cut, longint'(before_read[EVENT_HIT]) + events_before(EVENT_HIT, first[EVENT_HIT], cut),
+                       longint'(before_read[EVENT_MISS]) + events_before(EVENT_MISS, first[EVENT_MISS], cut),
+                       longint'(before_read[EVENT_ABORT]) + events_before(EVENT_ABORT, first[EVENT_ABORT], cut),
+                       longint'(before_read[EVENT_BUSY]) + events_before(EVENT_BUSY, first[EVENT_BUSY], cut)));
+
+    // Reads while events flow. The answers run one a cycle from a short
+    // backlog. Fetches and abort records are held, and let go beside each
+    // read of MISSES and of ABORTS; three contexts in host memory are looked
+    // up before each read of HITS, so that three fetches wait for the next
+    // read of MISSES.
+    read_feeding = 1;
+    mreq_hold = 1;
+    abt_hold = 1;
+    common = set_window;
+    reads = 0;
+    foreach (reads_of[event_kind]) begin
+      reads_of[event_kind] = 0;
+      reads_met[event_kind] = 0;
+    end
+    window_events = 0;
+    next_spill = 0;
+    label = ring_read(REG_CONTROL, model.control_value(), '1);
+    wait_ring_label(label);
+    for (int round = 0; round < READ_ROUNDS; round++)
+      for (int event_kind = 0; event_kind < 4; event_kind++) begin
+        bit [31:0] value;
+        span_t     window;
+        bit        answered;
+        longint    nearby;
+        if (hold_all_fills && cycle - set_at >= 100)
+          hold_all_fills = 0;
+        if (event_kind == EVENT_HIT) begin
+          spilled_in_host(spill, 3);
+          foreach (spill[index]) begin
+            void'(send(next_spill % 4, OP_FRAME, owner_of(spill[index]), spill[index]));
+            read_spill_at[spill[index]] = cycle;
+            next_spill++;
+          end
+        end
+        timed_read(REG_HITS + event_kind, event_kind, value, window, answered);
+        if (!answered) begin
+          fail($sformatf("read of %s while events flow not answered", counter_name(event_kind)));
+          continue;
+        end
+        reads++;
+        reads_of[event_kind]++;
+        // events that reach the counter's register in the cycles of the window
+        nearby = events_within(event_kind, first[event_kind], window.low - 1, window.high - 1);
+        if (nearby != 0)
+          reads_met[event_kind]++;
+        note($sformatf("read %0d: %s %0d, window %0d to %0d, %0d of its events in cycles %0d to %0d", reads,
+                       counter_name(event_kind), value, window.low, window.high, nearby, window.low - 1,
+                       window.high - 1));
+        for (int kind = 0; kind < 4; kind++)
+          window_events += events_within(kind, first[kind], window.low - 1, window.high - 1);
+        if (REVISION >= 2) begin
+          span_t span;
+          span = cut_span(event_kind, first[event_kind], longint'(value) - longint'(before_read[event_kind]));
+          if (held_seen[event_kind] && value != held[event_kind])
+            fail($sformatf("%s read %0d while FREEZE is set (window %0d to %0d), after reading %0d", counter_name(event_kind),
+                           value, window.low, window.high, held[event_kind]));
+          if (!held_seen[event_kind]) begin
+            held[event_kind] = value;
+            held_seen[event_kind] = 1;
+          end
+          if (span.low > span.high || span.high < common.low || span.low > common.high)
+            fail($sformatf("%s read %0d while FREEZE is set (window %0d to %0d), which no cut in cycles %0d to %0d gives; it gives %0d there",
+                           counter_name(event_kind), value, window.low, window.high, common.low, common.high,
+                           longint'(before_read[event_kind]) + events_before(event_kind, first[event_kind], common.low)));
+          else begin
+            if (span.low > common.low)
+              common.low = span.low;
+            if (span.high < common.high)
+              common.high = span.high;
+          end
+        end else begin
+          longint low;
+          longint high;
+          low = longint'(before_read[event_kind]) + events_before(event_kind, first[event_kind], window.low - 1);
+          high = longint'(before_read[event_kind]) + events_before(event_kind, first[event_kind], window.high);
+          if (longint'(value) < low || longint'(value) > high)
+            fail($sformatf("%s read %0d in window %0d to %0d, expected %0d to %0d with every event counted",
+                           counter_name(event_kind), value, window.low, window.high, low, high));
+        end
+      end
+    reads_end = cycle;
+    label = ring_read(REG_CONTROL, model.control_value(), '1);
+    wait_ring_label(label);
+    read_feeding = 0;
+    note($sformatf("FREEZE set: %0d reads in cycles %0d to %0d, with %0d DONE, %0d fetches, %0d abort records and %0d BUSY logged meanwhile",
+                   reads, set_at, reads_end, events_of(EVENT_HIT) - events_at_set[EVENT_HIT],
+                   events_of(EVENT_MISS) - events_at_set[EVENT_MISS], events_of(EVENT_ABORT) - events_at_set[EVENT_ABORT],
+                   events_of(EVENT_BUSY) - events_at_set[EVENT_BUSY]));
+    note($sformatf("FREEZE set: reads that met an event of their own counter in their window: HITS %0d of %0d, MISSES %0d of %0d, ABORTS %0d of %0d, BUSIES %0d of %0d; %0d events of all four in the windows",
+                   reads_met[EVENT_HIT], reads_of[EVENT_HIT], reads_met[EVENT_MISS], reads_of[EVENT_MISS],
+                   reads_met[EVENT_ABORT], reads_of[EVENT_ABORT], reads_met[EVENT_BUSY], reads_of[EVENT_BUSY],
+                   window_events));
+    foreach (events_at_set[event_kind])
+      if (events_of(event_kind) == events_at_set[event_kind])
+        fail($sformatf("no %s event while the counters were read", counter_name(event_kind)));
+      else if (reads_met[event_kind] == 0)
+        fail($sformatf("no read of %s met an event of its own in its window", counter_name(event_kind)));
+    mreq_hold = 0;
+    abt_hold = 0;
+    hold_all_fills = 0;
+    settle();
+    wait_sweep_end();
+
+    if (REVISION >= 2) begin
+      note($sformatf("FREEZE set: the reads held HITS %0d, MISSES %0d, ABORTS %0d, BUSIES %0d, for cut cycles %s",
+                     held[EVENT_HIT], held[EVENT_MISS], held[EVENT_ABORT], held[EVENT_BUSY], span_text(common)));
+      foreach (old_side[event_kind])
+        old_side[event_kind] = longint'(held[event_kind]) - longint'(before_read[event_kind]);
+      check_cut("FREEZE set", set_window, first, old_side);
+      model.take_registers(held, 1);
+    end
+
+    // the swept login takes an exchange again, so that it stays pinned
+    void'(send(0, OP_OPEN, 163, 1343, -1, -1, ST_OPENED));
+    drain();
+
+    // settled, the counters still hold the snapshot; FREEZE is then cleared
+    // amid traffic
+    settle();
+    wait_sweep_end();
+    read_counters();
+    if (REVISION >= 2)
+      foreach (held[event_kind])
+        if (counters_read[event_kind] != held[event_kind])
+          fail($sformatf("%s reads %0d with the block settled and FREEZE set, the snapshot was %0d",
+                         counter_name(event_kind), counters_read[event_kind], held[event_kind]));
+    spilled_in_host(spill, 16);
+    note($sformatf("FREEZE cleared: %0d contexts in host memory looked up", spill.size()));
+    read_run_write(32'h0000_0000, 1, spill, "FREEZE cleared", clear_window);
+    note($sformatf("FREEZE cleared: window %0d to %0d, answered at %0d", clear_window.low, clear_window.high, cycle));
+    wait_cycles(100);
+    hold_all_fills = 0;
+    settle();
+    wait_sweep_end();
+
+    // final totals
+    begin
+      int labels [4];
+      for (int event_kind = 0; event_kind < 4; event_kind++)
+        labels[event_kind] = ring_read(REG_HITS + event_kind);
+      ring_drain();
+      for (int event_kind = 0; event_kind < 4; event_kind++)
+        final_read[event_kind] = ring_result.exists(labels[event_kind]) ? ring_result[labels[event_kind]] : '0;
+    end
+    if (REVISION >= 2) begin
+      for (int event_kind = 0; event_kind < 4; event_kind++) begin
+        longint logged;
+        first_clear[event_kind] = first[event_kind] + int'(longint'(held[event_kind]) - longint'(before_read[event_kind]));
+        logged = event_cycles[event_kind].size() - first_clear[event_kind];
+        old_side[event_kind] = logged - (longint'(final_read[event_kind]) - longint'(held[event_kind]));
+        frozen_events[event_kind] = old_side[event_kind];
+      end
+      check_cut("FREEZE cleared", clear_window, first_clear, old_side);
+      for (int event_kind = 0; event_kind < 4; event_kind++)
+        note($sformatf("%s: %0d before, %0d counted up to the set, %0d frozen and not counted, %0d counted from the clear; reads %0d of %0d logged",
+                       counter_name(event_kind), before_read[event_kind],
+                       longint'(held[event_kind]) - longint'(before_read[event_kind]), frozen_events[event_kind],
+                       longint'(final_read[event_kind]) - longint'(held[event_kind]), final_read[event_kind],
+                       longint'(before_read[event_kind]) + events_of(event_kind) - since[event_kind]));
+      model.take_registers(final_read, 0);
+    end else begin
+      counters_read = final_read;
+      expect_counts(before_read, since, "counters after the reads, revision 1");
+      note($sformatf("revision 1 counts all %0d DONE, %0d fetches, %0d records and %0d BUSY",
+                     events_of(EVENT_HIT) - since[EVENT_HIT], events_of(EVENT_MISS) - since[EVENT_MISS],
+                     events_of(EVENT_ABORT) - since[EVENT_ABORT], events_of(EVENT_BUSY) - since[EVENT_BUSY]));
+    end
+    void'(ring_read(REG_CONTROL, model.control_value(), '1));
+
+    // the second swept login takes an exchange again
+    void'(send(0, OP_OPEN, 162, 1342, -1, -1, ST_OPENED));
+    drain();
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Run: random traffic
   // ==========================================================================
 
@@ -3996,13 +4398,14 @@ module xcc_tb;
       "freeze":     cycle_limit = 100000;
       "freeze_cut": cycle_limit = 60000;
       "freeze_reset": cycle_limit = 100000;
+      "freeze_read": cycle_limit = 60000;
       default:      cycle_limit = 80000;
     endcase
 
     full_reset();
     started = 1;
     if (!(test_name inside {"workload", "latency", "misses", "flush", "pinned", "core_reset", "ring", "freeze",
-                            "freeze_cut", "freeze_reset", "random", "random2"})) begin
+                            "freeze_cut", "freeze_reset", "freeze_read", "random", "random2"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -4093,6 +4496,14 @@ module xcc_tb;
     wait (started);
     if (test_name == "freeze_reset") begin
       run_freeze_reset();
+      end_run();
+    end
+  end
+
+  initial begin : freeze_read_run
+    wait (started);
+    if (test_name == "freeze_read") begin
+      run_freeze_read();
       end_run();
     end
   end
