@@ -4240,6 +4240,22 @@ module xcc_tb;
         frozen_events[event_kind] = old_side[event_kind];
       end
       check_cut("FREEZE cleared", clear_window, first_clear, old_side);
+
+      // The totals that the rule gives for a clear in the window's cycles:
+      // the snapshot and the events from the clear's cut on, which are all
+      // the events since the first read less those after the set's cut and
+      // before the clear's
+      for (int event_kind = 0; event_kind < 4; event_kind++) begin
+        longint all;
+        longint fewest;
+        longint most;
+        all = longint'(before_read[event_kind]) + events_of(event_kind) - since[event_kind];
+        fewest = all - events_before(event_kind, first_clear[event_kind], clear_window.high);
+        most = all - events_before(event_kind, first_clear[event_kind], clear_window.low);
+        if (longint'(final_read[event_kind]) < fewest || longint'(final_read[event_kind]) > most)
+          fail($sformatf("%s reads %0d after FREEZE was cleared, where the events outside the frozen span give %0d to %0d",
+                         counter_name(event_kind), final_read[event_kind], fewest, most));
+      end
       for (int event_kind = 0; event_kind < 4; event_kind++)
         note($sformatf("%s: %0d before, %0d counted up to the set, %0d frozen and not counted, %0d counted from the clear; reads %0d of %0d logged",
                        counter_name(event_kind), before_read[event_kind],
