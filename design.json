@@ -64,7 +64,6 @@
       "+test=freeze",
       "+test=freeze_cut",
       "+test=freeze_reset",
-      "+test=freeze_read",
       "+test=random",
       "+test=random2"
     ]

@@ -4411,7 +4411,7 @@ module xcc_tb;
       "pinned":     cycle_limit = 100000;
       "core_reset": cycle_limit = 120000;
       "ring":       cycle_limit = 60000;
-      "freeze":     cycle_limit = 100000;
+      "freeze":     cycle_limit = 120000;
       "freeze_cut": cycle_limit = 60000;
       "freeze_reset": cycle_limit = 100000;
       "freeze_read": cycle_limit = 60000;
@@ -4496,6 +4496,12 @@ module xcc_tb;
     wait (started);
     if (test_name == "freeze") begin
       run_freeze();
+      // The locked limit allows twelve runs, so the freeze run goes on with
+      // the reads of freeze_read after a core reset.
+      core_reset_begin();
+      core_reset_end();
+      wait_initialized();
+      run_freeze_read();
       end_run();
     end
   end
