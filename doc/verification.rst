@@ -205,7 +205,11 @@ ring         every register and answer code; malformed packets of 2 to 12 flits;
 freeze       ID and CONTROL of the revision under test; the four counters while
              FREEZE is set, through a ring reset, after FREEZE is cleared, after a
              link-down written together with FREEZE, and after a core reset
-             (section 9)
+             (section 9); then, after another core reset, the reads of
+             ``freeze_read``: the four counters read 32 times over the ring while
+             DONE and BUSY answers flow, fetches and abort records are let go
+             beside the reads and FREEZE is set, each read against the snapshot,
+             and the totals after FREEZE is cleared amid traffic (section 9.4)
 freeze_cut   FREEZE set and cleared amid DONE and BUSY answers in turn, with held
              fetches and held abort records let go at the write; the cut cycle
              that each counter admits, checked against the write's window
@@ -582,118 +586,108 @@ Step Action                                          Expected
 In revision 1 both runs expect CONTROL 0 throughout and every event
 counted, so they check that nothing is frozen.
 
+The reads of ``freeze_read`` check the counters while the events flow with
+FREEZE set. The locked limits allow twelve runs, so they are made by the
+freeze run, after its own steps and a core reset, and can be selected alone
+with ``+test=freeze_read`` for debugging. They start as ``freeze_cut`` does, and gives the login that is swept at the
+first write 32 more exchanges, in sets that hold nothing else, so that its
+sweep posts a few abort records about every 390 cycles. The write that sets
+FREEZE is made as in ``freeze_cut``. Before any read, the bench prints the
+snapshot for each cycle of the write's window: the count read before the
+write plus the logged events before that cycle. Then the four counters are
+read 32 times, one at a time. DONE and BUSY answers flow one a cycle, and
+the held fetches and abort records are let go just before and during each
+read of MISSES and of ABORTS, so that events of that kind lie in the read's
+window. Every read must equal the snapshot of one cycle of the window, the
+same cycle for all 32 reads, and the ranges of ``freeze_cut`` must admit
+that cycle. FREEZE is then cleared amid traffic as in ``freeze_cut``, and
+the totals must count the events before the first cut and from the second
+cut on, and none in between, which the bench checks by the ranges and by
+the totals themselves. The snapshot is derived from the logged events and
+the window, never read from the design. In revision 1 each read must lie
+between the counts at the two ends of its window, and the totals must
+count every event.
+
 9.5 Results
 -----------
 
-The runs below were made on the RTL of commit e633462, which release 1.2
-holds unchanged, with the bench of this section.
+Release 1.3 found that the RTL of revision 2 counted a DONE or BUSY answer
+if FREEZE was 0 in the cycle in which the answer reached the ports, one
+cycle before the interface's rule, because those two events are taken from
+stage S6 (``hit_event``, ``busy_event``) and registered once, in the cycle
+in which the port's response register raises ``rsp_valid``. ``freeze_cut``
+failed (HITS admitted 8071 to 8072, MISSES and ABORTS 8071, BUSIES 8072 to
+8073, run 039), and the metal revisions of releases 1.2 and 1.3 carry that
+behaviour. Revision 2 now registers the two answer events a second time
+(``hit_counted``, ``busy_counted`` in ``xcc_csr``), so that all four
+events count at the end of the cycle after they reach the ports, if FREEZE
+is 0 in that cycle. Revision 1 is unchanged, and its synthesized netlist is
+the same file as before (run 044).
 
-======== ============================================================= ==========================
-Revision Command and output folder                                     Verdict line
-======== ============================================================= ==========================
-2        ``signoff run signoff/xcc_rev2_bench.toml --only               ``SIGNOFF FAIL
-         lock,design,bench,coverage,mutants -j 4 --out                  xcc_rev2_bench (not signed
-         build/signoff/tb_rev2``                                        off): 1 passed``, with
-                                                                        bench failed on
-                                                                        ``freeze_cut``, coverage
-                                                                        and mutants not run, lock
-                                                                        not applicable
-1        ``signoff run signoff/xcc.toml --only                          ``SIGNOFF PARTIAL xcc (not
-         lock,design,bench,coverage,mutants -j 4 --out                  signed off): 4 passed``,
-         build/signoff/tb_rev1``                                        lock not applicable
-======== ============================================================= ==========================
+Every run of both revisions passes on the RTL. The cut cycles that the
+counters admit in ``freeze_cut`` at revision 2 are given in the following
+table (run 044).
 
-The lock check is not applicable in this work tree, which has no shared
-lock file beside it. The run ``freeze_cut`` of revision 2 is then put on
-the pending list (``signoff/pending``), with the coverage and mutant checks
-that it stops, and ``make bench-signoff-rev2`` in the main checkout at
-a5349ea ended ``SIGNOFF PARTIAL xcc_metal (not signed off): 2 passed; open:
-bench, coverage, mutants``, with exit 0. Other work shared the machine during both runs, so the
-simulation times vary by a few seconds from run to run. The two new runs
-raise the branch coverage of revision 1 from 99.66 % to 99.83 %.
+========= ============= ============= ============= ============= ============= ======
+Write     HITS          MISSES        ABORTS        BUSIES        Window        Common
+========= ============= ============= ============= ============= ============= ======
+set       8071 to 8072  8071          8071          8070 to 8071  8071 to 8073  8071
+cleared   23839 to      23840         23840         23840 to      23840 to      23840
+          23840                                     23841         23842
+========= ============= ============= ============= ============= ============= ======
 
-The figures are given in the following table.
+In the reads of the freeze run at revision 2 the window of the set was
+47825 to 47827, and the 32 reads, made from cycle 47861 to 51202, held HITS
+95, MISSES 106, ABORTS 4 and BUSIES 31, the snapshot of cycle 47825.
+Meanwhile 1690 DONE answers, 13 fetches, 31 abort records and 1701 BUSY
+answers were logged, and the reads of HITS, MISSES, ABORTS and BUSIES had
+an event of their own counter in their window in 7, 6, 8 and 8 of 8 reads.
+The clear's cut was cycle 64972, and the totals were HITS 145, MISSES 112,
+ABORTS 41 and BUSIES 81, with 1757, 30, 73 and 1757 events of the frozen
+span not counted. The run ends at cycle 76,933 (run 044).
+
+The sign-off figures of both revisions, from ``make signoff`` in a fresh
+clone (run 046), are given in the following table.
 
 =============================== ================= ================= ========
 Figure                          Revision 2        Revision 1        Bar
 =============================== ================= ================= ========
-runs passing                    11 of 12          12 of 12          12 of 12
-freeze_cut run, Verilator       1.59 s            1.31 s            none
-freeze_reset run, Verilator     2.03 s            1.50 s            none
-simulation of all runs          20.9 s            22.9 s            40 s
-line coverage                   not run           99.85 %           90 %
-branch coverage                 not run           99.83 %           90 %
-mutants over all modules        not run           29 of 30 caught   85 %
-mutants in control logic        not run           20 of 20 caught   70 %
+runs passing                    12 of 12          12 of 12          12 of 12
+line coverage                   RUN046_LINES2     RUN046_LINES1     90 %
+branch coverage                 RUN046_BRANCH2    RUN046_BRANCH1    90 %
+mutants over all modules        RUN046_MUT2       RUN046_MUT1       85 %
+mutants in control logic        RUN046_CTL2       RUN046_CTL1       70 %
+netlist runs (gatesim)          RUN046_GATE2      RUN046_GATE1      all
 =============================== ================= ================= ========
 
-At revision 2 the run ``freeze_cut`` fails, and it stays in the bench as a
-listed miss. The RTL and the interface disagree on the cycle at which a DONE
-or BUSY answer is counted. The interface counts an event of cycle t if
-FREEZE is 0 in cycle t + 1. The counters of ``xcc_csr`` count the answer
-that stage S6 issues (``hit_event``, ``busy_event``), which is registered
-once (``hit_seen``, ``busy_seen``) in the same cycle in which the port's
-response register raises ``rsp_valid``. A DONE or BUSY answer at the ports
-in cycle t is therefore counted if FREEZE is 0 in cycle t, one cycle early.
-Fetches and abort records are handshakes at the ports and are counted as
-the interface states. The ranges in the run's log are given for both
-writes in the following table.
+Mutant 24 of the sign-off draw is the one that section 6.2 describes.
 
-========= ============= ============= ============= ============= =============
-Write     HITS          MISSES        ABORTS        BUSIES        Window
-========= ============= ============= ============= ============= =============
-set       8071 to 8072  8071          8071          8072 to 8073  8071 to 8073
-cleared   23841 to      23840         23840         23840 to      23840 to
-          23842                                     23841         23842
-========= ============= ============= ============= ============= =============
-
-MISSES and ABORTS both admit only the first cycle of the window, while the
-answers of that cycle (a BUSY at 8071, a DONE at 23840) fall on the old side
-of the cut. The four counters therefore do not stop at one cycle, nor start
-again at one, and a snapshot can hold one answer more, or one less, than
-the interface allows. The failure stops the coverage and mutant checks of
-revision 2, which need every run to pass.
-
-To give the figures that the failure leaves out, the same command was run
-on a copy of the work tree outside the repository whose ``design_rev2.json``
-lists the other eleven runs. It ended with ``SIGNOFF PARTIAL xcc_rev2_bench
-(not signed off): 4 passed``, with 21.2 s of simulation, 99.85 % of lines,
-99.66 % of branches, 28 of 30 mutants caught over all modules and 20 of 20
-in control logic. Mutant 24 is the one that section 6.2 describes. Mutant 9
-holds the test enable of a clock gate at 0 and shows only when ``scan_en``
-rises. The release configuration sets it aside by its ``[[inserted]]`` entry,
-which the configuration of revision 2 does not have, and in the metal
-revision's whole sign-off of run 031 it was set aside by that rule.
-
-The routed netlist of the metal revision was run with the bench by the
+The routed netlist of the metal revision was also run with the bench by the
 simulator (``make sim-bench-on NETLIST=build/metal/final.v TEST=NAME
-THREADS=4``), in four states from unknown, with the kit's cell models, the
-project's SRAM models and no delays, and not by the gatesim check. Every run
-of ``design_rev2.json`` was made on it. Two copies of the netlist were then
-edited with ``tests/netlist_edit.py``: in the first, the FREEZE flop beside
-MISSES (``spare_30_flop``) takes its data through one more flop on its clock
+THREADS=1``), in four states from unknown, with the kit's cell models, the
+project's SRAM models and no delays (run 044). Two copies of it were edited
+with ``tests/netlist_edit.py``: in the first, the FREEZE flop of MISSES
+(``spare_30_flop``) takes its data through one more flop on its clock
 (``delay-flop``), so it lags by one cycle; in the second, the D pin of the
-FREEZE flop beside BUSIES (``spare_16_flop``) is held low (``tie-data-low``),
-so that copy takes no write that sets FREEZE. The results are given in the
-following table. The times include the simulator's build of each run.
+FREEZE flop of HITS and BUSIES (``spare_15_flop``) is held low
+(``tie-data-low``), so that copy takes no write that sets FREEZE. The
+results are given in the following table.
 
-================================ ================================= ==========================================
-Netlist                          Runs and time                     Result
-================================ ================================= ==========================================
-metal revision, as routed        all 12 runs, 108 s                11 pass; ``freeze_cut`` fails as on the
-                                                                   RTL: MISSES and ABORTS admit 8081 and
-                                                                   HITS 8082 to 8083 at the set, and MISSES
-                                                                   and ABORTS admit 23850 and BUSIES 23851
-                                                                   to 23852 at the clear
-MISSES copy one cycle late       freeze, freeze_cut, freeze_reset, ``freeze_cut`` differs: MISSES admits 8082
-                                 23 s                              at the set and 23851 at the clear; the
-                                                                   other two pass
-BUSIES copy without writes       freeze, freeze_cut, freeze_reset, all three fail; ``freeze`` first at cycle
-                                 24 s                              4,534 (BUSIES 4 where 0 was frozen)
-================================ ================================= ==========================================
+================================ ============================================================
+Netlist                          Result of freeze (with its reads), freeze_cut, freeze_reset
+================================ ============================================================
+metal revision, as routed        all three pass; ``freeze_cut`` admits 8081 at the set and 23850
+                                 at the clear, the reads of ``freeze`` hold the snapshot of
+                                 47836
+MISSES copy one cycle late       ``freeze_cut`` fails (MISSES admits 8082 at the set, the
+                                 others 8081, no shared cycle); ``freeze`` fails at a read
+                                 (ABORTS read 4 where the cut of 47836 gives 5);
+                                 ``freeze_reset`` passes
+HITS and BUSIES copy without     all three fail; ``freeze`` at cycle 4,273 (HITS 0x2c where
+writes                           0x04 was frozen)
+================================ ============================================================
 
-The late copy is caught only as M1 is, through the ranges of a run that
-fails on the unchanged netlist as well.
+Both faults are caught by runs that pass on the unchanged netlist.
 
 9.6 Mutants
 -----------
@@ -706,66 +700,79 @@ the sign-off bench check, and makes every run of ``design_rev2.json`` with
 ``+verilator+seed+1`` and the core period, four at a time. Each run leaves a
 signature: its verdict (or a hang or a crash) and its error lines. The
 unchanged RTL is built and run first, and a mutant is caught when the
-signature of one of its runs differs from the unchanged RTL's. Because
-``freeze_cut`` fails on the unchanged RTL, a mutant is caught in that run
-only where it changes the errors, and with them the ranges that they name.
-The script fails when a mutant survives, a patch does not apply, a build
-fails or a run of the unchanged RTL ends without a verdict. It was seen to
-fail on ``tests/cases/unchanged_rtl.patch``, which adds a comment line
-(``SURVIVED  unchanged_rtl``, exit 1).
+signature of one of its runs differs from the unchanged RTL's. Every run
+passes on the unchanged RTL, so a mutant is caught only by a run that
+fails. The script fails when a mutant survives, a patch does not apply, a
+build fails or a run of the unchanged RTL ends without a verdict. It was
+seen to fail on ``tests/cases/unchanged_rtl.patch``, which adds a comment
+line (``SURVIVED  unchanged_rtl``, exit 1).
 
-The results of ``tests/freeze_mutants.sh`` (all patches, 29 minutes on four
-cores) are given in the following table. Mutants M1 to M4 are new; H1 to H16
-are the hand mutants of release 1.2, now kept as patches.
+The patches of release 1.3 were written against the RTL that counted
+``hit_seen`` and ``busy_seen``. Seven of them no longer applied to the
+corrected RTL, and each was written again with the same change on
+``hit_counted`` and ``busy_counted``. M5 to M9 are new. The results of
+``tests/freeze_mutants.sh`` (all 25 patches, 24 minutes on four cores, run
+044) are given in the following table. In it, freeze stands for the freeze
+run with its reads of ``freeze_read``.
 
-====== ============================================================ ======== ======================================
-Mutant Change                                                       Result   Runs whose signature differs
-====== ============================================================ ======== ======================================
-M1     FREEZE of MISSES one cycle late, through a register          caught   freeze_cut
-M2     ABORTS not gated by FREEZE                                   caught   freeze, freeze_cut, freeze_reset
-M3     FREEZE cleared by the ring reset seen in the core domain     caught   freeze, freeze_reset
-M4     FREEZE loaded from write data bit 1                          caught   flush, freeze, freeze_cut,
-                                                                             freeze_reset, pinned
-H1     reset value of FREEZE 1                                      caught   all 12
-H2     reset of FREEZE lost (it keeps its value)                    caught   freeze, freeze_reset
-H3     load enable with the CONTROL decode inverted                 caught   freeze, freeze_cut, freeze_reset,
-                                                                             ring
-H4     load enable without ``execute``                              caught   freeze, freeze_cut, freeze_reset
-H5     write data bit 2 inverted                                    caught   flush, freeze, freeze_cut,
-                                                                             freeze_reset, pinned
-H6     write data bit 2 held at 0                                   caught   freeze, freeze_cut, freeze_reset
-H7     FREEZE loaded from write data bit 1                          caught   flush, freeze, freeze_cut,
-                                                                             freeze_reset, pinned
-H8     FREEZE inverted in the CONTROL read                          caught   freeze, freeze_cut, freeze_reset,
-                                                                             ring
-H9     FREEZE held at 0 in the CONTROL read                         caught   freeze, freeze_cut, freeze_reset
-H10    ``freeze`` held at 0 in the term of HITS                     caught   freeze, freeze_cut, freeze_reset
-H11    ``freeze`` held at 0 in the term of MISSES                   caught   freeze, freeze_cut, freeze_reset
-H12    ``freeze`` held at 0 in the term of ABORTS                   caught   freeze, freeze_cut, freeze_reset
-H13    ``freeze`` held at 0 in the term of BUSIES                   caught   freeze, freeze_cut, freeze_reset
-H14    ``~freeze`` inverted in the term of HITS                     caught   all but core_reset
-H15    FREEZE built only above revision 2                           caught   freeze, freeze_cut, freeze_reset
-H16    revision byte of ID one less                                 caught   core_reset, freeze, ring
-====== ============================================================ ======== ======================================
+====== ============================================================ ==========================================
+Mutant Change                                                       Runs that catch it
+====== ============================================================ ==========================================
+M1     FREEZE of MISSES one cycle late, through a register          freeze, freeze_cut
+M2     ABORTS not gated by FREEZE                                   freeze, freeze_cut, freeze_reset
+M3     FREEZE cleared by the ring reset seen in the core domain     freeze, freeze_reset
+M4     FREEZE loaded from write data bit 1                          flush, pinned, freeze, freeze_cut,
+                                                                    freeze_reset
+M5     a read of HITS adds the answer waiting in its count          freeze (its reads)
+       register, without the FREEZE gate
+M6     HITS counted into a shadow register while frozen, and added  freeze, freeze_cut
+       back when FREEZE is cleared
+M7     as M5, for MISSES                                            freeze (its reads)
+M8     as M5, for ABORTS                                            freeze (its reads)
+M9     as M5, for BUSIES                                            freeze (its reads)
+H1     reset value of FREEZE 1                                      all 12
+H2     reset of FREEZE lost (it keeps its value)                    freeze, freeze_reset
+H3     load enable with the CONTROL decode inverted                 ring, freeze, freeze_cut, freeze_reset
+H4     load enable without ``execute``                              freeze, freeze_cut, freeze_reset
+H5     write data bit 2 inverted                                    flush, pinned, freeze, freeze_cut,
+                                                                    freeze_reset
+H6     write data bit 2 held at 0                                   freeze, freeze_cut, freeze_reset
+H7     FREEZE loaded from write data bit 1                          flush, pinned, freeze, freeze_cut,
+                                                                    freeze_reset
+H8     FREEZE inverted in the CONTROL read                          ring, freeze, freeze_cut, freeze_reset
+H9     FREEZE held at 0 in the CONTROL read                         freeze, freeze_cut, freeze_reset
+H10    ``freeze`` held at 0 in the term of HITS                     freeze, freeze_cut, freeze_reset
+H11    ``freeze`` held at 0 in the term of MISSES                   freeze, freeze_cut, freeze_reset
+H12    ``freeze`` held at 0 in the term of ABORTS                   freeze, freeze_cut, freeze_reset
+H13    ``freeze`` held at 0 in the term of BUSIES                   freeze, freeze_cut, freeze_reset
+H14    ``~freeze`` inverted in the term of HITS                     all but core_reset
+H15    FREEZE built only above revision 2                           freeze, freeze_cut, freeze_reset
+H16    revision byte of ID one less                                 core_reset, ring, freeze
+====== ============================================================ ==========================================
 
-M1 is caught by ``freeze_cut`` alone, through its ranges: MISSES admits
-cycle 8072 in place of 8071 at the write that sets FREEZE. On an RTL that
-counted DONE and BUSY answers as the interface states, the same mutant
-would fail the run outright, because MISSES and ABORTS would then admit
-different cycles. M4 is the same change as H7, written again for this
-section. H4 survived the first version of the freeze run, in which the last
-command before the core reset was the read of CONTROL. The ring keeps the
-words of the last command after its answer, so with a load that no longer
-waits for the command to execute, FREEZE is loaded again from a CONTROL
-write as soon as the core reset ends. The freeze run therefore repeats the
-write after its read-back.
+All 25 are caught, and the unchanged control survives, which makes the
+script exit 1. M1 now fails ``freeze_cut`` outright (MISSES admits 8072,
+ABORTS 8071), where in release 1.3 it only changed the ranges of a run that
+failed anyway. M5, M7, M8 and M9 are caught by the reads of ``freeze_read``
+alone, each at a read in the freeze run after cycle 47,861: a read while
+frozen that returns the held value plus an event about to be counted is
+seen only by a read with such an event in its window. M7 rests on a single
+read, since the reads of MISSES see fewer fetches in their windows than the
+other counters see events. M4 is the same change as H7, written again in
+release 1.3. H4 survived the first version of the freeze run, in which the
+last command before the core reset was the read of CONTROL. The ring keeps
+the words of the last command after its answer, so with a load that no
+longer waits for the command to execute, FREEZE is loaded again from a
+CONTROL write as soon as the core reset ends. The freeze run therefore
+repeats the write after its read-back.
 
 9.7 Not covered
 ---------------
 
 The following is not tested for revision 2:
 
-* counters read while lookups run with FREEZE set, since the register
-  checks under traffic in the ring run keep FREEZE at 0;
-* the gate-level and four-state runs (the gatesim check) of either
-  revision, which the runs above left out.
+* the exact cycle in which a read executes, which cannot be seen at the
+  ports; ``freeze_read`` counts an event as beside a read when it lies
+  anywhere in the read's window;
+* a FREEZE write that meets a core reset is checked only at the seven
+  offsets of ``freeze_reset``.
