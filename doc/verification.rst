@@ -653,11 +653,11 @@ clone (run 046), are given in the following table.
 Figure                          Revision 2        Revision 1        Bar
 =============================== ================= ================= ========
 runs passing                    12 of 12          12 of 12          12 of 12
-line coverage                   RUN046_LINES2     RUN046_LINES1     90 %
-branch coverage                 RUN046_BRANCH2    RUN046_BRANCH1    90 %
-mutants over all modules        RUN046_MUT2       RUN046_MUT1       85 %
-mutants in control logic        RUN046_CTL2       RUN046_CTL1       70 %
-netlist runs (gatesim)          RUN046_GATE2      RUN046_GATE1      all
+line coverage                   99.854 %          99.853 %          90 %
+branch coverage                 99.832 %          99.831 %          90 %
+mutants over all modules        29 of 30          29 of 30          85 %
+mutants in control logic        20 of 20          20 of 20          70 %
+netlist runs (gatesim)          24 of 24          24 of 24          all
 =============================== ================= ================= ========
 
 Mutant 24 of the sign-off draw is the one that section 6.2 describes.

@@ -45,3 +45,8 @@ ci-dry-run-slew-margin,2026-12-20,the flow of run 009 on a clean clone,detailed 
 041-signoff-three,2026-12-22,8646265 in a fresh clone,make signoff: three revisions built and signed off two at a time with their own checks,0.0190,0.0,0.0123,0,0,65743,10423.8,SIGNOFF PASS xcc (28 passed) and SIGNOFF PASS xcc_eco (29 passed); SIGNOFF OPEN xcc_metal (25 passed; bench coverage mutants gatesim open on freeze_cut); every own check passed; metal masks M2-M4 V1-V3; DEFs as run 040; two runs at a time peaked at 42.0 GB; figures are the metal revision's (base setup 0.0475)
 042-release,2026-12-22,8646265 in the clone of run 041 (no build step ran again),release runs of the three revisions,0.0190,0.0,0.0123,,0,65743,10423.8,SIGNOFF PASS xcc (29 passed; record 18 of 18) and SIGNOFF PASS xcc_eco (30 passed; record 19 of 19); SIGNOFF FAIL xcc_metal (26 passed; record 19 of 19; bench coverage mutants gatesim failed on freeze_cut's pending rows); figures are the metal revision's
 043-handoff-views,2026-12-22,22f851b (design of 8646265) in a fresh clone,hand-off views of the three revisions rebuilt and read back,,,,,,,,LEF pins 1238 of 1238 in each; Liberty arcs within 0.2 ps of flat timing at SS TT FF; pin files: base against ECO differ in the 331 dma_ ports only and ECO against metal not at all; 4 of 4 planted faults caught; DEFs as runs 040 and 041; 26 min
+044-freeze-rule,2026-12-22,6438d1f (RTL) and 3a3f395 to d9155b4 (bench) in the main checkout,RTL of revision 2 corrected; bench runs and FREEZE mutants; metal netlist faults,,,,,,,,revision 2 counts DONE and BUSY through a second register; revision 1 netlist byte for byte unchanged (f83d9575); every run passes at both revisions; freeze_cut common cut 8071 and 23840; the freeze run reads the counters 32 times while frozen (snapshot of 47825); 25 of 25 FREEZE mutants caught and the control survives; late and write-less FREEZE copies in the routed metal netlist caught by freeze_cut and freeze which pass on the true netlist
+045-metal-patch,2026-12-22,d44ef97 on the ECO database rebuilt in the main checkout,metal revision patched and wired onto kept routes; sign-off without --record,0.0222,0.0,0.0123,0,0,65743,10423.8,26 spares (28 before): three FREEZE copies (BUSIES shares the HITS copy) and two later event flops; 101 pin changes; 62 nets; masks M2-M4 V1-V3; 20 stubs M2 6.40 M3 0.42 M4 1.04 um; every sign-off check passed but the record (excepted endpoints 420 against 424); a first try with four copies missed setup by 22 ps
+046-signoff-three,2026-12-22,d9155b4 in a fresh clone,make signoff: three revisions built and signed off two at a time with their own checks,0.0222,0.0,0.0123,0,0,65743,10423.8,SIGNOFF PASS xcc (28 passed) xcc_eco (29 passed) xcc_metal (29 passed); every own check passed; base and ECO DEFs as run 041 and metal DEF as run 045; a first attempt at 3a3f395 failed the design check (13 bench runs against at most 12); figures are the metal revision's (base setup 0.0475)
+047-release,2026-12-22,d9155b4 in the clone of run 046 (no build step ran again),release runs of the three revisions,0.0222,0.0,0.0123,,0,65743,10423.8,SIGNOFF PASS xcc (29 passed; record 18 of 18) xcc_eco (30 passed; record 19 of 19) xcc_metal (30 passed; record 19 of 19); ECO and metal runs together peaked at 35.8 GB
+048-handoff-views,2026-12-22,d9155b4 in the clone of run 046,hand-off views of the three revisions rebuilt and read back,,,,,,,,LEF pins 1238 of 1238 in each; Liberty arcs within 0.2 ps of flat timing at SS TT FF; pin files: base against ECO differ in the 331 dma_ ports only and ECO against metal not at all; 4 of 4 planted faults caught; base and ECO LEF netlist Liberty pins as run 043; 13 min

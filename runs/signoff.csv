@@ -37,15 +37,15 @@ xcc_metal,bench_hit_lookups_per_kcycle,1000
 xcc_metal,cell_area_um2,10423.8
 xcc_metal,core_area_um2,38241.3
 xcc_metal,die_area_um2,40285.5
-xcc_metal,excepted_endpoints,424
+xcc_metal,excepted_endpoints,420
 xcc_metal,exceptions,5
-xcc_metal,hold_slack_ns,0.012291
+xcc_metal,hold_slack_ns,0.012287
 xcc_metal,max_delays_ns,11.0343
 xcc_metal,metal_cells_changed,0
 xcc_metal,period_ns,1.0343
-xcc_metal,power_mw,105.542
-xcc_metal,setup_slack_ns,0.019017
-xcc_metal,std_cell_power_mw,13.9608
-xcc_metal,synth_cells,51951
-xcc_metal,timed_endpoints,62732
-xcc_metal,wire_length_um,793523
+xcc_metal,power_mw,105.544
+xcc_metal,setup_slack_ns,0.022241
+xcc_metal,std_cell_power_mw,13.9624
+xcc_metal,synth_cells,52012
+xcc_metal,timed_endpoints,62736
+xcc_metal,wire_length_um,793537
