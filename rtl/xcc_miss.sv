@@ -211,6 +211,9 @@ module xcc_miss
   logic [N-1:0] create;
   logic [N-1:0] victim_load;
   logic [1:0]   allocate_kind;
+  logic         sm_logout;
+
+  assign sm_logout = sm_op.req.opcode == OP_LOGOUT;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++) begin
@@ -280,7 +283,7 @@ module xcc_miss
     end
   end
 
-  assign new_tail    = park & ~sm_op.replay & ~s3_op.replay & (sm_op.req.xid == s3_op.req.xid);
+  assign new_tail    = park & ~sm_logout & ~sm_op.replay & ~s3_op.replay & (sm_op.req.xid == s3_op.req.xid);
   assign target_next = new_tail ? sm_slot_select : (target & ~(sm_slot_select & {SLOTS{slot_release}}));
   assign follow_queue_next = (new_tail | (park & |(target & sm_slot_select))) ? park_select : target_queue;
 
@@ -314,13 +317,51 @@ module xcc_miss
 
   assign lookup = sm_op.valid & (sm_op.kind == KIND_LOOKUP);
 
+  // Held LOGOUT of the same login
+  // A LOGOUT can wait without its logout entry, in the list without an
+  // entry or behind a login fetch. Every later lookup of its login then
+  // parks in the same list, so none is served with the generation that the
+  // bump retires. The S4 op may park the LOGOUT or answer it at this edge.
+  logic [SLOTS-1:0]  logout_hit;
+  logic [SLOTS-1:0]  logout_kept;
+  logic [SLOTS-1:0]  logout_pick;
+  logic [QUEUES-1:0] logout_pick_queue;
+  logic [QUEUES-1:0] sm_logout_select;
+  logic              sm_logout_parks;
+  logic              sm_logout_key;
+  logic              logout_key;
+  logic [QUEUES-1:0] logout_queue;
+
+  always_comb begin
+    for (int t = 0; t < SLOTS; t++) begin
+      logout_hit[t] = slot_held[t] & (slot_req[t].opcode == OP_LOGOUT) &
+                      (slot_req[t].handle == s3_op.req.handle) & ~s3_slot_one[t];
+    end
+    logout_kept = logout_hit & ~(sm_slot_select & {SLOTS{lookup}});
+    logout_pick = lowest_one(logout_kept);
+    logout_pick_queue = '0;
+    for (int t = 0; t < SLOTS; t++) begin
+      if (logout_pick[t]) begin
+        logout_pick_queue = logout_pick_queue | (QUEUES'(1) << slot_queue[t]);
+      end
+    end
+  end
+
+  assign sm_logout_key = sm_logout_parks & (sm_op.req.handle == s3_op.req.handle) & (sm_op.slot != s3_op.slot);
+
+  always_ff @(posedge clk) begin
+    logout_key   <= sm_logout_key | (|logout_kept);
+    logout_queue <= sm_logout_key ? sm_logout_select : logout_pick_queue;
+  end
+
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       sm_entry_select[q] = sm_op.entry == ENTRY_W'(q);
     end
     for (int i = 0; i < N; i++) begin
-      match[i] = valid[i] & (xch_match[i] | (victim_valid[i] & victim_match[i]) |
-                             (login_match[i] & (~sm_op.replay | ~sm_login_hit)));
+      match[i] = valid[i] & ((~sm_logout & (xch_match[i] | (victim_valid[i] & victim_match[i]))) |
+                             (login_match[i] & (~sm_op.replay | ~sm_login_hit |
+                                                ((kind[i] == ENTRY_BUMP) & ~sm_op.alloc))));
       other[i] = match[i] & ~(sm_op.replay & sm_entry_select[i]);
     end
   end
@@ -363,6 +404,7 @@ module xcc_miss
   logic               bad_opcode;
   logic               follow;
   logic               forced;
+  logic               logout_join;
   logic               join_other;
   logic               settled;
   logic               late;
@@ -377,14 +419,18 @@ module xcc_miss
                    (sm_op.req.opcode == OP_OPEN) | (sm_op.req.opcode == OP_CLOSE);
 
   assign login_miss  = ~sm_login_hit;
-  assign logout      = sm_op.req.opcode == OP_LOGOUT;
+  assign logout      = sm_logout;
   assign bad_opcode  = sm_op.req.opcode > OP_LOGOUT;
   assign length_stop = sm_too_long & updates;
 
-  assign follow         = lookup & follow_valid;
+  // A replayed LOGOUT or allocating head is older than any held LOGOUT
+  // that it meets, so it does not wait behind one.
+  assign follow         = lookup & follow_valid & ~logout;
   assign forced         = lookup & ~follow & sm_op.forced;
-  assign join_other     = lookup & ~follow & ~sm_op.forced & any_other;
-  assign settled        = lookup & ~follow & ~sm_op.forced & ~any_other;
+  assign logout_join    = lookup & ~follow & ~sm_op.forced & logout_key &
+                          ~(sm_op.replay & (logout | sm_op.alloc));
+  assign join_other     = lookup & ~follow & ~sm_op.forced & ~logout_join & any_other;
+  assign settled        = lookup & ~follow & ~sm_op.forced & ~logout_join & ~any_other;
   assign late           = settled & ~bad_opcode & ~login_miss & ~logout;
   assign early_answer   = forced | (settled & bad_opcode) |
                           (settled & ~bad_opcode & login_miss & (logout | ~login_room));
@@ -420,13 +466,25 @@ module xcc_miss
   assign lost      = late & ~length_stop & ~sm_hit & sm_op.alloc;
   assign sm_answer = early_answer | (late & length_stop) | lost;
   assign sm_status = ~late ? early_status : (length_stop ? ST_TOO_LONG : ST_ABORTED);
-  assign sm_park   = follow | join_other | early_allocate | (late & ~length_stop & ~sm_hit & ~sm_op.alloc);
+  assign sm_park   = follow | logout_join | join_other | early_allocate |
+                     (late & ~length_stop & ~sm_hit & ~sm_op.alloc);
   assign allocate  = early_allocate | (late & ~length_stop & ~sm_hit & ~sm_op.alloc & ~own_match);
   assign rehead    = late & ~length_stop & ~sm_hit & ~sm_op.alloc & own_match;
 
   logic              new_entry;
   logic              park_front;
   logic [ENTRY_W-1:0] park_queue;
+
+  // where a LOGOUT parks, from its early outcomes only
+  assign sm_logout_parks = lookup & logout & (logout_join | join_other | early_allocate);
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      sm_logout_select[i] = (early_allocate & entry_free & free_select[i]) | (join_other & other_select[i]) |
+                            (logout_join & logout_queue[i]);
+    end
+    sm_logout_select[WAITING] = (early_allocate & ~entry_free) | (logout_join & logout_queue[WAITING]);
+  end
 
   assign park         = lookup & sm_park;
   assign slot_release = lookup & ~sm_park;
@@ -438,9 +496,10 @@ module xcc_miss
     for (int i = 0; i < N; i++) begin
       create[i]      = new_entry & free_select[i];
       park_select[i] = create[i] | (rehead & sm_entry_select[i]) | (join_other & other_select[i]) |
-                       (follow & follow_queue[i]);
+                       (follow & follow_queue[i]) | (logout_join & logout_queue[i]);
     end
-    park_select[WAITING] = (follow & follow_queue[WAITING]) | (allocate & ~entry_free);
+    park_select[WAITING] = (follow & follow_queue[WAITING]) | (logout_join & logout_queue[WAITING]) |
+                           (allocate & ~entry_free);
     park_queue = '0;
     for (int q = 0; q < QUEUES; q++) begin
       park_queue = park_queue | ({ENTRY_W{park_select[q]}} & ENTRY_W'(q));
@@ -1366,7 +1425,7 @@ module xcc_miss
           slot_held[s] <= park;
         end
         if (write && !sm_op.replay) begin
-          slot_tail[s] <= park;
+          slot_tail[s] <= park & ~sm_logout;
         end else if (write && !park) begin
           slot_tail[s] <= 1'b0;
         end else if (follow && !sm_op.replay && follow_slot == SLOT_W'(s)) begin
