@@ -232,7 +232,7 @@ module xcc_dir
   logic [1:0]  record_state;
   logic [11:0] record_gen;
   logic [24:0] record_slot;
-  logic        eval_done;
+  logic        sweep_yield;
 
   assign init_busy  = phase == PHASE_INIT;
   assign init_index = init_count;
@@ -266,26 +266,26 @@ module xcc_dir
           phase <= PHASE_EVAL;
         end
         default: begin
-          if (eval_done) begin
-            phase <= PHASE_IDLE;
-          end
+          phase <= PHASE_IDLE;
         end
       endcase
 
       if (sweep_start) begin
         sweep_active  <= 1'b1;
         sweep_address <= '0;
-      end else if (phase == PHASE_EVAL && eval_done && job == JOB_SWEEP) begin
-        sweep_turn    <= 1'b0;
-        sweep_address <= sweep_address + 12'd1;
-        if (sweep_address == 12'd4095) begin
-          sweep_active <= 1'b0;
+      end else if (phase == PHASE_EVAL && job == JOB_SWEEP) begin
+        sweep_turn <= 1'b0;
+        if (!sweep_yield) begin
+          sweep_address <= sweep_address + 12'd1;
+          if (sweep_address == 12'd4095) begin
+            sweep_active <= 1'b0;
+          end
         end
       end
     end
   end
 
-  assign sweep_done = phase == PHASE_EVAL && eval_done && job == JOB_SWEEP && sweep_address == 12'd4095;
+  assign sweep_done = phase == PHASE_EVAL && job == JOB_SWEEP && !sweep_yield && sweep_address == 12'd4095;
 
   always_ff @(posedge clk) begin
     if (phase == PHASE_IDLE) begin
@@ -342,7 +342,7 @@ module xcc_dir
   always_comb begin
     eval_write    = 1'b0;
     eval_record   = '0;
-    eval_done     = 1'b1;
+    sweep_yield   = 1'b0;
     result        = 1'b0;
     result_kind   = RESULT_STATUS;
     result_status = ST_UNKNOWN;
@@ -388,9 +388,12 @@ module xcc_dir
             eval_record = {REC_HOST, record_gen, record_slot};
           end
         end
+        // A stale record with the abort queue full gives up its turn
+        // unwritten and is read again at the sweep's next turn, so misses,
+        // frees and evicts go on while the abort consumer stalls.
         default: begin
           if (record_state != REC_FREE && record_stale) begin
-            eval_done   = abort_ready;
+            sweep_yield = ~abort_ready;
             eval_write  = abort_ready;
             abort_valid = abort_ready;
             open_valid  = abort_ready;
