@@ -110,6 +110,7 @@ module xcc #(
   xcc_port u_port_rx0 (
     .clk        (core_clk),
     .rst_n      (core_rst_q),
+    .rst_in_n   (core_rst_n),
     .scan_en    (scan_en),
     .init_done  (init_done),
     .req_valid  (rx0_req_valid),
@@ -127,6 +128,7 @@ module xcc #(
   xcc_port u_port_rx1 (
     .clk        (core_clk),
     .rst_n      (core_rst_q),
+    .rst_in_n   (core_rst_n),
     .scan_en    (scan_en),
     .init_done  (init_done),
     .req_valid  (rx1_req_valid),
@@ -144,6 +146,7 @@ module xcc #(
   xcc_port u_port_tx0 (
     .clk        (core_clk),
     .rst_n      (core_rst_q),
+    .rst_in_n   (core_rst_n),
     .scan_en    (scan_en),
     .init_done  (init_done),
     .req_valid  (tx0_req_valid),
@@ -161,6 +164,7 @@ module xcc #(
   xcc_port u_port_tx1 (
     .clk        (core_clk),
     .rst_n      (core_rst_q),
+    .rst_in_n   (core_rst_n),
     .scan_en    (scan_en),
     .init_done  (init_done),
     .req_valid  (tx1_req_valid),

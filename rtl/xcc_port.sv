@@ -5,6 +5,7 @@
 module xcc_port (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           rst_in_n,
   input  logic           scan_en,
   input  logic           init_done,
 
@@ -104,6 +105,9 @@ module xcc_port (
   // Pointers, count and ready
   // ==========================================================================
 
+  // req_ready also takes the reset input ahead of its register, so that it
+  // is low at the first edge in reset and no request is taken there.
+  //
   // count holds the requests stored before the last edge. req_ready for the
   // next edge assumes that the current edge takes a request whenever
   // req_ready is high, because req_valid may not feed any logic. The pop
@@ -134,7 +138,7 @@ module xcc_port (
       end
       count     <= count_next;
       stored    <= head_pop ? (count_popped != '0) : (count_kept != '0);
-      req_ready <= ready_next;
+      req_ready <= ready_next & rst_in_n;
     end
   end
 
