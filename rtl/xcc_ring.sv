@@ -179,10 +179,11 @@ module xcc_ring (
             state      <= WAIT;
           end
         end
+        // The core side answers every command that it receives, with code
+        // 0x00 for one dropped by its reset, so the node waits here for that
+        // answer even through a core reset.
         WAIT: begin
-          if (core_in_reset) begin
-            state <= IDLE;
-          end else if (ans_toggle == cmd_toggle) begin
+          if (ans_toggle == cmd_toggle) begin
             state <= ans_code[7] ? ANSWER : IDLE;
           end
         end
