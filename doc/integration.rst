@@ -319,9 +319,9 @@ A DMA engine that kept its state over a core reset could return a fill beat
 to a miss entry that waits for none ("Ameiva-XCC context cache: protocol
 models", section 4.3).
 
-A register command that has reached the core domain when the core reset
-comes is dropped without an answer, and is never executed twice
-("Ameiva-XCC context cache: ports, register ring and crossings", section 5.1).
+A register command that meets a core reset is either executed and answered
+or dropped without an answer, and is never executed twice
+("Ameiva-XCC context cache: ports, register ring and crossings", section 5.3).
 
 5.3 Ring reset
 --------------

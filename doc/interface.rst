@@ -252,15 +252,24 @@ lookup of an exchange being evicted          waits until its write-back is accep
                                              fetched again
 lookup during the logout of its login        a hit arbitrated before the LOGOUT is
                                              answered normally; a miss, or a lookup
-                                             arbitrated after it, gets ABORTED or UNKNOWN
+                                             arbitrated after it, gets ABORTED or UNKNOWN,
+                                             except that an OPEN arbitrated after it gets
+                                             ABORTED, or OPENED with the login's new
+                                             generation
 fetch in flight when its login is flushed    fill accepted and dropped, credit returned;
                                              its waiting lookups get ABORTED
 login miss with every resident login pinned  BUSY at once; no fetch is issued
 login fill with no evictable login left      fill dropped, credit returned; its waiting
-                                             lookups get BUSY
+                                             lookups get BUSY, a LOGOUT and opcodes 6 to
+                                             15 included
 two LOGOUTs or link-downs of one login       the second waits for the first sweep
 OPEN of a new xid by a login being swept     allowed; the exchange takes the new generation
 ============================================ ===============================================
+
+A LOGOUT waits for its bump, and every lookup of its login arbitrated after
+it waits behind it. Where every miss entry is in use, the LOGOUT first waits
+for a free one, and where a fetch of its login is in flight, it first waits
+for that fetch. Its xid field is ignored.
 
 A login counts as pinned while it has an open exchange or a lookup in flight.
 The maximum number of outstanding fetches and write-backs is the parameter
@@ -272,8 +281,9 @@ The maximum number of outstanding fetches and write-backs is the parameter
 4.1 Miss requests
 -----------------
 
-``dma_mreq`` and ``dma_evict`` are valid/ready channels. A valid request is
-held, unchanged, until it is accepted.
+``dma_mreq`` and ``dma_evict`` are valid/ready channels, as is ``abt``
+(section 5). A valid request or record is held, unchanged, until it is
+accepted.
 
 ========= ========= ====================================================================
 Bits      Field     Description
@@ -383,9 +393,11 @@ Addr   Name       Type  Description
 0x00   ID         RO    0x58434301 (revision 1), 0x58434302 (revision 2)
 0x01   CONTROL    WO    bit 0: link 0 down; bit 1: link 1 down (each a one-shot)
                   RW    revision 2 adds bit 2: FREEZE, which reads back
-0x02   LOGOUT     WO    [10:0] handle of a login to log out
+0x02   LOGOUT     WO    [10:0] handle of a login to log out; answered when the flush
+                        engine takes the request, which waits for a running tag
+                        sweep (about 1,700 cycles)
 0x03   STATUS     RO    bit 0 initialized; bit 1 sweep running; [12:8] miss entries
-                        in use; [22:16] resident logins
+                        in use; [22:16] resident logins; other bits read 0
 0x04   HITS       RO    lookups answered DONE, wrapping
 0x05   MISSES     RO    fetches issued, wrapping
 0x06   ABORTS     RO    abort records posted, wrapping
@@ -393,7 +405,9 @@ Addr   Name       Type  Description
 ====== ========== ===== =============================================================
 
 A link-down bumps the generation of every resident login on that link, and
-the sweep aborts their exchanges with reason 2. Writes to RO registers and
+the sweep aborts their exchanges with reason 2. A link-down that arrives
+during another sweep's bump scan can be taken for some of those logins in
+that sweep and for the rest in the next. Writes to RO registers and
 reads of WO registers answer 0x82 and 0x81 with zero data.
 
 6.3 FREEZE (revision 2)
@@ -407,14 +421,21 @@ and then write FREEZE back to 0. A read of CONTROL returns FREEZE in bit 2
 and zero in the other bits. A core reset clears FREEZE. A ring reset does
 not change it.
 
-Each event is registered once before it is counted, so an event at the
-block's outputs in cycle t is added at the end of cycle t + 1. It is counted
-if FREEZE is 0 in cycle t + 1. FREEZE takes its new value at the end of the
-cycle in which the core domain executes the CONTROL write.
+An event is at the block's outputs in cycle t: a fetch (kinds 0 and 1) in
+the cycle in which ``dma_mreq`` transfers it, an abort record in the cycle in
+which ``abt`` transfers it, and a DONE or BUSY answer in the cycle in which
+its ``rsp_valid`` is high. Each event is registered once before it is
+counted, so it is added at the end of cycle t + 1, and it is counted if
+FREEZE is 0 in cycle t + 1. In revision 1, DONE and BUSY answers are added
+at the end of cycle t. FREEZE takes its new value at the end of the cycle in
+which the core domain executes the CONTROL write. A read returns the
+register as it stands in its execution cycle e, so a counter read holds the
+events at the outputs up to cycle e - 2, and in revision 1 the DONE and BUSY
+answers up to cycle e - 1.
 
 The execution cycle cannot be seen at the ports, because the command
-crosses from ``ring_clk``. It lies in a window that follows from the
-crossing ("Ameiva-XCC context cache: ports, register ring and crossings",
+crosses from ``ring_clk``. For every ring command, read or write, it lies in
+a window that follows from the crossing ("Ameiva-XCC context cache: ports, register ring and crossings",
 sections 2.1, 3.1, 3.2 and 4.1). Core cycles are numbered here by the core
 edge that ends them, so the execution cycle carries the number of the edge
 at which FREEZE takes its new value. Ring edge R is the edge that takes the
@@ -452,13 +473,16 @@ ring edge R, and the latest about 19 core cycles before ring edge A.
 7.1 Core reset
 --------------
 
-``core_rst_n`` is registered once at the port, so the core domain is in
-reset from the second edge at which ``core_rst_n`` is sampled low until the
-second edge at which it is sampled high. The registered outputs follow one
-edge later. From then on ``req_ready`` is low, no response, miss request,
-evict, abort record or fill credit is issued, and every valid output is low.
-A request taken on the edge at which the reset reaches the port register is
-dropped without a response.
+``core_rst_n`` is registered once at the port. If it is first sampled low at
+edge E, the core domain is in reset from edge E + 1 until the second edge at
+which ``core_rst_n`` is sampled high. ``req_ready`` is low from edge E + 1,
+because its register also samples ``core_rst_n``, so no request is taken in
+reset, and only a request taken at edge E can be dropped, without a
+response. ``rsp_valid``, ``dma_mreq_valid``, ``dma_evict_valid``,
+``abt_valid`` and ``dma_fill_ret`` are cleared at edge E + 1 and are low from
+edge E + 2. A transfer that one of them offers at edge E + 1 completes there.
+From then on no response, miss request, evict, abort record or fill credit
+is issued.
 
 After the reset the block clears the exchange cache tags and the whole
 directory. ``req_ready`` stays low, and ``dma_fill_ret`` returns no credit,
@@ -471,12 +495,16 @@ A core reset drops every lookup, miss entry, fill and abort in flight. The
 DMA engine, on the same clock and reset, must drop its outstanding requests
 and fills and restore its four fill credits. Resident logins are forgotten.
 
-A ring command that has reached the core domain when the core reset comes is
-dropped and not answered, and is never executed twice. The ring side keeps
-its command toggle through a core reset. After the reset the core side takes
-the ring's toggle as answered, and the ring side drops the command that it
-was waiting on, so that a core reset too short for the ring clock to see
-cannot repeat a command.
+A ring command is either executed and answered, or dropped with no answer
+packet. It is never executed without an answer, or twice. A command that has
+reached the core domain and is not yet executed when the core reset comes is
+dropped. The ring side keeps its command toggle through a core reset and
+waits for the core side's answer. After the reset the core side takes the
+ring's toggle as answered, with a drop code, so that a core reset too short
+for the ring clock to see cannot repeat a command. A command that the ring
+side issues during or just after a short core reset is dropped if it reaches
+the core side before this realignment ends, and executed and answered if it
+arrives later.
 
 7.2 Ring reset
 --------------

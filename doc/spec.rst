@@ -240,6 +240,12 @@ exchange in request order when its lookups wait in different lists, for
 example behind a login fetch and behind an exchange fetch, or in the list
 without an entry.
 
+A LOGOUT has no place in these chains, because its xid field means nothing.
+It waits in its own logout entry, or in the list without an entry when it
+finds no free entry, or behind a login entry of its handle. Wherever it waits,
+the slot of a held LOGOUT keys the lookups of its login, and every later
+lookup of that login parks in the same list behind it.
+
 4.2 Miss decision
 -----------------
 
@@ -252,14 +258,17 @@ creates or a victim that it names.
 ===================================================== =================================
 Condition                                             Outcome
 ===================================================== =================================
-new lookup, and a lookup of its exchange is held      park behind the newest one, in
-                                                      its list
-replay, and the lookup of its exchange that arrived   park behind it, in its list
-before it is held
+new lookup, not a LOGOUT, and a lookup of its         park behind the newest one, in
+exchange is held                                      its list
+replay, not a LOGOUT, and the lookup of its exchange  park behind it, in its list
+that arrived before it is held
 answer fixed while parked                             that answer
-key of another entry matches (exchange, victim, or    park behind that entry
-login handle; the handle only for a new lookup or
-a login miss)
+a LOGOUT of its login is held (not for a replayed     park behind it, in its list
+LOGOUT or a replayed head that allocated)
+key of another entry matches (exchange or victim,     park behind that entry
+not for a LOGOUT; login handle for a new lookup or a
+login miss; logout entry's handle also for a replay
+that is not a head that allocated)
 opcode 6 to 15                                        BAD_OPCODE
 login not resident, LOGOUT                            LOGGED_OUT, no effect
 login not resident, no login can be evicted           BUSY
@@ -282,6 +291,15 @@ entry's handle, because it is older than every lookup that joined that entry
 after it: otherwise the head of an exchange entry could return behind the
 login entry that it first waited in, and the login entry's replays and the
 list without an entry could pass lookups back and forth without end.
+
+A replay meets a held LOGOUT or a logout entry of its login only if it
+arrived after the LOGOUT or is a miss, which may be answered ABORTED, so it
+parks behind it. A replayed LOGOUT does not wait behind another held LOGOUT,
+so that two LOGOUTs of one login cannot pass each other without end. It
+waits behind the other's logout entry, or behind it in the list without an
+entry. A replayed head that allocated its exchange read the directory before
+the bump was requested, so it is answered as a lookup arbitrated before the
+LOGOUT.
 
 A login fill that finds no evictable login answers BUSY to the lookups of
 that login in the entry's list. A lookup of another login that waits in the
@@ -451,13 +469,18 @@ bit with its reason. The flush engine, when idle, scans the 64 entries once
 and takes every pending bump: the epoch advances, the old number becomes the
 previous generation, and the old number is broadcast. The broadcast marks
 every exchange entry and every parked lookup of that generation, and turns
-a waiting logout entry's head into LOGGED_OUT. Bumps requested while a sweep
-runs wait for the next one. A login install clears the pending bit of the
-entry it takes.
+a waiting logout entry's head into LOGGED_OUT. A bump requested during the
+bump scan is taken by that scan if the scan has not yet reached its entry,
+and every other bump requested while a sweep runs waits for the next one. A
+login install clears the pending bit of the entry it takes.
 
-The LOGOUT opcode parks behind its own logout entry, keyed by its handle, so
-the lookups of that login that follow it park too. They are replayed after
-the bump and, now with the new generation, are answered ABORTED or UNKNOWN.
+The LOGOUT opcode parks behind its own logout entry, keyed by its handle, and
+requests its bump when it takes that entry. With no free entry it first waits
+in the list without an entry, and with a fetch of its login in flight it
+first waits behind that login entry. In every case the lookups of that login
+that follow it park behind it (section 4.1). They are replayed after the bump
+and, now with the new generation, are answered ABORTED or UNKNOWN, or an
+OPEN allocates with the new generation.
 A second LOGOUT of the login is the exception: the bump does not mark it, it
 replays with the new generation, requests a bump of its own, which waits for
 the running sweep, and is answered LOGGED_OUT. A register logout passes S1 to
@@ -596,9 +619,18 @@ exchange.
 9.4 Sweep time
 --------------
 
-A sweep takes about 14,100 cycles (14.6 us) on an idle block: 720 cycles of
-scan, drain and tag sweep, and 4,096 directory records at three cycles each.
-Directory jobs for misses alternate with the sweep's records.
+A sweep takes about 14,100 cycles (14.6 us) on an idle block with 16 entries
+(run 049). The steps before the directory sweep take 1,810 cycles: bump
+scan 64, drain 9, second marking 64, tag sweep 1,664 and settle 9. The 512
+tag sweep steps take 3.25 cycles each, because the set guard holds each step
+behind the one before it in the same set. The directory sweep takes 12,288
+cycles, three for each of its 4,096 records.
+
+Directory jobs for misses, frees and evicts alternate with the sweep's
+records. While the abort queue is full, a sweep step on a record that needs
+an abort record gives up its turn without writing and reads the record again
+at its next turn. The sweep then waits for the abort consumer, and the other
+jobs keep their turns.
 
 9.5 Sizing
 ----------

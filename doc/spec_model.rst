@@ -171,10 +171,12 @@ without a write-back. A clean victim is dropped and its record becomes HOST.
 4.12 A fill's credits return when it is installed or dropped. A login fill
 needs two credits and takes them back to back.
 
-4.13 One sweep runs at a time. A LOGOUT of a resident login waits at S1 while
-any sweep runs, and a login is not evictable while it has a previous
-generation. A LOGOUT of a login that is not resident is answered LOGGED_OUT
-and bumps nothing, because such a login has no open exchange.
+4.13 One sweep runs at a time. The arbiter holds no LOGOUT back. A LOGOUT of a
+resident login takes its logout entry when one is free, its bump waits for the
+next sweep by its pending bit, and the lookups of other logins on its port go
+on. A login is not evictable while it has a previous generation. A LOGOUT of a
+login that is not resident is answered LOGGED_OUT and bumps nothing, because
+such a login has no open exchange.
 
 4.14 A generation number is free when it is no resident login's current or
 previous generation and no miss entry's. The pool needs at most

@@ -72,10 +72,13 @@ between loads.
 1.4 Reset
 ---------
 
-A core reset clears the pointers, the count, ``req_ready`` and ``rsp_valid``
-at its first edge, and the requests held are lost. A request taken at that
-edge is dropped with them, because ``req_ready`` can only fall one edge after
-the internal reset does. ``req_ready`` rises at the first edge at which
+The ``req_ready`` register also takes ``core_rst_n`` ahead of the reset
+register, so it falls at the edge that first samples ``core_rst_n`` low and
+is low at the first edge in reset. A request taken at the edge before is
+held when the reset comes. The first edge in reset clears the pointers, the
+count and ``rsp_valid``, and the requests held are lost. ``rsp_valid`` is low
+from the second edge in reset, and a response loaded before the reset is
+still presented at the first. ``req_ready`` rises at the first edge at which
 ``init_done`` is seen high.
 
 2. Register ring node
@@ -248,10 +251,17 @@ them.
 In the ring domain, ``core_reset_in_ring`` holds the input buffer, so no
 flit is taken and no credit is returned until the core domain is seen out of
 reset. Up to four flits wait in the buffer and are handled after the reset.
-A command waiting for its answer when the node sees the reset is dropped with
-no answer packet. A node that is sending an answer finishes the packet from
-its captured copy. A new command is passed to the core only when
+A command waiting for its answer stays waiting through the reset, because the
+register unit answers every command that it receives, with code 0x00 for one
+that it drops. A node that is sending an answer finishes the packet from its
+captured copy. A new command is passed to the core only when
 ``core_reset_in_ring`` is low and the answer toggle equals the command toggle.
+
+A core reset shorter than a ring cycle may not be seen by the node at all,
+and one that is seen is seen two to three ring edges late, so the node can
+pass a command to the core during the reset or just after it. Such a command
+is closed with code 0x00 if its toggle reaches the register unit before the
+realignment ends, and executed and answered if it arrives later.
 
 5.2 Ring reset alone
 --------------------
@@ -279,10 +289,13 @@ following table.
 ================================================ ==============================================
 Case                                             Outcome
 ================================================ ==============================================
-core reset, command not yet answered             dropped, no answer packet
-core reset just after the answer                 answer packet sent, or dropped if the node
-                                                 sees the reset first, and never executed twice
-core reset, command packet still in the buffer   passed to the core after the reset
+core reset, command not yet executed             dropped, no answer packet
+core reset just after the answer                 answer packet sent, and never executed twice
+core reset, command passed to the core in the    dropped, no answer packet, if it reaches the
+reset or just after it                           register unit before the realignment ends;
+                                                 otherwise executed and answered
+core reset, command packet still in the buffer   passed to the core after the reset, executed
+                                                 and answered
 ring reset, command in the core or answered      dropped, and the core does not repeat it
 ring reset while an answer packet is sent        packet cut, and every node is reset with it
 ================================================ ==============================================

@@ -50,3 +50,4 @@ ci-dry-run-slew-margin,2026-12-20,the flow of run 009 on a clean clone,detailed 
 046-signoff-three,2026-12-22,d9155b4 in a fresh clone,make signoff: three revisions built and signed off two at a time with their own checks,0.0222,0.0,0.0123,0,0,65743,10423.8,SIGNOFF PASS xcc (28 passed) xcc_eco (29 passed) xcc_metal (29 passed); every own check passed; base and ECO DEFs as run 041 and metal DEF as run 045; a first attempt at 3a3f395 failed the design check (13 bench runs against at most 12); figures are the metal revision's (base setup 0.0475)
 047-release,2026-12-22,d9155b4 in the clone of run 046 (no build step ran again),release runs of the three revisions,0.0222,0.0,0.0123,,0,65743,10423.8,SIGNOFF PASS xcc (29 passed; record 18 of 18) xcc_eco (30 passed; record 19 of 19) xcc_metal (30 passed; record 19 of 19); ECO and metal runs together peaked at 35.8 GB
 048-handoff-views,2026-12-22,d9155b4 in the clone of run 046,hand-off views of the three revisions rebuilt and read back,,,,,,,,LEF pins 1238 of 1238 in each; Liberty arcs within 0.2 ps of flat timing at SS TT FF; pin files: base against ECO differ in the 331 dma_ ports only and ECO against metal not at all; 4 of 4 planted faults caught; base and ECO LEF netlist Liberty pins as run 043; 13 min
+049-sweep-time,2026-12-23,2b4a29f with a phase monitor in a copy of the bench,flush run at 16 entries and revision 1,,,,,,,,first sweep on an idle block: bump scan 64 drain 9 second marking 64 tag sweep 1664 settle 9 (1810) and directory sweep 12288; total 14098 cycles
