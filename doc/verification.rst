@@ -388,8 +388,10 @@ The following is not tested by the bench:
 
 * counters and context fields past their wrap (2^32 bytes, 65,536 frames),
   and byte counts above about 2^25;
-* other values of ``OUTSTANDING_MISSES`` than 16, since the bench overrides no
-  parameter;
+* other values of ``OUTSTANDING_MISSES`` than 16 in sign-off, since the bench
+  overrides no parameter. A build of the RTL with another value gives it to
+  the bench and the model through the define ``XCC_OUTSTANDING_MISSES``, which
+  sets the entry bounds of the checks;
 * scan, since ``scan_en`` is held low and ``scan_out`` is not checked;
 * the timing of the arbiter's hold-back rules, beyond the hit rate and the
   hit latency, so a change that only delays a lookup by a cycle passes;

@@ -13,7 +13,12 @@ package xcc_ref_pkg;
   localparam int XIDS          = 4096;
   localparam int HANDLES       = 2048;
   localparam int LOGIN_ENTRIES = 64;
+  // a build of the RTL with another OUTSTANDING_MISSES gives it here too
+`ifdef XCC_OUTSTANDING_MISSES
+  localparam int MISS_ENTRIES  = `XCC_OUTSTANDING_MISSES;
+`else
   localparam int MISS_ENTRIES  = 16;
+`endif
   localparam int NODE_ID       = 'h58;
 
   // revision of the function, and the ID register that carries it
