@@ -150,8 +150,10 @@ a ring command that meets a core reset                  answered or dropped, exc
 =======
 
 Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
-``BENCH FAIL``. Only workload and latency print ``FIGURE`` lines. The runs
-and their content are given in the following table.
+``BENCH FAIL``. Only workload and latency print ``FIGURE`` lines. The
+sign-off configuration allows twelve runs, so the tests ``freeze_read`` and
+``logout_entry`` close other runs, and each can also be selected alone. The
+runs and their content are given in the following table.
 
 ============ ==========================================================================
 Run          Content
@@ -188,7 +190,14 @@ pinned       64 logins pinned: BUSY at once without a fetch while closing frames
              after its sweep; M2 with every other login pinned; each of the 64 CAM
              entries freed and taken by a new login in turn; link-down of both links,
              which bumps all 64 logins in one sweep, and reads of their exchanges
-             after the first record
+             after the first record; then, after a core reset, the tests of
+             ``logout_entry``: a LOGOUT taken while every miss entry holds a login
+             fetch (two more login misses waiting, STATUS showing the entries in
+             use), and a LOGOUT whose xid field names an exchange with a held
+             fetch, each followed on its port by a FRAME and a READ of a cached
+             exchange of the login on the next two edges, which must be answered
+             ABORTED or UNKNOWN; the held fetch's lookup ABORTED or UNKNOWN, one
+             abort record for each exchange of the login
 core_reset   core reset with fetches, fill beats and write-backs in flight; first
              requests taken at the edge where ``req_ready`` rises; exchanges from
              before the reset answered UNKNOWN; a second reset during a sweep with an

@@ -347,6 +347,7 @@ module xcc_tb;
   bit           last_abt_wait = 0;
   int           last_writeback_xid = -1;
   bit [31:0]    last_abt_data = '0;
+  int           abort_records_of [XIDS];
 
   function automatic int tags_in_use();
     int count;
@@ -774,6 +775,7 @@ module xcc_tb;
       message = model.abort_record(abt_data, cycle);
       if (message != "")
         fail(message);
+      abort_records_of[int'(abt_data[31:20])]++;
       count_abort++;
       event_cycles[EVENT_ABORT].push_back(cycle);
       model.count_event(EVENT_ABORT);
@@ -1515,6 +1517,12 @@ module xcc_tb;
 
   task automatic wait_initialized(int limit = 2200);
     wait_for(WAIT_INITIALIZED, 0, limit);
+  endtask
+
+  task automatic restart_core();
+    core_reset_begin();
+    core_reset_end();
+    wait_initialized();
   endtask
 
   // long enough for five ring clock edges
@@ -4340,6 +4348,202 @@ module xcc_tb;
   endtask
 
   // ==========================================================================
+  // Run: lookups of a login behind its LOGOUT, which finds no logout entry
+  // ==========================================================================
+
+  localparam int LOGOUT_LOGIN  = 1201;
+  localparam int LOGOUT_XID    = 291;
+  localparam int MISS_LOGIN    = 1300;
+  localparam int MISS_XID      = 2304;
+  localparam int HELD_LOGIN    = 1202;
+  localparam int HELD_CACHED   = 320;
+  localparam int HELD_SPILLED  = 449;
+
+  function automatic string edge_text(longint at, longint base);
+    return at >= base ? $sformatf("t + %0d", at - base) : $sformatf("t - %0d", base - at);
+  endfunction
+
+  // ABORTED or UNKNOWN for a lookup that the LOGOUT taken at t must refuse
+  function automatic void expect_refused(int label, int logout, bit updates, string what);
+    int    xid;
+    string swept;
+    if (!outcome_status.exists(label)) begin
+      fail($sformatf("%s: no response", what));
+      return;
+    end
+    if (outcome_status[label] == ST_ABORTED || outcome_status[label] == ST_UNKNOWN)
+      return;
+    xid = int'(outcome_context[label][127:116]);
+    swept = "";
+    if (model.aborted_at[xid] > outcome_cycle[label])
+      swept = $sformatf("; the sweep then aborted x=%0d at cycle %0d", xid, model.aborted_at[xid]);
+    if (swept != "" && updates)
+      swept = {swept, ", so the update was lost"};
+    fail($sformatf("%s: taken at %s, answered %s at %s with %s, expected ABORTED or UNKNOWN%s", what,
+                   edge_text(accept_cycle[label], accept_cycle[logout]), status_name(outcome_status[label]),
+                   edge_text(outcome_cycle[label], accept_cycle[logout]), context_text(outcome_context[label]),
+                   swept));
+  endfunction
+
+  function automatic void expect_next_edge(int first, int second, string what);
+    if (!accept_cycle.exists(first) || !accept_cycle.exists(second) ||
+        accept_cycle[second] != accept_cycle[first] + 1)
+      fail($sformatf("%s: taken at cycle %0d, not at the edge after the LOGOUT (%0d), so the case was not set up",
+                     what, accept_cycle.exists(second) ? accept_cycle[second] : -1,
+                     accept_cycle.exists(first) ? accept_cycle[first] : -1));
+  endfunction
+
+  // case a: every miss entry holds a login fetch whose fill is held
+  task automatic logout_entries_busy();
+    int handles [$];
+    int entries;
+    int waiting_misses;
+    int label;
+    int logout;
+    int frame;
+    int read;
+    int records;
+
+    void'(send(0, OP_OPEN, LOGOUT_LOGIN, LOGOUT_XID, -1, -1, ST_OPENED));
+    drain();
+    void'(send(0, OP_FRAME, LOGOUT_LOGIN, LOGOUT_XID, -1, -1, EXPECT_HIT));
+    settle();
+
+    // login misses on ports 1 to 3, one at a time, until two find no entry
+    entries = 0;
+    waiting_misses = 0;
+    for (int index = 0; index < 40 && waiting_misses < 2; index++) begin
+      int     handle;
+      longint start;
+      handle = MISS_LOGIN + index;
+      hold_handle[handle] = 1;
+      handles.push_back(handle);
+      void'(send(1 + index % 3, OP_READ, handle, MISS_XID + index, -1, 0, ST_UNKNOWN));
+      start = cycle;
+      while (login_fetches_of[handle] == 0 && cycle - start < 100)
+        @(posedge core_clk);
+      if (login_fetches_of[handle] != 0)
+        entries++;
+      else
+        waiting_misses++;
+    end
+    label = ring_read(REG_STATUS);
+    wait_ring_label(label);
+    if (int'(ring_result[label][12:8]) != entries)
+      fail($sformatf("case a: STATUS shows %0d miss entries in use with %0d login fetches held",
+                     ring_result[label][12:8], entries));
+    note($sformatf("case a: %0d login misses, STATUS shows %0d miss entries in use", handles.size(),
+                   ring_result[label][12:8]));
+
+    // LOGOUT(A) at edge t, FRAME(A, X) at t + 1 and READ(A, X) at t + 2
+    records = abort_records_of[LOGOUT_XID];
+    logout = send(0, OP_LOGOUT, LOGOUT_LOGIN, 0, 0, 0, ST_LOGGED_OUT);
+    frame = send(0, OP_FRAME, LOGOUT_LOGIN, LOGOUT_XID, 5, 5);
+    read = send(0, OP_READ, LOGOUT_LOGIN, LOGOUT_XID, 0, 0);
+    wait_cycles(200);
+    expect_next_edge(logout, frame, "case a: FRAME");
+    foreach (handles[index])
+      hold_handle[handles[index]] = 0;
+    wait_label(logout, 4000);
+    settle();
+    wait_sweep_end();
+
+    expect_status(logout, ST_LOGGED_OUT, "case a: LOGOUT with every miss entry busy");
+    expect_refused(frame, logout, 1, $sformatf("case a: FRAME h=%0d x=%0d behind LOGOUT with every miss entry busy",
+                                               LOGOUT_LOGIN, LOGOUT_XID));
+    expect_refused(read, logout, 0, $sformatf("case a: READ h=%0d x=%0d behind the FRAME", LOGOUT_LOGIN,
+                                              LOGOUT_XID));
+    expect_order(frame, read, "case a: READ behind the FRAME of its exchange");
+    if (abort_records_of[LOGOUT_XID] - records != 1)
+      fail($sformatf("case a: %0d abort records of x=%0d, expected one", abort_records_of[LOGOUT_XID] - records,
+                     LOGOUT_XID));
+    note($sformatf("case a: LOGOUT taken at %0d and answered at t + %0d, FRAME answered %s at t + %0d",
+                   accept_cycle[logout], outcome_cycle[logout] - accept_cycle[logout],
+                   status_name(outcome_status[frame]), outcome_cycle[frame] - accept_cycle[logout]));
+    void'(send(1, OP_READ, LOGOUT_LOGIN, LOGOUT_XID, -1, 0, ST_UNKNOWN));
+    drain();
+  endtask
+
+  // case b: the LOGOUT's xid field names an exchange whose lookup is held
+  task automatic logout_names_held();
+    int xids [$];
+    int handles [$];
+    int records [$];
+    int fetched;
+    int held;
+    int logout;
+    int frame;
+    int read;
+
+    // X cached, and Y written back by the four exchanges after it in its set
+    xids.push_back(HELD_CACHED);
+    for (int member = 0; member < 5; member++)
+      xids.push_back(HELD_SPILLED + 128 * member);
+    foreach (xids[index])
+      handles.push_back(HELD_LOGIN);
+    open_all(xids, handles, 1);
+    for (int round = 0; round < 4 && !in_host[HELD_SPILLED]; round++)
+      for (int member = 1; member < 5; member++) begin
+        void'(send(0, OP_FRAME, HELD_LOGIN, HELD_SPILLED + 128 * member));
+        drain();
+      end
+    void'(send(0, OP_FRAME, HELD_LOGIN, HELD_CACHED));
+    settle();
+    if (!in_host[HELD_SPILLED] || !surely_resident(HELD_CACHED)) begin
+      fail($sformatf("case b: x=%0d not written back or x=%0d not cached", HELD_SPILLED, HELD_CACHED));
+      return;
+    end
+    foreach (xids[index])
+      records.push_back(abort_records_of[xids[index]]);
+
+    fetched = fetches_of[HELD_SPILLED];
+    hold_xid[HELD_SPILLED] = 1;
+    held = send(1, OP_READ, HELD_LOGIN, HELD_SPILLED, -1, 0);
+    wait_fetch(HELD_SPILLED, fetched);
+    wait_cycles(4);
+    logout = send(0, OP_LOGOUT, HELD_LOGIN, HELD_SPILLED, 0, 0, ST_LOGGED_OUT);
+    frame = send(0, OP_FRAME, HELD_LOGIN, HELD_CACHED, 5, 5);
+    read = send(0, OP_READ, HELD_LOGIN, HELD_CACHED, 0, 0);
+    wait_cycles(200);
+    expect_next_edge(logout, frame, "case b: FRAME");
+    hold_xid[HELD_SPILLED] = 0;
+    wait_label(logout, 4000);
+    settle();
+    wait_sweep_end();
+
+    expect_status(logout, ST_LOGGED_OUT, "case b: LOGOUT naming a held exchange");
+    expect_refused(frame, logout, 1, $sformatf("case b: FRAME h=%0d x=%0d behind LOGOUT with xid field %0d",
+                                               HELD_LOGIN, HELD_CACHED, HELD_SPILLED));
+    expect_refused(read, logout, 0, $sformatf("case b: READ h=%0d x=%0d behind the FRAME", HELD_LOGIN,
+                                              HELD_CACHED));
+    expect_refused(held, logout, 0, $sformatf("case b: READ h=%0d x=%0d, a miss whose fetch the logout meets",
+                                              HELD_LOGIN, HELD_SPILLED));
+    expect_order(frame, read, "case b: READ behind the FRAME of its exchange");
+    foreach (xids[index])
+      if (abort_records_of[xids[index]] - records[index] != 1)
+        fail($sformatf("case b: %0d abort records of x=%0d, expected one", abort_records_of[xids[index]] -
+                       records[index], xids[index]));
+    note($sformatf("case b: LOGOUT taken at %0d and answered at t + %0d, FRAME answered %s at t + %0d",
+                   accept_cycle[logout], outcome_cycle[logout] - accept_cycle[logout],
+                   status_name(outcome_status[frame]), outcome_cycle[frame] - accept_cycle[logout]));
+    foreach (xids[index])
+      void'(send(index % 4, OP_READ, HELD_LOGIN, xids[index], -1, 0, ST_UNKNOWN));
+    drain();
+  endtask
+
+  task automatic run_logout_entry();
+    fill_latency_min = 10;
+    fill_latency_max = 40;
+    mreq_stall = 0;
+    evict_stall = 0;
+    abt_stall = 0;
+    set_gaps(0);
+    logout_entries_busy();
+    logout_names_held();
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -4390,6 +4594,7 @@ module xcc_tb;
       in_host[xid] = 0;
       clean[xid] = 0;
       fetches_of[xid] = 0;
+      abort_records_of[xid] = 0;
     end
     for (int handle = 0; handle < HANDLES; handle++) begin
       hold_handle[handle] = 0;
@@ -4415,13 +4620,15 @@ module xcc_tb;
       "freeze_cut": cycle_limit = 60000;
       "freeze_reset": cycle_limit = 100000;
       "freeze_read": cycle_limit = 60000;
+      "logout_entry": cycle_limit = 60000;
       default:      cycle_limit = 80000;
     endcase
 
     full_reset();
     started = 1;
     if (!(test_name inside {"workload", "latency", "misses", "flush", "pinned", "core_reset", "ring", "freeze",
-                            "freeze_cut", "freeze_reset", "freeze_read", "random", "random2"})) begin
+                            "freeze_cut", "freeze_reset", "freeze_read", "logout_entry", "random",
+                            "random2"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -4472,6 +4679,8 @@ module xcc_tb;
     wait (started);
     if (test_name == "pinned") begin
       run_pinned();
+      restart_core();
+      run_logout_entry();
       end_run();
     end
   end
@@ -4526,6 +4735,17 @@ module xcc_tb;
     wait (started);
     if (test_name == "freeze_read") begin
       run_freeze_read();
+      end_run();
+    end
+  end
+
+  // The locked limit allows twelve runs, so each of the tests below also
+  // closes one of the runs above.
+
+  initial begin : logout_entry_run
+    wait (started);
+    if (test_name == "logout_entry") begin
+      run_logout_entry();
       end_run();
     end
   end
