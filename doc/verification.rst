@@ -151,9 +151,9 @@ a ring command that meets a core reset                  answered or dropped, exc
 
 Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. Only workload and latency print ``FIGURE`` lines. The
-sign-off configuration allows twelve runs, so the tests ``freeze_read`` and
-``logout_entry`` close other runs, and each can also be selected alone. The
-runs and their content are given in the following table.
+sign-off configuration allows twelve runs, so the tests ``freeze_read``,
+``logout_entry`` and ``abort_stall`` close other runs, and each can also be
+selected alone. The runs and their content are given in the following table.
 
 ============ ==========================================================================
 Run          Content
@@ -182,7 +182,12 @@ flush        logout by opcode with a fill held through the whole sweep; OPEN by 
              misses of the login at CAM entry 0 one to four cycles before its LOGOUT,
              with an OPEN among them and fills waiting behind two held evicts; 96
              CLOSEs streamed into a directory sweep, twice, each exchange reopened by
-             another login
+             another login; then, after a core reset, the test of ``abort_stall``:
+             ``abt_ready`` held low through the LOGOUT of a login with 40 open
+             exchanges until the abort queue is full, a READ of a free exchange by
+             a resident login answered within 200 cycles and 24 CLOSEs of six other
+             logins on the four ports within 400, and every abort record posted
+             once after ``abt_ready`` rises
 pinned       64 logins pinned: BUSY at once without a fetch while closing frames
              flow; a login fill returning when no login is evictable; OPEN of the only
              evictable login while another login's fill installs, at seven offsets;

@@ -4544,6 +4544,119 @@ module xcc_tb;
   endtask
 
   // ==========================================================================
+  // Run: misses and CLOSEs while the abort consumer holds abt_ready low
+  // ==========================================================================
+
+  localparam int STALL_LOGIN       = 1500;
+  localparam int STALL_EXCHANGES   = 40;
+  localparam int STALL_OTHER       = 1501;
+  localparam int STALL_CLOSER      = 1510;
+  localparam int STALL_CLOSES      = 24;
+
+  // A READ of a free exchange reaches S4 about 5 cycles after it is taken,
+  // then waits for one sweep record and up to six queued frees (9 cycles),
+  // reads its record (3) and replays through S1 to the port (7): about 25
+  // cycles, held here to 200. The CLOSEs need one queued free each, at most
+  // 4 cycles apiece beside the sweep, so 24 take about 100 cycles; 400 here.
+  localparam int STALL_READ_BOUND  = 200;
+  localparam int STALL_CLOSE_BOUND = 400;
+
+  task automatic run_abort_stall();
+    int     xids [$];
+    int     handles [$];
+    int     closers [$];
+    int     records [STALL_EXCHANGES];
+    int     labels [$];
+    int     logout;
+    int     read;
+    int     label;
+    int     closed;
+    longint start;
+
+    fill_latency_min = 10;
+    fill_latency_max = 40;
+    mreq_stall = 0;
+    evict_stall = 0;
+    abt_stall = 0;
+    set_gaps(0);
+
+    // login Z in sets 16 to 55, where the directory sweep comes early; O
+    // resident; four exchanges each for six more logins
+    for (int index = 0; index < STALL_EXCHANGES; index++) begin
+      xids.push_back(16 + index);
+      handles.push_back(STALL_LOGIN);
+    end
+    xids.push_back(1792);
+    handles.push_back(STALL_OTHER);
+    for (int index = 0; index < STALL_CLOSES; index++) begin
+      closers.push_back(1088 + index);
+      xids.push_back(1088 + index);
+      handles.push_back(STALL_CLOSER + index / 4);
+    end
+    open_all(xids, handles);
+    settle();
+    for (int index = 0; index < STALL_EXCHANGES; index++)
+      records[index] = abort_records_of[16 + index];
+
+    // LOGOUT(Z), abort queue filled while abt_ready stays low
+    abt_hold = 1;
+    logout = send(0, OP_LOGOUT, STALL_LOGIN, 0, 0, 0, ST_LOGGED_OUT);
+    wait_label(logout);
+    start = cycle;
+    while (abt_valid !== 1'b1 && cycle - start < 3000)
+      @(posedge core_clk);
+    if (abt_valid !== 1'b1)
+      fail("no abort record offered within 3000 cycles of the LOGOUT");
+    wait_cycles(300);
+    label = ring_read(REG_STATUS, 32'h0000_0003, 32'h0000_0003);
+    wait_ring_label(label);
+    note($sformatf("abort queue held from cycle %0d, STATUS %08h", start, ring_result[label]));
+
+    // a miss of the resident login O
+    read = send(2, OP_READ, STALL_OTHER, 'h801, -1, 0, ST_UNKNOWN);
+    start = cycle;
+    while (!outcome_status.exists(read) && cycle - start < STALL_READ_BOUND)
+      @(posedge core_clk);
+    if (!outcome_status.exists(read))
+      fail($sformatf("READ h=%0d x=%0d of a free exchange not answered within %0d cycles while abt_ready is low and the abort queue full",
+                     STALL_OTHER, 'h801, STALL_READ_BOUND));
+    else
+      note($sformatf("READ of a free exchange answered %s %0d cycles after it was taken",
+                     status_name(outcome_status[read]), outcome_cycle[read] - accept_cycle[read]));
+
+    // CLOSEs of six other logins on the four ports
+    foreach (closers[index])
+      labels.push_back(send(index % 4, OP_CLOSE, STALL_CLOSER + index / 4, closers[index], -1, -1, ST_CLOSED));
+    start = cycle;
+    closed = 0;
+    while (closed < STALL_CLOSES && cycle - start < STALL_CLOSE_BOUND) begin
+      @(posedge core_clk);
+      closed = 0;
+      foreach (labels[index])
+        if (outcome_status.exists(labels[index]))
+          closed++;
+    end
+    if (closed < STALL_CLOSES)
+      fail($sformatf("%0d of %0d CLOSEs answered within %0d cycles while abt_ready is low and the abort queue full",
+                     closed, STALL_CLOSES, STALL_CLOSE_BOUND));
+    else
+      note($sformatf("%0d CLOSEs answered within %0d cycles", closed, cycle - start));
+
+    // every record of Z once abt_ready rises
+    abt_hold = 0;
+    settle();
+    wait_sweep_end();
+    for (int index = 0; index < STALL_EXCHANGES; index++)
+      if (abort_records_of[16 + index] - records[index] != 1)
+        fail($sformatf("%0d abort records of x=%0d h=%0d, expected one", abort_records_of[16 + index] -
+                       records[index], 16 + index, STALL_LOGIN));
+    for (int index = 0; index < 8; index++)
+      void'(send(index % 4, OP_READ, STALL_LOGIN, 16 + 5 * index, -1, 0, ST_UNKNOWN));
+    drain();
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -4621,13 +4734,14 @@ module xcc_tb;
       "freeze_reset": cycle_limit = 100000;
       "freeze_read": cycle_limit = 60000;
       "logout_entry": cycle_limit = 60000;
+      "abort_stall": cycle_limit = 40000;
       default:      cycle_limit = 80000;
     endcase
 
     full_reset();
     started = 1;
     if (!(test_name inside {"workload", "latency", "misses", "flush", "pinned", "core_reset", "ring", "freeze",
-                            "freeze_cut", "freeze_reset", "freeze_read", "logout_entry", "random",
+                            "freeze_cut", "freeze_reset", "freeze_read", "logout_entry", "abort_stall", "random",
                             "random2"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
@@ -4671,6 +4785,8 @@ module xcc_tb;
     wait (started);
     if (test_name == "flush") begin
       run_flush();
+      restart_core();
+      run_abort_stall();
       end_run();
     end
   end
@@ -4746,6 +4862,14 @@ module xcc_tb;
     wait (started);
     if (test_name == "logout_entry") begin
       run_logout_entry();
+      end_run();
+    end
+  end
+
+  initial begin : abort_stall_run
+    wait (started);
+    if (test_name == "abort_stall") begin
+      run_abort_stall();
       end_run();
     end
   end
