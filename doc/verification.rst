@@ -152,8 +152,9 @@ a ring command that meets a core reset                  answered or dropped, exc
 Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. Only workload and latency print ``FIGURE`` lines. The
 sign-off configuration allows twelve runs, so the tests ``freeze_read``,
-``logout_entry`` and ``abort_stall`` close other runs, and each can also be
-selected alone. The runs and their content are given in the following table.
+``logout_entry``, ``abort_stall`` and ``reset_ready`` close other runs, and
+each can also be selected alone. The runs and their content are given in the
+following table.
 
 ============ ==========================================================================
 Run          Content
@@ -209,7 +210,10 @@ core_reset   core reset with fetches, fill beats and write-backs in flight; firs
              evict held back; ring commands around both resets; ring flits sent while
              the ring node sees a core reset of 400 cycles, and a STATUS read answered
              during initialization; core resets of one and of eight cycles at 16
-             phases of a ring command
+             phases of a ring command; then the test of ``reset_ready``: core resets
+             of two and of five edges that first sample ``core_rst_n`` low at an edge
+             where every port takes a request, with ``req_valid`` held through the
+             next edge, at which ``req_ready`` must be low on every port
 ring         every register and answer code; malformed packets of 2 to 12 flits;
              foreign packets under slow and bursty credits; counters after traffic;
              STATUS and the four counters read six times while lookups run and three

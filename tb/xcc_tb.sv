@@ -390,6 +390,11 @@ module xcc_tb;
   int     init_cycles = 0;
   int     core_resets = 0;
 
+  // req_valid and req_ready at the first two edges that sample core_rst_n low
+  logic [3:0] reset_edge_valid [2];
+  logic [3:0] reset_edge_ready [2];
+  bit         reset_offer = 0;
+
   // times of the last core edges, for the crossing window of a ring command
   localparam int EDGE_HISTORY = 16384;
   realtime core_edge_time [EDGE_HISTORY];
@@ -861,6 +866,10 @@ module xcc_tb;
       core_reset_start();
       core_reset_cycle = cycle;
     end
+    if (cycle - core_reset_cycle < 2) begin
+      reset_edge_valid[cycle - core_reset_cycle] = req_valid;
+      reset_edge_ready[cycle - core_reset_cycle] = req_ready;
+    end
 
     // the two edges after the reset reaches the port register belong to
     // the traffic before it, also for a reset of one cycle
@@ -941,9 +950,11 @@ module xcc_tb;
         presenting[port] = 0;
     end
 
-    // drive the next cycle
+    // drive the next cycle; a test can keep the requests offered at the
+    // first reset edge up for one more edge
     if (shadow) begin
-      req_valid <= '0;
+      if (!reset_offer || cycle != core_reset_cycle)
+        req_valid <= '0;
       fill_val <= 0;
     end else begin
       drive_ports();
@@ -4657,6 +4668,68 @@ module xcc_tb;
   endtask
 
   // ==========================================================================
+  // Run: req_ready at the first edge in reset
+  // ==========================================================================
+
+  localparam int READY_LOGIN = 1600;
+  localparam int READY_XID   = 1400;
+
+  // core_rst_n first sampled low at edge E0, with a request taken on every
+  // port there; req_ready must be low on every port at E0 + 1
+  task automatic ready_at_reset(int length);
+    int     xids [$];
+    int     handles [$];
+    longint start;
+    string  ports;
+
+    for (int port = 0; port < 4; port++) begin
+      xids.push_back(READY_XID + port);
+      handles.push_back(READY_LOGIN + port);
+    end
+    open_all(xids, handles);
+    settle();
+    for (int index = 0; index < 32; index++)
+      void'(send(index % 4, OP_READ, READY_LOGIN + index % 4, READY_XID + index % 4));
+    start = cycle;
+    do
+      @(negedge core_clk);
+    while (!(req_valid === 4'b1111 && req_ready === 4'b1111) && cycle - start < 200);
+    reset_offer = 1;
+    core_rst_n <= 0;
+    repeat (length) @(posedge core_clk);
+    core_rst_n <= 1;
+    reset_offer = 0;
+    wait_initialized();
+
+    if ((reset_edge_valid[0] & reset_edge_ready[0]) !== 4'b1111)
+      fail($sformatf("reset of %0d edges: req_valid %b and req_ready %b at E0 (cycle %0d), so not every port took a request there",
+                     length, reset_edge_valid[0], reset_edge_ready[0], core_reset_cycle));
+    ports = "";
+    for (int port = 0; port < 4; port++)
+      if (reset_edge_ready[1][port] !== 1'b0) begin
+        if (ports != "")
+          ports = {ports, ", "};
+        ports = {ports, port_name(port)};
+      end
+    if (ports != "")
+      fail($sformatf("reset of %0d edges: req_ready %b at E0 + 1 (cycle %0d), the first edge in reset, with req_valid %b, so %s took a second request that is dropped without a response",
+                     length, reset_edge_ready[1], core_reset_cycle + 1, reset_edge_valid[1], ports));
+    else
+      note($sformatf("reset of %0d edges: req_ready low on every port from E0 + 1 (cycle %0d)", length,
+                     core_reset_cycle + 1));
+    for (int port = 0; port < 4; port++)
+      void'(send(port, OP_READ, READY_LOGIN + port, READY_XID + port, -1, 0, ST_UNKNOWN));
+    drain();
+  endtask
+
+  task automatic run_reset_ready();
+    set_gaps(0);
+    ready_at_reset(2);
+    ready_at_reset(5);
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -4735,14 +4808,15 @@ module xcc_tb;
       "freeze_read": cycle_limit = 60000;
       "logout_entry": cycle_limit = 60000;
       "abort_stall": cycle_limit = 40000;
+      "reset_ready": cycle_limit = 20000;
       default:      cycle_limit = 80000;
     endcase
 
     full_reset();
     started = 1;
     if (!(test_name inside {"workload", "latency", "misses", "flush", "pinned", "core_reset", "ring", "freeze",
-                            "freeze_cut", "freeze_reset", "freeze_read", "logout_entry", "abort_stall", "random",
-                            "random2"})) begin
+                            "freeze_cut", "freeze_reset", "freeze_read", "logout_entry", "abort_stall",
+                            "reset_ready", "random", "random2"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -4805,6 +4879,7 @@ module xcc_tb;
     wait (started);
     if (test_name == "core_reset") begin
       run_core_reset();
+      run_reset_ready();
       end_run();
     end
   end
@@ -4870,6 +4945,14 @@ module xcc_tb;
     wait (started);
     if (test_name == "abort_stall") begin
       run_abort_stall();
+      end_run();
+    end
+  end
+
+  initial begin : reset_ready_run
+    wait (started);
+    if (test_name == "reset_ready") begin
+      run_reset_ready();
       end_run();
     end
   end
