@@ -152,9 +152,9 @@ a ring command that meets a core reset                  answered or dropped, exc
 Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. Only workload and latency print ``FIGURE`` lines. The
 sign-off configuration allows twelve runs, so the tests ``freeze_read``,
-``logout_entry``, ``abort_stall`` and ``reset_ready`` close other runs, and
-each can also be selected alone. The runs and their content are given in the
-following table.
+``logout_entry``, ``abort_stall``, ``reset_ready`` and ``reset_command``
+close other runs, and each can also be selected alone. The runs and their
+content are given in the following table.
 
 ============ ==========================================================================
 Run          Content
@@ -234,7 +234,13 @@ freeze_cut   FREEZE set and cleared amid DONE and BUSY answers in turn, with hel
              (section 9.4)
 freeze_reset a ring reset and a core reset in mid-freeze with traffic, the first
              events after that core reset, and a write of FREEZE that meets a core
-             reset at seven offsets (section 9.4)
+             reset at seven offsets (section 9.4); then the test of
+             ``reset_command``: a register write followed 0 to 3 core cycles after
+             its last flit by a core reset of 2 to 5 edges, in all 16 combinations;
+             at revision 2 the write sets FREEZE, and CONTROL read after the reset
+             must show it clear wherever no answer packet came. At revision 1 a
+             LOGOUT write stands in, whose effect no reset leaves visible, so only
+             its answers are checked
 random       6,000 random requests over 16 logins and 160 exchanges in 16 sets, with
              random gaps, fill latency and back-pressure
 random2      the same with another seed

@@ -4730,6 +4730,93 @@ module xcc_tb;
   endtask
 
   // ==========================================================================
+  // Run: a register write around a short core reset
+  // ==========================================================================
+
+  localparam int COMMAND_LOGIN = 1700;
+
+  // At revision 2 the write sets FREEZE, which a core reset clears, so
+  // CONTROL read after the reset shows whether the write ran after it. At
+  // revision 1 no write leaves a trace that outlives the core reset and the
+  // initialization, and a one-shot LOGOUT write stands in for it.
+  task automatic command_into_reset(int delay, int length, ref int outcomes [3]);
+    int        label;
+    int        control_label;
+    longint    reset_from;
+    longint    reset_to;
+    bit        answered;
+    span_t     window;
+    bit [31:0] control;
+    string     outcome;
+
+    settle();
+    ring_drain();
+    timed_transfer_seen = 0;
+    timed_answer_seen = 0;
+    ring_timed = 1;
+    if (REVISION >= 2)
+      label = ring_write(REG_CONTROL, 32'h0000_0004);
+    else
+      label = ring_write(REG_LOGOUT, 32'(COMMAND_LOGIN));
+    ring_timed = 0;
+    wait (timed_transfer_seen);
+    wait_cycles(delay);
+    core_rst_n <= 0;
+    repeat (length) @(posedge core_clk);
+    core_rst_n <= 1;
+    wait_initialized();
+    reset_from = core_reset_cycle + 1;
+    reset_to = core_reset_cycle + length + 1;
+    ring_drain();
+
+    answered = ring_result.exists(label);
+    window = command_window();
+    control_label = ring_read(REG_CONTROL);
+    ring_drain();
+    control = ring_result.exists(control_label) ? ring_result[control_label] : 32'hffff_ffff;
+    if (!answered) begin
+      outcome = "no answer";
+      outcomes[0]++;
+      if (control != 0)
+        fail($sformatf("write of CONTROL %0d core cycles after its last flit, core reset of %0d edges (in reset %0d to %0d): no answer packet, yet CONTROL reads %08h after the reset, so the write ran unanswered",
+                       delay, length, reset_from, reset_to, control));
+    end else begin
+      outcome = $sformatf("answered, window %0d to %0d", window.low, window.high);
+      outcomes[control == 0 ? 1 : 2]++;
+      if (REVISION >= 2 && window.high < reset_from && control != 0)
+        fail($sformatf("write of FREEZE answered before the core reset, yet CONTROL reads %08h after it", control));
+      if (REVISION >= 2 && window.low > reset_to && control != 32'h0000_0004)
+        fail($sformatf("write of FREEZE answered after the core reset, yet CONTROL reads %08h", control));
+    end
+    note($sformatf("write %0d cycles after its last flit, core reset of %0d edges (%0d to %0d): %s, CONTROL %08h",
+                   delay, length, reset_from, reset_to, outcome, control));
+    if (control == 32'h0000_0004) begin
+      void'(ring_write(REG_CONTROL, 32'h0));
+      ring_drain();
+    end
+  endtask
+
+  task automatic run_reset_command();
+    int outcomes [3];
+    int xids [$];
+    int handles [$];
+
+    outcomes = '{0, 0, 0};
+    for (int delay = 0; delay < 4; delay++)
+      for (int length = 2; length < 6; length++)
+        command_into_reset(delay, length, outcomes);
+    note($sformatf("writes around short core resets: %0d without an answer, %0d answered and cleared by the reset, %0d answered and run after it",
+                   outcomes[0], outcomes[1], outcomes[2]));
+    for (int index = 0; index < 4; index++) begin
+      xids.push_back(2000 + index);
+      handles.push_back(700 + index);
+    end
+    open_all(xids, handles);
+    touch_all(xids);
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -4809,6 +4896,7 @@ module xcc_tb;
       "logout_entry": cycle_limit = 60000;
       "abort_stall": cycle_limit = 40000;
       "reset_ready": cycle_limit = 20000;
+      "reset_command": cycle_limit = 80000;
       default:      cycle_limit = 80000;
     endcase
 
@@ -4816,7 +4904,7 @@ module xcc_tb;
     started = 1;
     if (!(test_name inside {"workload", "latency", "misses", "flush", "pinned", "core_reset", "ring", "freeze",
                             "freeze_cut", "freeze_reset", "freeze_read", "logout_entry", "abort_stall",
-                            "reset_ready", "random", "random2"})) begin
+                            "reset_ready", "reset_command", "random", "random2"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -4918,6 +5006,7 @@ module xcc_tb;
     wait (started);
     if (test_name == "freeze_reset") begin
       run_freeze_reset();
+      run_reset_command();
       end_run();
     end
   end
@@ -4953,6 +5042,14 @@ module xcc_tb;
     wait (started);
     if (test_name == "reset_ready") begin
       run_reset_ready();
+      end_run();
+    end
+  end
+
+  initial begin : reset_command_run
+    wait (started);
+    if (test_name == "reset_command") begin
+      run_reset_command();
       end_run();
     end
   end
