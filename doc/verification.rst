@@ -150,8 +150,11 @@ a ring command that meets a core reset                  answered or dropped, exc
 =======
 
 Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
-``BENCH FAIL``. Only workload and latency print ``FIGURE`` lines. The runs
-and their content are given in the following table.
+``BENCH FAIL``. Only workload and latency print ``FIGURE`` lines. The
+sign-off configuration allows twelve runs, so the tests ``freeze_read``,
+``logout_entry``, ``abort_stall``, ``reset_ready`` and ``reset_command``
+close other runs, and each can also be selected alone. The runs and their
+content are given in the following table.
 
 ============ ==========================================================================
 Run          Content
@@ -180,7 +183,12 @@ flush        logout by opcode with a fill held through the whole sweep; OPEN by 
              misses of the login at CAM entry 0 one to four cycles before its LOGOUT,
              with an OPEN among them and fills waiting behind two held evicts; 96
              CLOSEs streamed into a directory sweep, twice, each exchange reopened by
-             another login
+             another login; then, after a core reset, the test of ``abort_stall``:
+             ``abt_ready`` held low through the LOGOUT of a login with 40 open
+             exchanges until the abort queue is full, a READ of a free exchange by
+             a resident login answered within 200 cycles and 24 CLOSEs of six other
+             logins on the four ports within 400, and every abort record posted
+             once after ``abt_ready`` rises
 pinned       64 logins pinned: BUSY at once without a fetch while closing frames
              flow; a login fill returning when no login is evictable; OPEN of the only
              evictable login while another login's fill installs, at seven offsets;
@@ -188,14 +196,24 @@ pinned       64 logins pinned: BUSY at once without a fetch while closing frames
              after its sweep; M2 with every other login pinned; each of the 64 CAM
              entries freed and taken by a new login in turn; link-down of both links,
              which bumps all 64 logins in one sweep, and reads of their exchanges
-             after the first record
+             after the first record; then, after a core reset, the tests of
+             ``logout_entry``: a LOGOUT taken while every miss entry holds a login
+             fetch (two more login misses waiting, STATUS showing the entries in
+             use), and a LOGOUT whose xid field names an exchange with a held
+             fetch, each followed on its port by a FRAME and a READ of a cached
+             exchange of the login on the next two edges, which must be answered
+             ABORTED or UNKNOWN; the held fetch's lookup ABORTED or UNKNOWN, one
+             abort record for each exchange of the login
 core_reset   core reset with fetches, fill beats and write-backs in flight; first
              requests taken at the edge where ``req_ready`` rises; exchanges from
              before the reset answered UNKNOWN; a second reset during a sweep with an
              evict held back; ring commands around both resets; ring flits sent while
              the ring node sees a core reset of 400 cycles, and a STATUS read answered
              during initialization; core resets of one and of eight cycles at 16
-             phases of a ring command
+             phases of a ring command; then the test of ``reset_ready``: core resets
+             of two and of five edges that first sample ``core_rst_n`` low at an edge
+             where every port takes a request, with ``req_valid`` held through the
+             next edge, at which ``req_ready`` must be low on every port
 ring         every register and answer code; malformed packets of 2 to 12 flits;
              foreign packets under slow and bursty credits; counters after traffic;
              STATUS and the four counters read six times while lookups run and three
@@ -216,7 +234,13 @@ freeze_cut   FREEZE set and cleared amid DONE and BUSY answers in turn, with hel
              (section 9.4)
 freeze_reset a ring reset and a core reset in mid-freeze with traffic, the first
              events after that core reset, and a write of FREEZE that meets a core
-             reset at seven offsets (section 9.4)
+             reset at seven offsets (section 9.4); then the test of
+             ``reset_command``: a register write followed 0 to 3 core cycles after
+             its last flit by a core reset of 2 to 5 edges, in all 16 combinations;
+             at revision 2 the write sets FREEZE, and CONTROL read after the reset
+             must show it clear wherever no answer packet came. At revision 1 a
+             LOGOUT write stands in, whose effect no reset leaves visible, so only
+             its answers are checked
 random       6,000 random requests over 16 logins and 160 exchanges in 16 sets, with
              random gaps, fill latency and back-pressure
 random2      the same with another seed
@@ -388,8 +412,10 @@ The following is not tested by the bench:
 
 * counters and context fields past their wrap (2^32 bytes, 65,536 frames),
   and byte counts above about 2^25;
-* other values of ``OUTSTANDING_MISSES`` than 16, since the bench overrides no
-  parameter;
+* other values of ``OUTSTANDING_MISSES`` than 16 in sign-off, since the bench
+  overrides no parameter. A build of the RTL with another value gives it to
+  the bench and the model through the define ``XCC_OUTSTANDING_MISSES``, which
+  sets the entry bounds of the checks;
 * scan, since ``scan_en`` is held low and ``scan_out`` is not checked;
 * the timing of the arbiter's hold-back rules, beyond the hit rate and the
   hit latency, so a change that only delays a lookup by a cycle passes;

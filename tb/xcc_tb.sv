@@ -347,6 +347,7 @@ module xcc_tb;
   bit           last_abt_wait = 0;
   int           last_writeback_xid = -1;
   bit [31:0]    last_abt_data = '0;
+  int           abort_records_of [XIDS];
 
   function automatic int tags_in_use();
     int count;
@@ -388,6 +389,11 @@ module xcc_tb;
   longint init_done_cycle = -1;
   int     init_cycles = 0;
   int     core_resets = 0;
+
+  // req_valid and req_ready at the first two edges that sample core_rst_n low
+  logic [3:0] reset_edge_valid [2];
+  logic [3:0] reset_edge_ready [2];
+  bit         reset_offer = 0;
 
   // times of the last core edges, for the crossing window of a ring command
   localparam int EDGE_HISTORY = 16384;
@@ -774,6 +780,7 @@ module xcc_tb;
       message = model.abort_record(abt_data, cycle);
       if (message != "")
         fail(message);
+      abort_records_of[int'(abt_data[31:20])]++;
       count_abort++;
       event_cycles[EVENT_ABORT].push_back(cycle);
       model.count_event(EVENT_ABORT);
@@ -859,6 +866,10 @@ module xcc_tb;
       core_reset_start();
       core_reset_cycle = cycle;
     end
+    if (cycle - core_reset_cycle < 2) begin
+      reset_edge_valid[cycle - core_reset_cycle] = req_valid;
+      reset_edge_ready[cycle - core_reset_cycle] = req_ready;
+    end
 
     // the two edges after the reset reaches the port register belong to
     // the traffic before it, also for a reset of one cycle
@@ -939,9 +950,11 @@ module xcc_tb;
         presenting[port] = 0;
     end
 
-    // drive the next cycle
+    // drive the next cycle; a test can keep the requests offered at the
+    // first reset edge up for one more edge
     if (shadow) begin
-      req_valid <= '0;
+      if (!reset_offer || cycle != core_reset_cycle)
+        req_valid <= '0;
       fill_val <= 0;
     end else begin
       drive_ports();
@@ -1515,6 +1528,12 @@ module xcc_tb;
 
   task automatic wait_initialized(int limit = 2200);
     wait_for(WAIT_INITIALIZED, 0, limit);
+  endtask
+
+  task automatic restart_core();
+    core_reset_begin();
+    core_reset_end();
+    wait_initialized();
   endtask
 
   // long enough for five ring clock edges
@@ -4340,6 +4359,464 @@ module xcc_tb;
   endtask
 
   // ==========================================================================
+  // Run: lookups of a login behind its LOGOUT, which finds no logout entry
+  // ==========================================================================
+
+  localparam int LOGOUT_LOGIN  = 1201;
+  localparam int LOGOUT_XID    = 291;
+  localparam int MISS_LOGIN    = 1300;
+  localparam int MISS_XID      = 2304;
+  localparam int HELD_LOGIN    = 1202;
+  localparam int HELD_CACHED   = 320;
+  localparam int HELD_SPILLED  = 449;
+
+  function automatic string edge_text(longint at, longint base);
+    return at >= base ? $sformatf("t + %0d", at - base) : $sformatf("t - %0d", base - at);
+  endfunction
+
+  // ABORTED or UNKNOWN for a lookup that the LOGOUT taken at t must refuse
+  function automatic void expect_refused(int label, int logout, bit updates, string what);
+    int    xid;
+    string swept;
+    if (!outcome_status.exists(label)) begin
+      fail($sformatf("%s: no response", what));
+      return;
+    end
+    if (outcome_status[label] == ST_ABORTED || outcome_status[label] == ST_UNKNOWN)
+      return;
+    xid = int'(outcome_context[label][127:116]);
+    swept = "";
+    if (model.aborted_at[xid] > outcome_cycle[label])
+      swept = $sformatf("; the sweep then aborted x=%0d at cycle %0d", xid, model.aborted_at[xid]);
+    if (swept != "" && updates)
+      swept = {swept, ", so the update was lost"};
+    fail($sformatf("%s: taken at %s, answered %s at %s with %s, expected ABORTED or UNKNOWN%s", what,
+                   edge_text(accept_cycle[label], accept_cycle[logout]), status_name(outcome_status[label]),
+                   edge_text(outcome_cycle[label], accept_cycle[logout]), context_text(outcome_context[label]),
+                   swept));
+  endfunction
+
+  function automatic void expect_next_edge(int first, int second, string what);
+    if (!accept_cycle.exists(first) || !accept_cycle.exists(second) ||
+        accept_cycle[second] != accept_cycle[first] + 1)
+      fail($sformatf("%s: taken at cycle %0d, not at the edge after the LOGOUT (%0d), so the case was not set up",
+                     what, accept_cycle.exists(second) ? accept_cycle[second] : -1,
+                     accept_cycle.exists(first) ? accept_cycle[first] : -1));
+  endfunction
+
+  // case a: every miss entry holds a login fetch whose fill is held
+  task automatic logout_entries_busy();
+    int handles [$];
+    int entries;
+    int waiting_misses;
+    int label;
+    int logout;
+    int frame;
+    int read;
+    int records;
+
+    void'(send(0, OP_OPEN, LOGOUT_LOGIN, LOGOUT_XID, -1, -1, ST_OPENED));
+    drain();
+    void'(send(0, OP_FRAME, LOGOUT_LOGIN, LOGOUT_XID, -1, -1, EXPECT_HIT));
+    settle();
+
+    // login misses on ports 1 to 3, one at a time, until two find no entry
+    entries = 0;
+    waiting_misses = 0;
+    for (int index = 0; index < 40 && waiting_misses < 2; index++) begin
+      int     handle;
+      longint start;
+      handle = MISS_LOGIN + index;
+      hold_handle[handle] = 1;
+      handles.push_back(handle);
+      void'(send(1 + index % 3, OP_READ, handle, MISS_XID + index, -1, 0, ST_UNKNOWN));
+      start = cycle;
+      while (login_fetches_of[handle] == 0 && cycle - start < 100)
+        @(posedge core_clk);
+      if (login_fetches_of[handle] != 0)
+        entries++;
+      else
+        waiting_misses++;
+    end
+    label = ring_read(REG_STATUS);
+    wait_ring_label(label);
+    if (int'(ring_result[label][12:8]) != entries)
+      fail($sformatf("case a: STATUS shows %0d miss entries in use with %0d login fetches held",
+                     ring_result[label][12:8], entries));
+    note($sformatf("case a: %0d login misses, STATUS shows %0d miss entries in use", handles.size(),
+                   ring_result[label][12:8]));
+
+    // LOGOUT(A) at edge t, FRAME(A, X) at t + 1 and READ(A, X) at t + 2
+    records = abort_records_of[LOGOUT_XID];
+    logout = send(0, OP_LOGOUT, LOGOUT_LOGIN, 0, 0, 0, ST_LOGGED_OUT);
+    frame = send(0, OP_FRAME, LOGOUT_LOGIN, LOGOUT_XID, 5, 5);
+    read = send(0, OP_READ, LOGOUT_LOGIN, LOGOUT_XID, 0, 0);
+    wait_cycles(200);
+    expect_next_edge(logout, frame, "case a: FRAME");
+    foreach (handles[index])
+      hold_handle[handles[index]] = 0;
+    wait_label(logout, 4000);
+    settle();
+    wait_sweep_end();
+
+    expect_status(logout, ST_LOGGED_OUT, "case a: LOGOUT with every miss entry busy");
+    expect_refused(frame, logout, 1, $sformatf("case a: FRAME h=%0d x=%0d behind LOGOUT with every miss entry busy",
+                                               LOGOUT_LOGIN, LOGOUT_XID));
+    expect_refused(read, logout, 0, $sformatf("case a: READ h=%0d x=%0d behind the FRAME", LOGOUT_LOGIN,
+                                              LOGOUT_XID));
+    expect_order(frame, read, "case a: READ behind the FRAME of its exchange");
+    if (abort_records_of[LOGOUT_XID] - records != 1)
+      fail($sformatf("case a: %0d abort records of x=%0d, expected one", abort_records_of[LOGOUT_XID] - records,
+                     LOGOUT_XID));
+    note($sformatf("case a: LOGOUT taken at %0d and answered at t + %0d, FRAME answered %s at t + %0d",
+                   accept_cycle[logout], outcome_cycle[logout] - accept_cycle[logout],
+                   status_name(outcome_status[frame]), outcome_cycle[frame] - accept_cycle[logout]));
+    void'(send(1, OP_READ, LOGOUT_LOGIN, LOGOUT_XID, -1, 0, ST_UNKNOWN));
+    drain();
+  endtask
+
+  // case b: the LOGOUT's xid field names an exchange whose lookup is held
+  task automatic logout_names_held();
+    int xids [$];
+    int handles [$];
+    int records [$];
+    int fetched;
+    int held;
+    int logout;
+    int frame;
+    int read;
+
+    // X cached, and Y written back by the four exchanges after it in its set
+    xids.push_back(HELD_CACHED);
+    for (int member = 0; member < 5; member++)
+      xids.push_back(HELD_SPILLED + 128 * member);
+    foreach (xids[index])
+      handles.push_back(HELD_LOGIN);
+    open_all(xids, handles, 1);
+    for (int round = 0; round < 4 && !in_host[HELD_SPILLED]; round++)
+      for (int member = 1; member < 5; member++) begin
+        void'(send(0, OP_FRAME, HELD_LOGIN, HELD_SPILLED + 128 * member));
+        drain();
+      end
+    void'(send(0, OP_FRAME, HELD_LOGIN, HELD_CACHED));
+    settle();
+    if (!in_host[HELD_SPILLED] || !surely_resident(HELD_CACHED)) begin
+      fail($sformatf("case b: x=%0d not written back or x=%0d not cached", HELD_SPILLED, HELD_CACHED));
+      return;
+    end
+    foreach (xids[index])
+      records.push_back(abort_records_of[xids[index]]);
+
+    fetched = fetches_of[HELD_SPILLED];
+    hold_xid[HELD_SPILLED] = 1;
+    held = send(1, OP_READ, HELD_LOGIN, HELD_SPILLED, -1, 0);
+    wait_fetch(HELD_SPILLED, fetched);
+    wait_cycles(4);
+    logout = send(0, OP_LOGOUT, HELD_LOGIN, HELD_SPILLED, 0, 0, ST_LOGGED_OUT);
+    frame = send(0, OP_FRAME, HELD_LOGIN, HELD_CACHED, 5, 5);
+    read = send(0, OP_READ, HELD_LOGIN, HELD_CACHED, 0, 0);
+    wait_cycles(200);
+    expect_next_edge(logout, frame, "case b: FRAME");
+    hold_xid[HELD_SPILLED] = 0;
+    wait_label(logout, 4000);
+    settle();
+    wait_sweep_end();
+
+    expect_status(logout, ST_LOGGED_OUT, "case b: LOGOUT naming a held exchange");
+    expect_refused(frame, logout, 1, $sformatf("case b: FRAME h=%0d x=%0d behind LOGOUT with xid field %0d",
+                                               HELD_LOGIN, HELD_CACHED, HELD_SPILLED));
+    expect_refused(read, logout, 0, $sformatf("case b: READ h=%0d x=%0d behind the FRAME", HELD_LOGIN,
+                                              HELD_CACHED));
+    expect_refused(held, logout, 0, $sformatf("case b: READ h=%0d x=%0d, a miss whose fetch the logout meets",
+                                              HELD_LOGIN, HELD_SPILLED));
+    expect_order(frame, read, "case b: READ behind the FRAME of its exchange");
+    foreach (xids[index])
+      if (abort_records_of[xids[index]] - records[index] != 1)
+        fail($sformatf("case b: %0d abort records of x=%0d, expected one", abort_records_of[xids[index]] -
+                       records[index], xids[index]));
+    note($sformatf("case b: LOGOUT taken at %0d and answered at t + %0d, FRAME answered %s at t + %0d",
+                   accept_cycle[logout], outcome_cycle[logout] - accept_cycle[logout],
+                   status_name(outcome_status[frame]), outcome_cycle[frame] - accept_cycle[logout]));
+    foreach (xids[index])
+      void'(send(index % 4, OP_READ, HELD_LOGIN, xids[index], -1, 0, ST_UNKNOWN));
+    drain();
+  endtask
+
+  task automatic run_logout_entry();
+    fill_latency_min = 10;
+    fill_latency_max = 40;
+    mreq_stall = 0;
+    evict_stall = 0;
+    abt_stall = 0;
+    set_gaps(0);
+    logout_entries_busy();
+    logout_names_held();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: misses and CLOSEs while the abort consumer holds abt_ready low
+  // ==========================================================================
+
+  localparam int STALL_LOGIN       = 1500;
+  localparam int STALL_EXCHANGES   = 40;
+  localparam int STALL_OTHER       = 1501;
+  localparam int STALL_CLOSER      = 1510;
+  localparam int STALL_CLOSES      = 24;
+
+  // A READ of a free exchange reaches S4 about 5 cycles after it is taken,
+  // then waits for one sweep record and up to six queued frees (9 cycles),
+  // reads its record (3) and replays through S1 to the port (7): about 25
+  // cycles, held here to 200. The CLOSEs need one queued free each, at most
+  // 4 cycles apiece beside the sweep, so 24 take about 100 cycles; 400 here.
+  localparam int STALL_READ_BOUND  = 200;
+  localparam int STALL_CLOSE_BOUND = 400;
+
+  task automatic run_abort_stall();
+    int     xids [$];
+    int     handles [$];
+    int     closers [$];
+    int     records [STALL_EXCHANGES];
+    int     labels [$];
+    int     logout;
+    int     read;
+    int     label;
+    int     closed;
+    longint start;
+
+    fill_latency_min = 10;
+    fill_latency_max = 40;
+    mreq_stall = 0;
+    evict_stall = 0;
+    abt_stall = 0;
+    set_gaps(0);
+
+    // login Z in sets 16 to 55, where the directory sweep comes early; O
+    // resident; four exchanges each for six more logins
+    for (int index = 0; index < STALL_EXCHANGES; index++) begin
+      xids.push_back(16 + index);
+      handles.push_back(STALL_LOGIN);
+    end
+    xids.push_back(1792);
+    handles.push_back(STALL_OTHER);
+    for (int index = 0; index < STALL_CLOSES; index++) begin
+      closers.push_back(1088 + index);
+      xids.push_back(1088 + index);
+      handles.push_back(STALL_CLOSER + index / 4);
+    end
+    open_all(xids, handles);
+    settle();
+    for (int index = 0; index < STALL_EXCHANGES; index++)
+      records[index] = abort_records_of[16 + index];
+
+    // LOGOUT(Z), abort queue filled while abt_ready stays low
+    abt_hold = 1;
+    logout = send(0, OP_LOGOUT, STALL_LOGIN, 0, 0, 0, ST_LOGGED_OUT);
+    wait_label(logout);
+    start = cycle;
+    while (abt_valid !== 1'b1 && cycle - start < 3000)
+      @(posedge core_clk);
+    if (abt_valid !== 1'b1)
+      fail("no abort record offered within 3000 cycles of the LOGOUT");
+    wait_cycles(300);
+    label = ring_read(REG_STATUS, 32'h0000_0003, 32'h0000_0003);
+    wait_ring_label(label);
+    note($sformatf("abort queue held from cycle %0d, STATUS %08h", start, ring_result[label]));
+
+    // a miss of the resident login O
+    read = send(2, OP_READ, STALL_OTHER, 'h801, -1, 0, ST_UNKNOWN);
+    start = cycle;
+    while (!outcome_status.exists(read) && cycle - start < STALL_READ_BOUND)
+      @(posedge core_clk);
+    if (!outcome_status.exists(read))
+      fail($sformatf("READ h=%0d x=%0d of a free exchange not answered within %0d cycles while abt_ready is low and the abort queue full",
+                     STALL_OTHER, 'h801, STALL_READ_BOUND));
+    else
+      note($sformatf("READ of a free exchange answered %s %0d cycles after it was taken",
+                     status_name(outcome_status[read]), outcome_cycle[read] - accept_cycle[read]));
+
+    // CLOSEs of six other logins on the four ports
+    foreach (closers[index])
+      labels.push_back(send(index % 4, OP_CLOSE, STALL_CLOSER + index / 4, closers[index], -1, -1, ST_CLOSED));
+    start = cycle;
+    closed = 0;
+    while (closed < STALL_CLOSES && cycle - start < STALL_CLOSE_BOUND) begin
+      @(posedge core_clk);
+      closed = 0;
+      foreach (labels[index])
+        if (outcome_status.exists(labels[index]))
+          closed++;
+    end
+    if (closed < STALL_CLOSES)
+      fail($sformatf("%0d of %0d CLOSEs answered within %0d cycles while abt_ready is low and the abort queue full",
+                     closed, STALL_CLOSES, STALL_CLOSE_BOUND));
+    else
+      note($sformatf("%0d CLOSEs answered within %0d cycles", closed, cycle - start));
+
+    // every record of Z once abt_ready rises
+    abt_hold = 0;
+    settle();
+    wait_sweep_end();
+    for (int index = 0; index < STALL_EXCHANGES; index++)
+      if (abort_records_of[16 + index] - records[index] != 1)
+        fail($sformatf("%0d abort records of x=%0d h=%0d, expected one", abort_records_of[16 + index] -
+                       records[index], 16 + index, STALL_LOGIN));
+    for (int index = 0; index < 8; index++)
+      void'(send(index % 4, OP_READ, STALL_LOGIN, 16 + 5 * index, -1, 0, ST_UNKNOWN));
+    drain();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: req_ready at the first edge in reset
+  // ==========================================================================
+
+  localparam int READY_LOGIN = 1600;
+  localparam int READY_XID   = 1400;
+
+  // core_rst_n first sampled low at edge E0, with a request taken on every
+  // port there; req_ready must be low on every port at E0 + 1
+  task automatic ready_at_reset(int length);
+    int     xids [$];
+    int     handles [$];
+    longint start;
+    string  ports;
+
+    for (int port = 0; port < 4; port++) begin
+      xids.push_back(READY_XID + port);
+      handles.push_back(READY_LOGIN + port);
+    end
+    open_all(xids, handles);
+    settle();
+    for (int index = 0; index < 32; index++)
+      void'(send(index % 4, OP_READ, READY_LOGIN + index % 4, READY_XID + index % 4));
+    start = cycle;
+    do
+      @(negedge core_clk);
+    while (!(req_valid === 4'b1111 && req_ready === 4'b1111) && cycle - start < 200);
+    reset_offer = 1;
+    core_rst_n <= 0;
+    repeat (length) @(posedge core_clk);
+    core_rst_n <= 1;
+    reset_offer = 0;
+    wait_initialized();
+
+    if ((reset_edge_valid[0] & reset_edge_ready[0]) !== 4'b1111)
+      fail($sformatf("reset of %0d edges: req_valid %b and req_ready %b at E0 (cycle %0d), so not every port took a request there",
+                     length, reset_edge_valid[0], reset_edge_ready[0], core_reset_cycle));
+    ports = "";
+    for (int port = 0; port < 4; port++)
+      if (reset_edge_ready[1][port] !== 1'b0) begin
+        if (ports != "")
+          ports = {ports, ", "};
+        ports = {ports, port_name(port)};
+      end
+    if (ports != "")
+      fail($sformatf("reset of %0d edges: req_ready %b at E0 + 1 (cycle %0d), the first edge in reset, with req_valid %b, so %s took a second request that is dropped without a response",
+                     length, reset_edge_ready[1], core_reset_cycle + 1, reset_edge_valid[1], ports));
+    else
+      note($sformatf("reset of %0d edges: req_ready low on every port from E0 + 1 (cycle %0d)", length,
+                     core_reset_cycle + 1));
+    for (int port = 0; port < 4; port++)
+      void'(send(port, OP_READ, READY_LOGIN + port, READY_XID + port, -1, 0, ST_UNKNOWN));
+    drain();
+  endtask
+
+  task automatic run_reset_ready();
+    set_gaps(0);
+    ready_at_reset(2);
+    ready_at_reset(5);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: a register write around a short core reset
+  // ==========================================================================
+
+  localparam int COMMAND_LOGIN = 1700;
+
+  // At revision 2 the write sets FREEZE, which a core reset clears, so
+  // CONTROL read after the reset shows whether the write ran after it. At
+  // revision 1 no write leaves a trace that outlives the core reset and the
+  // initialization, and a one-shot LOGOUT write stands in for it.
+  task automatic command_into_reset(int delay, int length, ref int outcomes [3]);
+    int        label;
+    int        control_label;
+    longint    reset_from;
+    longint    reset_to;
+    bit        answered;
+    span_t     window;
+    bit [31:0] control;
+    string     outcome;
+
+    settle();
+    ring_drain();
+    timed_transfer_seen = 0;
+    timed_answer_seen = 0;
+    ring_timed = 1;
+    if (REVISION >= 2)
+      label = ring_write(REG_CONTROL, 32'h0000_0004);
+    else
+      label = ring_write(REG_LOGOUT, 32'(COMMAND_LOGIN));
+    ring_timed = 0;
+    wait (timed_transfer_seen);
+    wait_cycles(delay);
+    core_rst_n <= 0;
+    repeat (length) @(posedge core_clk);
+    core_rst_n <= 1;
+    wait_initialized();
+    reset_from = core_reset_cycle + 1;
+    reset_to = core_reset_cycle + length + 1;
+    ring_drain();
+
+    answered = ring_result.exists(label);
+    window = command_window();
+    control_label = ring_read(REG_CONTROL);
+    ring_drain();
+    control = ring_result.exists(control_label) ? ring_result[control_label] : 32'hffff_ffff;
+    if (!answered) begin
+      outcome = "no answer";
+      outcomes[0]++;
+      if (control != 0)
+        fail($sformatf("write of CONTROL %0d core cycles after its last flit, core reset of %0d edges (in reset %0d to %0d): no answer packet, yet CONTROL reads %08h after the reset, so the write ran unanswered",
+                       delay, length, reset_from, reset_to, control));
+    end else begin
+      outcome = $sformatf("answered, window %0d to %0d", window.low, window.high);
+      outcomes[control == 0 ? 1 : 2]++;
+      if (REVISION >= 2 && window.high < reset_from && control != 0)
+        fail($sformatf("write of FREEZE answered before the core reset, yet CONTROL reads %08h after it", control));
+      if (REVISION >= 2 && window.low > reset_to && control != 32'h0000_0004)
+        fail($sformatf("write of FREEZE answered after the core reset, yet CONTROL reads %08h", control));
+    end
+    note($sformatf("write %0d cycles after its last flit, core reset of %0d edges (%0d to %0d): %s, CONTROL %08h",
+                   delay, length, reset_from, reset_to, outcome, control));
+    if (control == 32'h0000_0004) begin
+      void'(ring_write(REG_CONTROL, 32'h0));
+      ring_drain();
+    end
+  endtask
+
+  task automatic run_reset_command();
+    int outcomes [3];
+    int xids [$];
+    int handles [$];
+
+    outcomes = '{0, 0, 0};
+    for (int delay = 0; delay < 4; delay++)
+      for (int length = 2; length < 6; length++)
+        command_into_reset(delay, length, outcomes);
+    note($sformatf("writes around short core resets: %0d without an answer, %0d answered and cleared by the reset, %0d answered and run after it",
+                   outcomes[0], outcomes[1], outcomes[2]));
+    for (int index = 0; index < 4; index++) begin
+      xids.push_back(2000 + index);
+      handles.push_back(700 + index);
+    end
+    open_all(xids, handles);
+    touch_all(xids);
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -4390,6 +4867,7 @@ module xcc_tb;
       in_host[xid] = 0;
       clean[xid] = 0;
       fetches_of[xid] = 0;
+      abort_records_of[xid] = 0;
     end
     for (int handle = 0; handle < HANDLES; handle++) begin
       hold_handle[handle] = 0;
@@ -4415,13 +4893,18 @@ module xcc_tb;
       "freeze_cut": cycle_limit = 60000;
       "freeze_reset": cycle_limit = 100000;
       "freeze_read": cycle_limit = 60000;
+      "logout_entry": cycle_limit = 60000;
+      "abort_stall": cycle_limit = 40000;
+      "reset_ready": cycle_limit = 20000;
+      "reset_command": cycle_limit = 80000;
       default:      cycle_limit = 80000;
     endcase
 
     full_reset();
     started = 1;
     if (!(test_name inside {"workload", "latency", "misses", "flush", "pinned", "core_reset", "ring", "freeze",
-                            "freeze_cut", "freeze_reset", "freeze_read", "random", "random2"})) begin
+                            "freeze_cut", "freeze_reset", "freeze_read", "logout_entry", "abort_stall",
+                            "reset_ready", "reset_command", "random", "random2"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -4464,6 +4947,8 @@ module xcc_tb;
     wait (started);
     if (test_name == "flush") begin
       run_flush();
+      restart_core();
+      run_abort_stall();
       end_run();
     end
   end
@@ -4472,6 +4957,8 @@ module xcc_tb;
     wait (started);
     if (test_name == "pinned") begin
       run_pinned();
+      restart_core();
+      run_logout_entry();
       end_run();
     end
   end
@@ -4480,6 +4967,7 @@ module xcc_tb;
     wait (started);
     if (test_name == "core_reset") begin
       run_core_reset();
+      run_reset_ready();
       end_run();
     end
   end
@@ -4518,6 +5006,7 @@ module xcc_tb;
     wait (started);
     if (test_name == "freeze_reset") begin
       run_freeze_reset();
+      run_reset_command();
       end_run();
     end
   end
@@ -4526,6 +5015,41 @@ module xcc_tb;
     wait (started);
     if (test_name == "freeze_read") begin
       run_freeze_read();
+      end_run();
+    end
+  end
+
+  // The locked limit allows twelve runs, so each of the tests below also
+  // closes one of the runs above.
+
+  initial begin : logout_entry_run
+    wait (started);
+    if (test_name == "logout_entry") begin
+      run_logout_entry();
+      end_run();
+    end
+  end
+
+  initial begin : abort_stall_run
+    wait (started);
+    if (test_name == "abort_stall") begin
+      run_abort_stall();
+      end_run();
+    end
+  end
+
+  initial begin : reset_ready_run
+    wait (started);
+    if (test_name == "reset_ready") begin
+      run_reset_ready();
+      end_run();
+    end
+  end
+
+  initial begin : reset_command_run
+    wait (started);
+    if (test_name == "reset_command") begin
+      run_reset_command();
       end_run();
     end
   end
