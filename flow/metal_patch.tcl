@@ -162,7 +162,8 @@ proc gate {kind place name inputs} {
 # Nets of revision 1 that the change reads
 # ============================================================================
 
-set link_down    [find_inst {u_csr.link_down\[0\]$*}]
+set link_down0   [find_inst {u_csr.link_down\[0\]$*}]
+set link_down1   [find_inst {u_csr.link_down\[1\]$*}]
 set wdata0_flop  [find_inst {u_ring.cmd_wdata\[0\]$*}]
 set wdata2_flop  [find_inst {u_ring.cmd_wdata\[2\]$*}]
 set write_flop   [find_inst {u_ring.cmd_write$*}]
@@ -174,23 +175,22 @@ for {set bit 0} {$bit < 3} {incr bit} {
     set read_flop($bit) [find_inst "u_csr.ans_rdata\\\[$bit\\\]\$*"]
 }
 
-# The CONTROL write strobe, with the core reset in it: link_down[0] loads
-# wdata[0] AND strobe, built as NOR2 of wdata[0]'s QN and the strobe's
-# complement.
-set link_gate [driver_of [before_buffers [pin_net $link_down D]]]
-set wdata0_n  [pin_net $wdata0_flop QN]
-set others    [lsearch -all -inline -not -exact [input_nets $link_gate] $wdata0_n]
-if {[master_of $link_gate] ni {NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_SL NOR2x2_ASAP7_75t_R
-                               NOR2x2_ASAP7_75t_L NOR2x2_ASAP7_75t_SL}
-    || [llength $others] != 1} {
-    utl::error FLW 984 "metal_patch: link_down\[0\] is loaded by [master_of $link_gate], not NOR2 of wdata\[0\]"
+# The CONTROL write strobe, with the core reset in it: each link_down bit
+# loads AND2(wdata bit, strobe), with the data bit from an inverter on its
+# flop's QN, and both bits share the strobe net.
+proc link_gate {flop} {
+    return [driver_of [before_buffers [pin_net $flop D]]]
 }
-set strobe_n [lindex $others 0]
-set strobe_inv [driver_of [before_buffers $strobe_n]]
-if {![string match INV* [master_of $strobe_inv]]} {
-    utl::error FLW 985 "metal_patch: the strobe's complement comes from [master_of $strobe_inv]"
+set link_gate [link_gate $link_down0]
+set wdata0    [driver_of [before_buffers [pin_net $link_gate A]]]
+if {![string match AND2* [master_of $link_gate]] || ![string match INV* [master_of $wdata0]]
+    || [lindex [input_nets $wdata0] 0] ne [pin_net $wdata0_flop QN]} {
+    utl::error FLW 984 "metal_patch: link_down\[0\] is loaded by [master_of $link_gate], not AND2 of wdata\[0\]"
 }
-set strobe [lindex [input_nets $strobe_inv] 0]
+set strobe [pin_net $link_gate B]
+if {[pin_net [link_gate $link_down1] B] ne $strobe} {
+    utl::error FLW 985 "metal_patch: link_down\[1\] does not share the strobe [$strobe getName]"
+}
 
 # a net and every net behind buffers and inverters from it
 proc through_repeaters {net} {
@@ -204,40 +204,81 @@ proc through_repeaters {net} {
     return $reached
 }
 
-# The read load (execute AND NOT cmd_write): the gate on cmd_write's QN
-# whose output reaches the data inputs of the most ans_rdata bits.
+# The read load (execute AND NOT cmd_write), or its complement, is a select
+# input of every ans_rdata bit's data gate. It is found from cmd_write's QN
+# forward through two-input gates, inverters and buffers, as the one net that
+# reaches the data gates of ans_rdata[2:0] through buffers alone. With an
+# odd number of inversions from QN it is the complement, and the load is
+# taken from an inverter that it drives.
 set read_gates {}
 for {set bit 0} {$bit < 3} {incr bit} {
     lappend read_gates [driver_of [pin_net $read_flop($bit) D]]
 }
-set load ""
-set load_hits 0
-foreach iterm [[pin_net $write_flop QN] getITerms] {
-    set gate [$iterm getInst]
-    if {[$iterm isOutputSignal] || [string match SDFH* [master_of $gate]]} {
-        continue
+proc reaches_read_gates {net} {
+    foreach gate $::read_gates {
+        set found 0
+        foreach input [input_nets $gate] {
+            if {[before_buffers $input] eq $net} {
+                set found 1
+            }
+        }
+        if {!$found} {
+            return 0
+        }
     }
-    set output [[$gate getFirstOutput] getNet]
-    set reached [through_repeaters $output]
-    set hits 0
-    foreach read_gate $read_gates {
-        foreach net [input_nets $read_gate] {
-            if {[lsearch -exact $reached $net] >= 0} {
-                incr hits
-                break
+    return 1
+}
+set load_candidates {}
+set frontier [list [list [pin_net $write_flop QN] 0]]
+for {set depth 0} {$depth < 5} {incr depth} {
+    set next_frontier {}
+    foreach entry $frontier {
+        lassign $entry net parity
+        foreach iterm [$net getITerms] {
+            set gate [$iterm getInst]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set kind [master_of $gate]
+            if {[regexp {^(INV|NAND2|NOR2)x} $kind]} {
+                set flip 1
+            } elseif {[regexp {^(BUF|AND2|OR2)x} $kind]} {
+                set flip 0
+            } else {
+                continue
+            }
+            set output [[$gate getFirstOutput] getNet]
+            set output_parity [expr {($parity + $flip) % 2}]
+            if {[reaches_read_gates $output]} {
+                lappend load_candidates [list $output $output_parity]
+            }
+            lappend next_frontier [list $output $output_parity]
+        }
+    }
+    set frontier $next_frontier
+}
+set load_candidates [lsort -unique $load_candidates]
+if {[llength $load_candidates] != 1} {
+    utl::error FLW 986 "metal_patch: [llength $load_candidates] nets from cmd_write's QN load ans_rdata\[2:0\]"
+}
+lassign [lindex $load_candidates 0] load parity
+if {$parity == 1} {
+    set inverted ""
+    foreach net [through_repeaters $load] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match INV* [master_of [$iterm getInst]]]
+                && [before_buffers $net] eq $load} {
+                set inverted [[[$iterm getInst] getFirstOutput] getNet]
             }
         }
     }
-    if {$hits > $load_hits} {
-        set load $output
-        set load_hits $hits
+    if {$inverted eq ""} {
+        utl::error FLW 992 "metal_patch: the read load's complement [$load getName] drives no inverter"
     }
-}
-if {$load_hits != 3 || ![string match AND2* [master_of [driver_of $load]]]} {
-    utl::error FLW 986 "metal_patch: no AND2 on cmd_write's QN feeds ans_rdata\[2:0\]"
+    set load $inverted
 }
 
-# address decodes of revision 1: addr[7:4] == 0 and addr[3:2] == 0
+# address decode of revision 1: addr[7:3] == 0 (the map's range)
 proc gate_on {nets masters} {
     set found {}
     foreach iterm [[lindex $nets 0] getITerms] {
@@ -255,8 +296,7 @@ proc gate_on {nets masters} {
     }
     return [lindex $found 0]
 }
-set high_zero [gate_on [list $address_n(4) $address_n(5) $address_n(6) $address_n(7)] {AND4}]
-set mid_zero  [gate_on [list $address_n(2) $address_n(3)] {AND2}]
+set mapped [gate_on [list $address_n(3) $address_n(4) $address_n(5) $address_n(6) $address_n(7)] {AND5}]
 
 # ============================================================================
 # Counter logic
@@ -364,7 +404,9 @@ close $handle
 # A spare flop goes into the core chain ahead of the nearest free-running
 # chain flop whose scan input comes from within 10 um, and takes that flop's
 # clock leaf and scan enable. A short scan net is routed on the lower
-# layers, and only it is rerouted.
+# layers, and only it is rerouted. The successor is an SDFHx1 like the
+# spares: with its neighbours' wires kept, the router found no access point
+# on the scan input of an SDFHx2 (DRT-0073).
 set successors {}
 proc clock_and_chain {flop output} {
     lassign [centre $flop] x y
@@ -373,7 +415,8 @@ proc clock_and_chain {flop output} {
         set inst [dict get $::instances [string map {\\ ""} [lindex $entry 1]]]
         lassign [centre $inst] cx cy
         set distance [expr {hypot($cx - $x, $cy - $y)}]
-        if {($best eq "" || $distance < [lindex $best 0]) && [free_running $inst]
+        if {($best eq "" || $distance < [lindex $best 0]) && [string match SDFHx1_* [master_of $inst]]
+            && [free_running $inst]
             && [span [pin_net $inst SI]] <= 10.0 && ![dict exists $::successors [$inst getName]]} {
             set best [list $distance $inst [lindex $entry 0]]
         }
@@ -451,6 +494,7 @@ proc freeze_true {owner} {
 }
 
 # next FREEZE = strobe ? wdata[2] : FREEZE AND NOT reset
+set strobe_n [gate inv  $place freeze_strobe_n [list A $strobe]]
 set kept     [gate nor2 $place freeze_kept [list A $freeze_n B [pin_net $reset_flop QN]]]
 set wdata2   [gate inv  $place freeze_wdata2 [list A [pin_net $wdata2_flop QN]]]
 set next     [gate ao22 $place freeze_next [list A1 $strobe A2 $wdata2 B1 $strobe_n B2 $kept]]
@@ -527,8 +571,8 @@ close $record
 #   bit 1 OR (load AND ID)            and its bit 1 rises
 #   bit 2 OR (load AND CONTROL AND FREEZE)
 set place [centre $read_flop(1)]
-set upper  [gate and2 $place read_upper [list A $load B $high_zero]]
-set lower  [gate ao21 $place read_high_zero [list A1 $upper A2 $mid_zero]]
+set upper  [gate and2 $place read_upper [list A $load B $mapped]]
+set lower  [gate ao21 $place read_high_zero [list A1 $upper A2 $address_n(2)]]
 set low1   [gate ao22 $place read_bit1_zero [list A1 $lower A2 $address_n(1)]]
 set id_n   [gate nand2 $place read_id_n [list A $low1 B $address_n(0)]]
 set id     [gate inv $place read_id [list A $id_n]]
