@@ -430,10 +430,10 @@ chain mixes clocks. The lengths are given in the following table.
 ========= ========= ================ ===========
 Chains    Clock     Flops per chain  Total
 ========= ========= ================ ===========
-0 to 5    core_clk  917              5,502
-6 to 14   core_clk  916              8,244
+0 to 8    core_clk  918              8,262
+9 to 14   core_clk  917              5,502
 15        ring_clk  147              147
-total                                13,893
+total                                13,911
 ========= ========= ================ ===========
 
 The chains are stitched by location after the first placement, each in a
@@ -442,14 +442,14 @@ gate follow each other in runs of up to 50 um, so that a chain seldom
 crosses from one branch of the tree to another. The order of the flops in
 each chain is recorded in
 ``build/flow/orfs/reports/asap7/xcc/base/scan_chains.txt``, one line per flop
-with its chain number. A full load of the longest chain takes 917 shift
-cycles, 9.17 us at 100 MHz.
+with its chain number. A full load of the longest chain takes 918 shift
+cycles, 9.18 us at 100 MHz.
 
 The kit's SDFH scan flops have only a QN output, and each stage drives the
 next SI from QN, so every stage inverts. A chain of n flops returns at
 ``scan_out`` the value shifted into ``scan_in`` n cycles earlier, inverted
-when n is odd. Chains 0 to 5 and 15 therefore return the complement, and
-chains 6 to 14 the true value. Each flop holds the complement of the value in
+when n is odd. Chains 9 to 15 therefore return the complement, and chains
+0 to 8 the true value. Each flop holds the complement of the value in
 the flop before it.
 
 8. Views
@@ -690,8 +690,8 @@ above, to M2 to M4.
 
 Revision 2 (``xcc_metal``) adds CONTROL bit 2, FREEZE, and reads 0x58434302
 from ID ("Ameiva-XCC context cache: interface", section 6.3). Its constraints,
-budgets and pins are those of ``xcc_eco``. The change uses 26 spares of
-five clusters, and the patch record
+budgets and pins are those of ``xcc_eco``. The change uses 29 spares of
+eight clusters, and the patch record
 (``build/metal/orfs/reports/asap7/xcc/base/metal_patch.txt``) lists each
 spare with its place and every pin that moved. The following table gives
 the logic.
@@ -699,42 +699,62 @@ the logic.
 =============================== ==================================================
 Function                        Spares
 =============================== ==================================================
-FREEZE                          three SDFHx1, in the clusters nearest to the
-                                counters' logic, all loading the same next
-                                value; the MISSES and ABORTS copies each with an
-                                INVx2 for the true value
-next FREEZE                     NOR2 (FREEZE and not reset), INVx2 (write data
-                                bit 2), AO22 (the CONTROL write strobe selects),
-                                and a BUFx2 beside the AO22 for each far copy
-DONE and BUSY one cycle later   one SDFHx1 for each, on the event register's
-                                net beside the counter's logic
+FREEZE                          four SDFHx1, one in the cluster nearest to each
+                                counter's logic or event register, all loading
+                                the same next value; the MISSES and ABORTS copies
+                                each with an INVx2 for the true value
+next FREEZE                     INVx2 (the strobe's complement), NOR2 (FREEZE and
+                                not reset), INVx2 (write data bit 2), AO22 (the
+                                CONTROL write strobe selects), and a BUFx2 beside
+                                the AO22 for each far copy
+DONE and BUSY one cycle later   one SDFHx1 for each, beside the event register
 counting held                   OR2 of the event register's net and FREEZE for
-                                MISSES and ABORTS; NAND2 of the later register
-                                and FREEZE's complement for HITS and BUSIES
+                                MISSES and ABORTS, beside their counters; NAND2 of
+                                the later register and FREEZE's complement for
+                                HITS and BUSIES, at the head of the long wire to
+                                the counter
 ID revision byte, CONTROL read  AND2, AO21, AO22, NAND2, NOR2, AND2, OR2, AOI21
                                 and INVx2 behind the load multiplexers of
                                 ``ans_rdata[2:0]``
 =============================== ==================================================
 
+The patch finds the CONTROL write strobe as the net that both ``link_down``
+bits share with their data bits, the read load from ``cmd_write``'s QN as
+the one net that reaches the data gates of ``ans_rdata[2:0]`` (or its
+complement, whose inverter then gives the load), and the register map's
+range from the decode of ``cmd_addr[7:3]``. It stops where one of these is
+not found.
+
 The counters lie up to 120 um apart, and one flop of FREEZE for all of them
 missed setup at SS by 87 ps. Each counter therefore takes the nearest flop,
-either a free spare or a copy that another counter already holds. BUSIES
-shares the HITS copy, 9.6 um from its logic. A DONE or BUSY answer is taken
-from the pipeline's last stage, one cycle before it reaches the ports, so
-the later register makes all four counters follow the interface's rule.
-Gating those two events with FREEZE's next value instead would save three
-spares, but the next value is late in the cycle and the counters' carry
-logic follows it, so that form misses setup at SS by about 440 ps (run 045).
+either a free spare or a copy that another counter already holds. A DONE or
+BUSY answer is taken from the pipeline's last stage, one cycle before it
+reaches the ports, so the later register makes all four counters follow the
+interface's rule. Gating those two events with FREEZE's next value instead
+would save three spares, but the next value is late in the cycle and the
+counters' carry logic follows it, so that form misses setup at SS by about
+440 ps (run 045).
+
+The HITS and BUSIES events reach their counters over wires up to M7. The
+later register and its NAND2 go in at the head of that wire, beside the
+event register, so the wire and its loads are not changed. Where the event
+register's own net is short and feeds one buffer, the NAND2 drives that
+buffer, and the scan input behind the buffer moves to the register's net.
+Where the register's net is itself the long wire, the register and its scan
+successor move to a new net, and the NAND2 drives the long wire, which
+joins it at the register's former landing. A join among the counters' logic
+made the router move wires on M5 to M7 of the joined nets and their
+neighbours (run 051).
 
 Each new flop is clocked from the leaf net of the chain flop that follows
-it, and joins the core chains: two in chain 4 and one each in chains 3, 5
-and 10. Those chains hold one or two flops more in revision 2 than section
-7.2 gives, and the chain order file of the revision is
-``build/metal/scan_chains.txt``.
+it, and joins the core chains: one each in chains 3, 6, 7, 8, 9 and 11. Those
+chains hold one flop more in revision 2 than section 7.2 gives, and the
+chain order file of the revision is ``build/metal/scan_chains.txt``.
 
 Releases 1.2 and 1.3 of the metal revision used 28 spares and counted DONE
 and BUSY answers if FREEZE was 0 in the cycle in which they reached the
-ports, one cycle before the interface's rule. Release 1.4 replaces them.
+ports, one cycle before the interface's rule. Release 1.4 used 26 spares
+on the layout of that release. Release 1.5 replaces them all.
 
 12. Revision status
 ===================

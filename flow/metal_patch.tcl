@@ -355,6 +355,33 @@ foreach event {hit miss abort busy} {
     dict set event_loads $event $loads
     dict set centres $event [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
                                  [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    if {$event in {hit busy}} {
+        dict set centres $event [centre $flop]
+    }
+}
+
+# highest routing level of a net's wire
+proc top_level {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set level 0
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_PATH} {
+            set level [expr {max($level, [[$decoder getLayer] getRoutingLevel])}]
+        }
+    }
+    return $level
+}
+
+proc scan_loads {net} {
+    return [lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "SI"} continue
+        set iterm
+    }]
 }
 
 # ============================================================================
@@ -517,34 +544,73 @@ dict for {event copy} $copies {
 # Fetches and abort records are taken at the ports, so their registers hold
 # the event in the cycle in which it counts, behind OR2(QN, FREEZE). DONE and
 # BUSY answers are taken one stage ahead of the ports. Each gets a second
-# register, a spare flop on the first one's QN beside the counter, and a
-# NAND2 of its QN (the event) and FREEZE's complement.
-# Where the loads sit on one net, behind the register's own buffer, the new
-# gate takes that net, so the long wire keeps its buffer.
+# register, a spare flop beside the event register, and a NAND2 of its QN
+# (the event) and FREEZE's complement, which takes the first register's place
+# at the head of the long wire to the counter. The long wire and its loads
+# stay as they are: a join on a net above M4 in the crowded counter logic
+# made the router move wires of that net and its neighbours on M5 to M7.
+#   - Where the register's own net stays at or below M4 and feeds one
+#     buffer, the NAND2 drives that buffer, and scan inputs behind the
+#     buffer move to the register's net.
+#   - Where the register's net itself is the long wire, the register and its
+#     scan successor move to a new net, and the NAND2 drives the long wire.
+# Where the loads sit on one net, behind the register's own buffer, the OR2
+# takes that net, so the long wire keeps its buffer.
 foreach event {hit miss abort busy} {
     set loads [dict get $event_loads $event]
     set parents [lsort -unique [lmap iterm $loads {$iterm getNet}]]
+    set register [find_inst "u_csr.${event}_seen\$*"]
+    set output [pin_net $register QN]
     if {[llength $parents] == 1} {
         set event_n [lindex $parents 0]
     } else {
-        set event_n [pin_net [find_inst "u_csr.${event}_seen\$*"] QN]
+        set event_n $output
     }
     set owner [dict get $copy_of $event]
     if {$event in {miss abort}} {
         set freeze [freeze_true $owner]
         set gated [gate or2 [dict get $centres $event] ${event}_counted_n [list A $event_n B $freeze]]
+        foreach iterm $loads {
+            hook [$iterm getInst] [[$iterm getMTerm] getName] $gated
+        }
+        continue
+    }
+
+    set place [centre $register]
+    set late_flop [take flop $place]
+    set late [odb::dbNet_create $block ${event}_late]
+    $late setSigType SIGNAL
+    hook $late_flop QN $late
+    set freeze_n_copy [lindex [dict get $copies $owner] 1]
+    if {[top_level $output] <= 4} {
+        set buffers [lmap iterm [$output getITerms] {
+            if {[$iterm isOutputSignal] || ![string match BUF* [master_of [$iterm getInst]]]} continue
+            $iterm getInst
+        }]
+        if {[llength $buffers] != 1 || [before_buffers $event_n] ne $output} {
+            utl::error FLW 999 "metal_patch: [$register getName] feeds no single buffer ahead of its loads"
+        }
+        set buffer [lindex $buffers 0]
+        hook $late_flop D $output
+        foreach iterm [scan_loads [[$buffer getFirstOutput] getNet]] {
+            hook [$iterm getInst] SI $output
+        }
+        set gated [gate nand2 $place ${event}_counted_n [list A $late B $freeze_n_copy]]
+        hook $buffer A $gated
     } else {
-        set late_flop [take flop [dict get $centres $event]]
-        set late [odb::dbNet_create $block ${event}_late]
-        $late setSigType SIGNAL
-        hook $late_flop QN $late
-        hook $late_flop D $event_n
-        clock_and_chain $late_flop $late
-        set gated [gate nand2 [dict get $centres $event] ${event}_counted_n [list A $late B [lindex [dict get $copies $owner] 1]]]
+        set head [odb::dbNet_create $block ${event}_seen_n]
+        $head setSigType SIGNAL
+        foreach iterm [scan_loads $output] {
+            hook [$iterm getInst] SI $head
+        }
+        hook $register QN $head
+        hook $late_flop D $head
+        set nand [take nand2 $place]
+        hook $nand A $late
+        hook $nand B $freeze_n_copy
+        hook $nand Y $output
     }
-    foreach iterm $loads {
-        hook [$iterm getInst] [[$iterm getMTerm] getName] $gated
-    }
+    clock_and_chain $late_flop $late
 }
 
 set record [open $::env(XCC_METAL_CHAINS) w]
