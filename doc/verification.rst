@@ -405,6 +405,28 @@ CAM entries), wide contexts (a stuck data bit of way 3), the first lookups of
 logins 0 and 2047 (a CAM entry that is valid while empty) and the pseudo-LRU
 rounds (a lost pseudo-LRU bit).
 
+Four faults at the ports of the RTL of release 1.4 are covered by tests of
+their own, which fail on that RTL and pass on the mended one at 8, 16 and
+24 entries and both revisions (``tests/fault_tests.sh``, run 050), except
+``reset_command`` at revision 1 (section 8). They are given in the following
+table.
+
+============== ============================================ ==============================================
+Test           Fault of release 1.4                         First failure on it (revision 1, 8 entries)
+============== ============================================ ==============================================
+logout_entry   a LOGOUT without a free miss entry, or whose FRAME behind the LOGOUT answered DONE at t + 9,
+               xid field named a held lookup, did not key   and the sweep then aborted the exchange, so its
+               the later lookups of its login               update was lost
+abort_stall    a sweep step waited in the directory for     READ of a free exchange not answered within 200
+               room in the abort queue, which stopped       cycles while ``abt_ready`` is low
+               every miss, free and evict
+reset_ready    ``req_ready`` fell one edge after the core   ``req_ready`` high on all four ports at the
+               domain entered reset                         first edge in reset, with ``req_valid`` high
+reset_command  the ring node dropped the answer of a        at revision 2: no answer packet, yet CONTROL
+               command that the register unit ran after a   read 4 after the reset
+               short core reset
+============== ============================================ ==============================================
+
 8. Not covered
 ==============
 
@@ -425,7 +447,21 @@ The following is not tested by the bench:
 * a clean victim, which leaves no trace on the bus, so its choice is not
   checked;
 * ring and core resets that overlap in other ways than the ones listed in
-  section 4.
+  section 4;
+* at revision 1, a register command that runs after a short core reset
+  without an answer, since no effect of a revision 1 write outlives the
+  reset and the initialization; ``reset_command`` passes on the RTL of
+  release 1.4 at revision 1 and fails on it at revision 2 only;
+* in ``reset_ready``, the valid outputs at the first edge in reset, which
+  are checked only from the second edge on;
+* in ``abort_stall``, that the abort queue is full, which the test infers
+  from the time since ``abt_valid`` rose and does not see at the ports.
+
+At 8 entries three runs fail on assumptions of the bench that hold at 16
+entries, on the mended RTL and on that of release 1.4 alike (run 050):
+misses at both revisions (``only 642 of 643 fetches within 4000
+cycles``), and freeze and freeze_cut at revision 2 (``no HITS event on one
+side of the cut``). Sign-off runs the bench at 16 entries.
 
 The gate-level runs and the four-state runs are made by the sign-off checks
 and not recorded here.
@@ -622,9 +658,11 @@ FREEZE is made as in ``freeze_cut``. Before any read, the bench prints the
 snapshot for each cycle of the write's window: the count read before the
 write plus the logged events before that cycle. Then the four counters are
 read 32 times, one at a time. DONE and BUSY answers flow one a cycle, and
-the held fetches and abort records are let go just before and during each
-read of MISSES and of ABORTS, so that events of that kind lie in the read's
-window. Every read must equal the snapshot of one cycle of the window, the
+the held fetches and abort records are let go from four cycles before the
+earliest cycle of each read's window of MISSES and of ABORTS, so that
+events of that kind lie in the first cycles of the window, where the reads
+were seen to execute (run 050). Six contexts in host memory are looked up
+before each read of HITS, of which two miss and wait as fetches. Every read must equal the snapshot of one cycle of the window, the
 same cycle for all 32 reads, and the ranges of ``freeze_cut`` must admit
 that cycle. FREEZE is then cleared amid traffic as in ``freeze_cut``, and
 the totals must count the events before the first cut and from the second
@@ -782,9 +820,11 @@ ABORTS 8071), where in release 1.3 it only changed the ranges of a run that
 failed anyway. M5, M7, M8 and M9 are caught by the reads of ``freeze_read``
 alone, each at a read in the freeze run after cycle 47,861: a read while
 frozen that returns the held value plus an event about to be counted is
-seen only by a read with such an event in its window. M7 rests on a single
-read, since the reads of MISSES see fewer fetches in their windows than the
-other counters see events. M4 is the same change as H7, written again in
+seen only by a read with such an event in its window. On the mended RTL of
+release 1.5, M7 first survived: the two fetches let go beside each read of
+MISSES fell in the last cycles of the window, and the reads execute in the
+first. With the fetches let go a cycle earlier, seven of the eight reads of
+MISSES catch it (run 050). M4 is the same change as H7, written again in
 release 1.3. H4 survived the first version of the freeze run, in which the
 last command before the core reset was the read of CONTROL. The ring keeps
 the words of the last command after its answer, so with a load that no

@@ -3961,13 +3961,13 @@ module xcc_tb;
       longint low;
       wait (timed_transfer_seen);
       low = edge_ahead(timed_transfer_time + 2.0 * ring_period_ns) + 2;
-      while (cycle < low - 3)
+      while (cycle < low - 4)
         @(posedge core_clk);
       if (release_kind == EVENT_MISS)
         mreq_hold = 0;
       else
         abt_hold = 0;
-      while (cycle < low + 1)
+      while (cycle < low + 3)
         @(posedge core_clk);
       mreq_hold = 1;
       abt_hold = 1;
@@ -4108,9 +4108,9 @@ module xcc_tb;
 
     // Reads while events flow. The answers run one a cycle from a short
     // backlog. Fetches and abort records are held, and let go beside each
-    // read of MISSES and of ABORTS; three contexts in host memory are looked
-    // up before each read of HITS, so that three fetches wait for the next
-    // read of MISSES.
+    // read of MISSES and of ABORTS; six contexts in host memory are looked
+    // up before each read of HITS, so that six fetches wait for the next
+    // read of MISSES and cover its window.
     read_feeding = 1;
     mreq_hold = 1;
     abt_hold = 1;
@@ -4133,7 +4133,8 @@ module xcc_tb;
         if (hold_all_fills && cycle - set_at >= 100)
           hold_all_fills = 0;
         if (event_kind == EVENT_HIT) begin
-          spilled_in_host(spill, 3);
+          spilled_in_host(spill, 6);
+          note($sformatf("round %0d: %0d contexts in host memory looked up for the read of MISSES", round, spill.size()));
           foreach (spill[index]) begin
             void'(send(next_spill % 4, OP_FRAME, owner_of(spill[index]), spill[index]));
             read_spill_at[spill[index]] = cycle;
@@ -4154,6 +4155,13 @@ module xcc_tb;
         note($sformatf("read %0d: %s %0d, window %0d to %0d, %0d of its events in cycles %0d to %0d", reads,
                        counter_name(event_kind), value, window.low, window.high, nearby, window.low - 1,
                        window.high - 1));
+        if (event_kind == EVENT_MISS) begin
+          string trace_text;
+          trace_text = "";
+          for (longint at = window.low - 6; at <= window.high + 2; at++)
+            trace_text = {trace_text, $sformatf("%0d", events_within(EVENT_MISS, first[EVENT_MISS], at, at))};
+          note($sformatf("read %0d: fetches in cycles %0d to %0d: %s", reads, window.low - 6, window.high + 2, trace_text));
+        end
         for (int kind = 0; kind < 4; kind++)
           window_events += events_within(kind, first[kind], window.low - 1, window.high - 1);
         if (REVISION >= 2) begin
