@@ -381,10 +381,9 @@ four credits for the next node.
 6.2 Register map
 ----------------
 
-The register map has two revisions. Revision 1 is the function of releases
-1.0 and 1.1 and of the base and ECO layouts of release 1.2. Revision 2 is the
-metal-only respin ``xcc_metal`` of release 1.2, and adds the FREEZE bit of
-CONTROL. The revision is read from the low byte of ID. The following table
+The register map has two revisions. Revision 1 is the function of the base
+``xcc`` and the ECO revision ``xcc_eco``. Revision 2 is the function of the
+metal-only respin ``xcc_metal``, and adds the FREEZE bit of CONTROL. The revision is read from the low byte of ID. The following table
 gives the registers of both revisions.
 
 ====== ========== ===== =============================================================

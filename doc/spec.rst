@@ -823,7 +823,6 @@ over the west directory SRAM and the east regfile column before them.
 11. Revision status
 ===================
 
-The RTL is frozen at commit 9e04d05, after the first full pass through
-layout and sign-off called for no further change. From then on, an RTL
-change needs a reason from a report, a review or a failing test, named in
-its commit message.
+The RTL is frozen at commit 2b4a29f, the RTL of release 1.5. An RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit message.
