@@ -188,7 +188,11 @@ flush        logout by opcode with a fill held through the whole sweep; OPEN by 
              exchanges until the abort queue is full, a READ of a free exchange by
              a resident login answered within 200 cycles and 24 CLOSEs of six other
              logins on the four ports within 400, and every abort record posted
-             once after ``abt_ready`` rises
+             once after ``abt_ready`` rises; then a login at exchange IDs 4091
+             to 4095 logged out with ``abt_ready`` low for 16,000 cycles, so
+             that the sweep waits at the directory's last record, which STATUS
+             must still show as running, and whose record must come once
+             ``abt_ready`` rises
 pinned       64 logins pinned: BUSY at once without a fetch while closing frames
              flow; a login fill returning when no login is evictable; OPEN of the only
              evictable login while another login's fill installs, at seven offsets;

@@ -4579,12 +4579,17 @@ module xcc_tb;
   // 4 cycles apiece beside the sweep, so 24 take about 100 cycles; 400 here.
   localparam int STALL_READ_BOUND  = 200;
   localparam int STALL_CLOSE_BOUND = 400;
+  localparam int STALL_TOP_LOGIN   = 1530;
+  localparam int STALL_TOP_XID     = 4091;
+  localparam int STALL_TOP_COUNT   = 5;
+  localparam int STALL_SWEEP_WAIT  = 16000;
 
   task automatic run_abort_stall();
     int     xids [$];
     int     handles [$];
     int     closers [$];
     int     records [STALL_EXCHANGES];
+    int     top_records [STALL_TOP_COUNT];
     int     labels [$];
     int     logout;
     int     read;
@@ -4672,6 +4677,38 @@ module xcc_tb;
     for (int index = 0; index < 8; index++)
       void'(send(index % 4, OP_READ, STALL_LOGIN, 16 + 5 * index, -1, 0, ST_UNKNOWN));
     drain();
+
+    // A login at the five highest exchange IDs is logged out with abt_ready
+    // held low through the whole sweep. Four records fill the abort queue,
+    // and the last record of the directory then waits, so the sweep must
+    // still run when the wait ends, and post that record once abt_ready
+    // rises.
+    xids.delete();
+    handles.delete();
+    for (int index = 0; index < STALL_TOP_COUNT; index++) begin
+      xids.push_back(STALL_TOP_XID + index);
+      handles.push_back(STALL_TOP_LOGIN);
+    end
+    open_all(xids, handles);
+    settle();
+    for (int index = 0; index < STALL_TOP_COUNT; index++)
+      top_records[index] = abort_records_of[STALL_TOP_XID + index];
+    abt_hold = 1;
+    logout = send(1, OP_LOGOUT, STALL_TOP_LOGIN, 0, 0, 0, ST_LOGGED_OUT);
+    wait_label(logout);
+    wait_cycles(STALL_SWEEP_WAIT);
+    label = ring_read(REG_STATUS, 32'h0000_0003, 32'h0000_0003);
+    wait_ring_label(label);
+    note($sformatf("%0d cycles after LOGOUT(%0d) with abt_ready low: STATUS %08h", STALL_SWEEP_WAIT,
+                   STALL_TOP_LOGIN, ring_result[label]));
+    abt_hold = 0;
+    settle();
+    wait_sweep_end();
+    for (int index = 0; index < STALL_TOP_COUNT; index++)
+      if (abort_records_of[STALL_TOP_XID + index] - top_records[index] != 1)
+        fail($sformatf("%0d abort records of x=%0d h=%0d after the sweep waited at the last record, expected one",
+                       abort_records_of[STALL_TOP_XID + index] - top_records[index], STALL_TOP_XID + index,
+                       STALL_TOP_LOGIN));
     check_counters();
   endtask
 
@@ -4902,7 +4939,7 @@ module xcc_tb;
       "freeze_reset": cycle_limit = 100000;
       "freeze_read": cycle_limit = 60000;
       "logout_entry": cycle_limit = 60000;
-      "abort_stall": cycle_limit = 40000;
+      "abort_stall": cycle_limit = 60000;
       "reset_ready": cycle_limit = 20000;
       "reset_command": cycle_limit = 80000;
       default:      cycle_limit = 80000;
