@@ -690,8 +690,8 @@ above, to M2 to M4.
 
 Revision 2 (``xcc_metal``) adds CONTROL bit 2, FREEZE, and reads 0x58434302
 from ID ("Ameiva-XCC context cache: interface", section 6.3). Its constraints,
-budgets and pins are those of ``xcc_eco``. The change uses 29 spares of
-eight clusters, and the patch record
+budgets and pins are those of ``xcc_eco``. The change uses 31 spares of
+nine clusters, and the patch record
 (``build/metal/orfs/reports/asap7/xcc/base/metal_patch.txt``) lists each
 spare with its place and every pin that moved. The following table gives
 the logic.
@@ -705,8 +705,9 @@ FREEZE                          four SDFHx1, one in the cluster nearest to each
                                 each with an INVx2 for the true value
 next FREEZE                     INVx2 (the strobe's complement), NOR2 (FREEZE and
                                 not reset), INVx2 (write data bit 2), AO22 (the
-                                CONTROL write strobe selects), and a BUFx2 beside
-                                the AO22 for each far copy
+                                CONTROL write strobe selects), a BUFx2 beside
+                                the AO22 for each far copy, and a second BUFx2
+                                halfway to a copy more than 100 um away
 DONE and BUSY one cycle later   one SDFHx1 for each, beside the event register
 counting held                   OR2 of the event register's net and FREEZE for
                                 MISSES and ABORTS, beside their counters; NAND2 of

@@ -527,13 +527,23 @@ set wdata2   [gate inv  $place freeze_wdata2 [list A [pin_net $wdata2_flop QN]]]
 set next     [gate ao22 $place freeze_next [list A1 $strobe A2 $wdata2 B1 $strobe_n B2 $kept]]
 # The AO22 drives the first copy, and a buffer beside it each other copy:
 # driving four copies over 120 um, it gave their D pins a 430 ps slew at SS.
+# A copy more than 100 um away takes a second buffer halfway, since one
+# buffer over 185 um of M2 to M4 gave 340 ps at its D pin (limit 320).
 dict for {event copy} $copies {
     lassign $copy flop flop_n
     if {$flop eq $main_flop} {
         hook $flop D $next
-    } else {
-        hook $flop D [gate buf $place freeze_next_$event [list A $next]]
+        clock_and_chain $flop $flop_n
+        continue
     }
+    set driven [gate buf $place freeze_next_$event [list A $next]]
+    lassign [centre $flop] x y
+    lassign $place px py
+    if {abs($x - $px) + abs($y - $py) > 100 * $dbu} {
+        set halfway [list [expr {($x + $px) / 2}] [expr {($y + $py) / 2}]]
+        set driven [gate buf $halfway freeze_next_${event}_far [list A $driven]]
+    }
+    hook $flop D $driven
     clock_and_chain $flop $flop_n
 }
 
