@@ -92,7 +92,9 @@ The comparison of the two attempts is given in the following table.
 =================================== ======================= =======================
 Figure                              joins at the counters   registers at the head
 =================================== ======================= =======================
-spares, pin changes, nets changed   29, 109, 69             29, 108, 71
+spares, pin changes, nets changed   29, 109, 69             29, 108, 71 (31, 112,
+                                                            74 with the buffers
+                                                            below)
 joins                               2                       1
 router violations left              14                      0
 wiring check of the merged wiring   42 (40 dead ends)       28 (all dead ends)
@@ -100,20 +102,33 @@ segments above M4 changed           M5 to M7, on 4 nets     none
 other nets that differ              12, up to M6            4, on M2 to M4
 =================================== ======================= =======================
 
-The patch record is ``runs/051-metal-patch.txt``: 29 spares in clusters 6,
-10, 11, 21, 22, 26, 27 and 33, among them four FREEZE copies (one per
-counter; no counter found an existing copy nearer than a free flop) and two
-later registers, which joined chains 6 and 8. The wiring report
-(``runs/051-metal-wiring.txt``) gives the changed segments, all on M2 to
-M4, and the stub report (``runs/051-metal-stubs.txt``) 56 cuts, 16 with a
-stub, 7.33 um of M2 and 0.38 um of M3 in all.
-
 ``signoff run signoff/xcc_metal.toml --only frozen,drc,lvs,slack -j 8`` on
 this layout (output ``build/signoff/metal_try``) passed every item: frozen
 15 of 15, lvs 7 of 7, drc 3 of 3 and slack 36 of 36, with setup +16.1 ps
-at SS and hold +9.8 ps at FF in the functional mode. The whole sign-off of
-the three from a fresh clone is run 052.
+at SS and hold +9.8 ps at FF in the functional mode. The first fresh-clone
+sign-off of it (the attempt of run 052) then failed its electrical check on
+one pin::
 
-Final DEFs of this build: base 3cbc37fa, ECO 71ecf90b, metal c3594ca2
+   fail slew/func/SS: 1 pins over; worst spare_33_flop/D 0.3397 ns (at most 0.32)
+
+That is the MISSES copy of FREEZE, 185 um from the AO22 of the next value,
+driven by one BUFx2 beside the AO22 over M2 to M4. A copy more than 100 um
+away now takes a second buffer halfway (commit 10856f6), which gave the
+HITS and MISSES copies one more buffer each.
+
+The patch record is ``runs/051-metal-patch.txt``: 31 spares in clusters 6,
+10, 11, 17, 21, 22, 26, 27 and 33, among them four FREEZE copies (one per
+counter; no counter found an existing copy nearer than a free flop), four
+buffers of the next value and two later registers, which joined chains 6
+and 8. The wiring report (``runs/051-metal-wiring.txt``) gives the changed
+segments, all on M2 to M4, and the stub report
+(``runs/051-metal-stubs.txt``) 58 cuts, 16 with a stub, 7.33 um of M2 and
+0.38 um of M3 in all. ``signoff run signoff/xcc_metal.toml --only
+frozen,electrical,slack,lvs,drc -j 6`` on this layout (output
+``build/signoff/metal_try2``) passed every item: frozen 15 of 15, lvs 7 of
+7, electrical 13 of 13, slack 36 of 36 (setup +16.1 ps at SS, hold +9.8 ps
+at FF) and drc 3 of 3.
+
+Final DEFs of this build: base 3cbc37fa, ECO 71ecf90b, metal 1c22c4bb
 (first eight hex digits of SHA-256); synthesized netlist of revision 1
 5bd8c4ee.

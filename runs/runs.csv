@@ -51,3 +51,5 @@ ci-dry-run-slew-margin,2026-12-20,the flow of run 009 on a clean clone,detailed 
 047-release,2026-12-22,d9155b4 in the clone of run 046 (no build step ran again),release runs of the three revisions,0.0222,0.0,0.0123,,0,65743,10423.8,SIGNOFF PASS xcc (29 passed; record 18 of 18) xcc_eco (30 passed; record 19 of 19) xcc_metal (30 passed; record 19 of 19); ECO and metal runs together peaked at 35.8 GB
 048-handoff-views,2026-12-22,d9155b4 in the clone of run 046,hand-off views of the three revisions rebuilt and read back,,,,,,,,LEF pins 1238 of 1238 in each; Liberty arcs within 0.2 ps of flat timing at SS TT FF; pin files: base against ECO differ in the 331 dma_ ports only and ECO against metal not at all; 4 of 4 planted faults caught; base and ECO LEF netlist Liberty pins as run 043; 13 min
 049-sweep-time,2026-12-23,2b4a29f with a phase monitor in a copy of the bench,flush run at 16 entries and revision 1,,,,,,,,first sweep on an idle block: bump scan 64 drain 9 second marking 64 tag sweep 1664 settle 9 (1810) and directory sweep 12288; total 14098 cycles
+050-four-faults,2026-12-23,76fde2f and 2b4a29f RTL with the bench of 1bea351,four fault tests at 8 16 24 entries and both revisions,,,,,,,,on 76fde2f every test fails at every size and revision except reset_command at revision 1; on 2b4a29f all 24 runs pass; M7 survived the FREEZE mutants until c4679f0 let the fetches go a cycle earlier
+051-layout-three,2026-12-23,87205fd 8254f6e and 10856f6 in the main checkout,base ECO and metal layouts of the mended RTL,0.0161,0.0,0.0098,0,0,66938,,base from synthesis; ECO 62 added 337 moved 70 resized; metal 31 spares 112 pin changes 74 nets on M2-M4 after a first form that moved M5-M7 wires and a slew miss of 339.7 ps at one FREEZE copy; metal figures from signoff --only frozen electrical slack lvs drc
