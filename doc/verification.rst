@@ -312,8 +312,10 @@ M4           M3 with the login not resident and 15 fetches held, and with 16   m
 6.1 Runs
 --------
 
-Every run passes on the RTL of commit 9e04d05. The run times of Verilator,
-one run at a time on one thread, are given in the following table.
+Every run passes on the RTL of release 1.5 at both revisions (run 052). The
+run times of Verilator, one run at a time on one thread, were measured on
+the RTL of commit 9e04d05, before the later tests were added, and are given
+in the following table.
 
 =========== ======= =============================================================
 Run         Time    Remark
@@ -338,24 +340,24 @@ reported 14.5 s of simulation for the nine runs, against the limit of 40 s.
 6.2 Mutants and coverage
 ------------------------
 
-The same command gave the figures below. The figures before the new tests
-come from the same command on the bench of nine runs as first written, with
-the RTL of that time.
+The sign-off of release 1.5 (run 052) gave the figures below for revision
+1. The figures before the new tests come from the same command on the bench
+of nine runs as first written, with the RTL of that time.
 
 ================================ ================ ======== =================
 Figure                           Result           Bar      Before
 ================================ ================ ======== =================
 mutants over all modules         29 of 30 caught  26       23 of 30
 mutants in control logic         20 of 20 caught  14       17 of 20
-line coverage                    99.85 %          90 %     98.59 %
-branch coverage                  99.66 %          90 %     97.77 %
+line coverage                    99.855 %         90 %     98.59 %
+branch coverage                  99.832 %         90 %     97.77 %
 ================================ ================ ======== =================
 
 The mutant draw depends on the RTL text, so an RTL change redraws some
 mutants. Of the draw, one mutant is proved equivalent and one is set aside by
 the sign-off rules.
 
-One mutant survives the bench, number 24 of the draw. On a clean install of
+One mutant survives the bench, number 25 of the draw of release 1.5. On a clean install of
 miss entry 2 it clears bit 1 of the victim exchange ID that the entry keeps.
 That key is compared with later lookups only while the entry's victim flag is
 set. A dirty install sets the flag and loads the whole key, and the flag is
@@ -371,7 +373,8 @@ given to the checker as 42 invariants on the replay stage, the pipeline, the
 directory read and the evict queue (``tools/mutant/invariants.lec``), which
 it proves inductive together with the pairing of all other registers.
 ``tools/mutant/prove.sh build/mutant/proof`` ended with exit 0 and the
-verdict EQUIVALENT, with its certificate checked, in 41 s. The claim is one
+verdict EQUIVALENT, with its certificate checked, in 41 s, and again on the
+RTL of release 1.5 (run 050). The claim is one
 way, with scan_en held low: every run of the mutant after the reset is a run
 of the unchanged RTL. The reset is held for three ticks of both clocks and
 one more core clock tick, and what happens during it is not compared. The
@@ -381,9 +384,9 @@ pushes, drawn before the RTL changed, ignored opcode bit 3 in the compare
 with CLOSE, so that a request of opcode 12 counted as a push. That can only
 hold a lookup back for a cycle, which no functional check sees.
 
-Two branches are not reached: the default item of a case in the ring node
-and the else arm of the directory's evaluation step (``eval_done``). No
-coverage exclusion is used.
+One branch and its two lines are not reached on the RTL of release 1.5:
+the default item of a case in the ring node (``rtl/xcc_ring.sv``, lines
+195 and 196). No coverage exclusion is used (run 052).
 
 7. Faults found
 ===============

@@ -53,3 +53,4 @@ ci-dry-run-slew-margin,2026-12-20,the flow of run 009 on a clean clone,detailed 
 049-sweep-time,2026-12-23,2b4a29f with a phase monitor in a copy of the bench,flush run at 16 entries and revision 1,,,,,,,,first sweep on an idle block: bump scan 64 drain 9 second marking 64 tag sweep 1664 settle 9 (1810) and directory sweep 12288; total 14098 cycles
 050-four-faults,2026-12-23,76fde2f and 2b4a29f RTL with the bench of 1bea351,four fault tests at 8 16 24 entries and both revisions,,,,,,,,on 76fde2f every test fails at every size and revision except reset_command at revision 1; on 2b4a29f all 24 runs pass; M7 survived the FREEZE mutants until c4679f0 let the fetches go a cycle earlier
 051-layout-three,2026-12-23,87205fd 8254f6e and 10856f6 in the main checkout,base ECO and metal layouts of the mended RTL,0.0161,0.0,0.0098,0,0,66938,,base from synthesis; ECO 62 added 337 moved 70 resized; metal 31 spares 112 pin changes 74 nets on M2-M4 after a first form that moved M5-M7 wires and a slew miss of 339.7 ps at one FREEZE copy; metal figures from signoff --only frozen electrical slack lvs drc
+052-signoff-three,2026-12-23,10856f6 in a fresh clone,make signoff: three revisions built and signed off two at a time with their own checks,0.0161,0.0,0.0098,0,0,67000,10595.7,SIGNOFF PASS xcc (28 passed) xcc_eco (29 passed) xcc_metal (29 passed); every own check passed; a first clone of c4679f0 failed the metal revision's slew check; the first make signoff in this clone was stopped for memory and run again without rebuilding; figures are the metal revision's (base setup 0.0598)

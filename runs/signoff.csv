@@ -1,51 +1,51 @@
 name,figure,value
 xcc,bench_hit_latency_cycles,7
 xcc,bench_hit_lookups_per_kcycle,1000
-xcc,cell_area_um2,10419.2
+xcc,cell_area_um2,10595.7
 xcc,core_area_um2,38241.3
 xcc,die_area_um2,40285.5
 xcc,excepted_endpoints,408
 xcc,exceptions,5
-xcc,hold_slack_ns,0.012287
+xcc,hold_slack_ns,0.01159
 xcc,max_delays_ns,11.0343
 xcc,period_ns,1.0343
-xcc,power_mw,105.529
-xcc,setup_slack_ns,0.047548
-xcc,std_cell_power_mw,13.9481
-xcc,synth_cells,52155
-xcc,timed_endpoints,62716
-xcc,wire_length_um,775920
+xcc,power_mw,105.972
+xcc,setup_slack_ns,0.059767
+xcc,std_cell_power_mw,14.3868
+xcc,synth_cells,53523
+xcc,timed_endpoints,62788
+xcc,wire_length_um,790008
 xcc_eco,bench_hit_latency_cycles,7
 xcc_eco,bench_hit_lookups_per_kcycle,1000
-xcc_eco,cell_area_um2,10423.8
+xcc_eco,cell_area_um2,10600.2
 xcc_eco,core_area_um2,38241.3
 xcc_eco,die_area_um2,40285.5
-xcc_eco,eco_cells_percent,0.601401
+xcc_eco,eco_cells_percent,0.596074
 xcc_eco,excepted_endpoints,408
 xcc_eco,exceptions,5
-xcc_eco,hold_slack_ns,0.012287
+xcc_eco,hold_slack_ns,0.01159
 xcc_eco,max_delays_ns,11.0343
 xcc_eco,period_ns,1.0343
-xcc_eco,power_mw,105.535
-xcc_eco,setup_slack_ns,0.037577
-xcc_eco,std_cell_power_mw,13.9536
-xcc_eco,synth_cells,52155
-xcc_eco,timed_endpoints,62716
-xcc_eco,wire_length_um,792295
+xcc_eco,power_mw,105.98
+xcc_eco,setup_slack_ns,0.059734
+xcc_eco,std_cell_power_mw,14.3941
+xcc_eco,synth_cells,53523
+xcc_eco,timed_endpoints,62788
+xcc_eco,wire_length_um,806270
 xcc_metal,bench_hit_latency_cycles,7
 xcc_metal,bench_hit_lookups_per_kcycle,1000
-xcc_metal,cell_area_um2,10423.8
+xcc_metal,cell_area_um2,10600.2
 xcc_metal,core_area_um2,38241.3
 xcc_metal,die_area_um2,40285.5
-xcc_metal,excepted_endpoints,420
+xcc_metal,excepted_endpoints,424
 xcc_metal,exceptions,5
-xcc_metal,hold_slack_ns,0.012287
+xcc_metal,hold_slack_ns,0.009795
 xcc_metal,max_delays_ns,11.0343
 xcc_metal,metal_cells_changed,0
 xcc_metal,period_ns,1.0343
-xcc_metal,power_mw,105.544
-xcc_metal,setup_slack_ns,0.022241
-xcc_metal,std_cell_power_mw,13.9624
-xcc_metal,synth_cells,52012
-xcc_metal,timed_endpoints,62736
-xcc_metal,wire_length_um,793537
+xcc_metal,power_mw,105.99
+xcc_metal,setup_slack_ns,0.016052
+xcc_metal,std_cell_power_mw,14.4046
+xcc_metal,synth_cells,54074
+xcc_metal,timed_endpoints,62812
+xcc_metal,wire_length_um,807505
