@@ -54,3 +54,5 @@ ci-dry-run-slew-margin,2026-12-20,the flow of run 009 on a clean clone,detailed 
 050-four-faults,2026-12-23,76fde2f and 2b4a29f RTL with the bench of 1bea351,four fault tests at 8 16 24 entries and both revisions,,,,,,,,on 76fde2f every test fails at every size and revision except reset_command at revision 1; on 2b4a29f all 24 runs pass; M7 survived the FREEZE mutants until c4679f0 let the fetches go a cycle earlier
 051-layout-three,2026-12-23,87205fd 8254f6e and 10856f6 in the main checkout,base ECO and metal layouts of the mended RTL,0.0161,0.0,0.0098,0,0,66938,,base from synthesis; ECO 62 added 337 moved 70 resized; metal 31 spares 112 pin changes 74 nets on M2-M4 after a first form that moved M5-M7 wires and a slew miss of 339.7 ps at one FREEZE copy; metal figures from signoff --only frozen electrical slack lvs drc
 052-signoff-three,2026-12-23,10856f6 in a fresh clone,make signoff: three revisions built and signed off two at a time with their own checks,0.0161,0.0,0.0098,0,0,67000,10595.7,SIGNOFF PASS xcc (28 passed) xcc_eco (29 passed) xcc_metal (29 passed); every own check passed; a first clone of c4679f0 failed the metal revision's slew check; the first make signoff in this clone was stopped for memory and run again without rebuilding; figures are the metal revision's (base setup 0.0598)
+053-release,2026-12-23,10856f6 in the clone of run 052 (no build step ran again),release runs of the three revisions,0.0161,0.0,0.0098,,0,67000,10595.7,SIGNOFF PASS xcc (29 passed; record 18 of 18) xcc_eco (30 passed; record 19 of 19) xcc_metal (30 passed; record 19 of 19)
+054-handoff-views,2026-12-23,10856f6 in the clone of run 052,hand-off views of the three revisions rebuilt and read back,,,,,,,,LEF pins 1238 of 1238 in each; Liberty within 0.2 ps of flat timing at SS TT FF; ECO and metal pin files identical; 4 of 4 planted faults caught
