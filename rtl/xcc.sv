@@ -452,6 +452,7 @@ module xcc #(
     .s1_set             (s1_op.req.xid[6:0]),
     .s1_pinned          (s1_pinned),
     .s3_op              (s3_op),
+    .s3_gen             (s2_gen),
     .sm_op              (sm_op),
     .sm_login_hit       (sm_login_hit),
     .sm_gen             (sm_gen),

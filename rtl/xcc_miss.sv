@@ -26,6 +26,7 @@ module xcc_miss
   input  op_t                  s3_op,
   input  op_t                  sm_op,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic [11:0]          s3_gen,
 
   // S4 decision
   input  logic                 sm_login_hit,
@@ -204,9 +205,11 @@ module xcc_miss
 
   // Keys are compared with the op in S3 and registered. At the same edge the
   // op in S4 may create an entry or name a victim, so those two cases compare
-  // the new key instead.
+  // the new key instead. The generation compare is for a logout entry, whose
+  // generation is the one that its bump retires.
   logic [N-1:0] xch_match;
   logic [N-1:0] login_match;
+  logic [N-1:0] gen_match;
   logic [N-1:0] victim_match;
   logic [N-1:0] create;
   logic [N-1:0] victim_load;
@@ -220,9 +223,11 @@ module xcc_miss
       if (create[i]) begin
         xch_match[i]   <= (allocate_kind == ENTRY_XCH) & (sm_op.req.xid == s3_op.req.xid);
         login_match[i] <= (allocate_kind != ENTRY_XCH) & (sm_op.req.handle == s3_op.req.handle);
+        gen_match[i]   <= sm_gen == s3_gen;
       end else begin
         xch_match[i]   <= (kind[i] == ENTRY_XCH) & (key[i] == s3_op.req.xid);
         login_match[i] <= (kind[i] != ENTRY_XCH) & (key[i][10:0] == s3_op.req.handle);
+        gen_match[i]   <= gen[i] == s3_gen;
       end
       if (victim_load[i]) begin
         victim_match[i] <= install_victim == s3_op.req.xid;
@@ -354,6 +359,12 @@ module xcc_miss
     logout_queue <= sm_logout_key ? sm_logout_select : logout_pick_queue;
   end
 
+  // A replay whose login hits matches a login's handle only at a logout
+  // entry, and only with the generation that the entry's bump retires: up to
+  // the bump that is every replay of the login, after it only a replay that
+  // read the CAM before the bump. A replay reads the CAM again each time, so
+  // a lookup joins a logout entry by its handle at most once after the bump,
+  // and replays cannot pass lookups back and forth through that key.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       sm_entry_select[q] = sm_op.entry == ENTRY_W'(q);
@@ -361,7 +372,7 @@ module xcc_miss
     for (int i = 0; i < N; i++) begin
       match[i] = valid[i] & ((~sm_logout & (xch_match[i] | (victim_valid[i] & victim_match[i]))) |
                              (login_match[i] & (~sm_op.replay | ~sm_login_hit |
-                                                ((kind[i] == ENTRY_BUMP) & ~sm_op.alloc))));
+                                                ((kind[i] == ENTRY_BUMP) & ~sm_op.alloc & gen_match[i]))));
       other[i] = match[i] & ~(sm_op.replay & sm_entry_select[i]);
     end
   end
