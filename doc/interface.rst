@@ -223,7 +223,8 @@ controls residency.
   and only once the block is initialized, so with three requests held it can
   be low on alternate edges. ``req_valid`` may not fall before the transfer.
 * Exactly one response is returned for every request taken.
-* Responses of one exchange on one port leave in request order.
+* Responses of one exchange on one port leave in request order. A LOGOUT
+  belongs to no exchange, so its response is ordered with no other.
 * Responses of different exchanges on one port may pass each other, because a
   miss does not block the hits behind it.
 * Requests on different ports to one exchange or login are served in the order
