@@ -220,7 +220,9 @@ are ``OUTSTANDING_MISSES`` entries (8 to 24, 16 by default), and the entry
 number is the tag of its DMA requests and fills. Each entry has a key: the
 exchange ID of an exchange entry, the handle of a login or logout entry. An
 exchange entry also has a second key, the victim's exchange ID, while the
-victim's evict is outstanding.
+victim's evict is outstanding. A logout entry also keeps the generation that
+its bump retires, which limits the replays that its handle keys (section
+4.2).
 
 Lookups that cannot be served wait in parking slots, 2 x
 ``OUTSTANDING_MISSES`` of them. A new lookup takes a free slot in S1 and
@@ -268,7 +270,8 @@ LOGOUT or a replayed head that allocated)
 key of another entry matches (exchange or victim,     park behind that entry
 not for a LOGOUT; login handle for a new lookup or a
 login miss; logout entry's handle also for a replay
-that is not a head that allocated)
+with the generation that the entry's bump retires,
+unless it is a head that allocated)
 opcode 6 to 15                                        BAD_OPCODE
 login not resident, LOGOUT                            LOGGED_OUT, no effect
 login not resident, no login can be evicted           BUSY
@@ -286,20 +289,38 @@ otherwise                                             new exchange entry, park
 
 A lookup that needs a new entry while none is free, or while the list of
 lookups without an entry is in use, parks in that list and is replayed when
-an entry is free. A replay whose login hits in S2 is not keyed by a login
-entry's handle, because it is older than every lookup that joined that entry
-after it: otherwise the head of an exchange entry could return behind the
-login entry that it first waited in, and the login entry's replays and the
-list without an entry could pass lookups back and forth without end.
+an entry is free.
 
-A replay meets a held LOGOUT or a logout entry of its login only if it
-arrived after the LOGOUT or is a miss, which may be answered ABORTED, so it
-parks behind it. A replayed LOGOUT does not wait behind another held LOGOUT,
-so that two LOGOUTs of one login cannot pass each other without end. It
-waits behind the other's logout entry, or behind it in the list without an
-entry. A replayed head that allocated its exchange read the directory before
-the bump was requested, so it is answered as a lookup arbitrated before the
-LOGOUT.
+A replay reads the login CAM again in S2 at every pass, so it carries the
+login's current generation. The keys that it meets, and the reason that each
+cannot move it between two lists without end, are given below.
+
+=========================== ================================== ==========================================
+Key                         Met by a replay                    Bound on its moves
+=========================== ================================== ==========================================
+exchange chain              while the lookup of its exchange   it moves only behind an older lookup, and
+                            that arrived before it is held     the oldest held lookup follows nothing
+held LOGOUT of its login    unless it is a LOGOUT or a head    the LOGOUT is answered after its own bump,
+                            that allocated                     and with it the key is gone
+exchange or victim key      unless it is a LOGOUT              one entry holds the key of an exchange,
+                                                               and a replay ignores its own entry
+login entry's handle        only if its login misses in S2     the entry replays after its install, so
+                                                               the replay then hits
+logout entry's handle       only with the generation that the  the entry replays after its bump, so the
+                            bump retires, unless it is a head  next pass has the new generation
+                            that allocated
+=========================== ================================== ==========================================
+
+So a replay joins a logout entry by its handle before the bump, when it
+arrived after the LOGOUT or is a miss that may be answered ABORTED, and
+after the bump at most once, when it read the CAM before the bump. A replay
+whose login hits is never keyed by a login entry's handle, because it is
+older than every lookup that joined that entry after it. A replayed LOGOUT
+does not wait behind another held LOGOUT, so that two LOGOUTs of one login
+cannot pass each other. It waits behind the other's logout entry, or behind
+it in the list without an entry. A replayed head that allocated its exchange
+read the directory before the bump was requested, so it is answered as a
+lookup arbitrated before the LOGOUT.
 
 A login fill that finds no evictable login answers BUSY to the lookups of
 that login in the entry's list. A lookup of another login that waits in the
@@ -478,9 +499,12 @@ The LOGOUT opcode parks behind its own logout entry, keyed by its handle, and
 requests its bump when it takes that entry. With no free entry it first waits
 in the list without an entry, and with a fetch of its login in flight it
 first waits behind that login entry. In every case the lookups of that login
-that follow it park behind it (section 4.1). They are replayed after the bump
+that follow it park behind it (section 4.1). A later lookup that waits
+behind an earlier lookup of its exchange in another list joins the logout
+entry when it is replayed before the bump. They are replayed after the bump
 and, now with the new generation, are answered ABORTED or UNKNOWN, or an
-OPEN allocates with the new generation.
+OPEN allocates with the new generation. None of them returns to the logout
+entry after that replay.
 A second LOGOUT of the login is the exception: the bump does not mark it, it
 replays with the new generation, requests a bump of its own, which waits for
 the running sweep, and is answered LOGGED_OUT. A register logout passes S1 to
