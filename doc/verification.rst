@@ -53,8 +53,9 @@ Interface            Check
 ==================== =====================================================================
 lookup ports         one response per request taken; a response names an exchange with
                      a request outstanding on that port; responses of one exchange on
-                     one port in request order; status and context as the model allows;
-                     reserved bits zero; ``rsp_valid`` never unknown
+                     one port in request order, apart from a LOGOUT, whose xid field is
+                     ignored; status and context as the model allows; reserved bits
+                     zero; ``rsp_valid`` never unknown
 DMA miss requests    kind, slot ``{2'b00, handle, xid}``, zero bits; entry below 16 and
                      not in use; at most 16 fetches and write-backs outstanding; a fetch
                      only of an open exchange whose context was written back in its
@@ -130,7 +131,9 @@ requests to one exchange on several ports               any order, applied once 
 a lookup of a login whose flush is in flight            the normal answer if taken before the bump,
                                                         else ABORTED or UNKNOWN, and never a
                                                         normal answer after either
-a miss taken before the login's LOGOUT is answered      ABORTED, with nothing allocated; an OPEN
+a miss taken before the login's LOGOUT is answered      ABORTED, with nothing allocated, also
+                                                        where another login holds the exchange
+                                                        and for opcodes 6 to 15; an OPEN
                                                         answered OPENED is aborted by the sweep
                                                         with its record
 a lookup taken before the sweep frees its exchange      ABORTED or UNKNOWN
@@ -152,9 +155,9 @@ a ring command that meets a core reset                  answered or dropped, exc
 Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. Only workload and latency print ``FIGURE`` lines. The
 sign-off configuration allows twelve runs, so the tests ``freeze_read``,
-``logout_entry``, ``abort_stall``, ``reset_ready`` and ``reset_command``
-close other runs, and each can also be selected alone. The runs and their
-content are given in the following table.
+``logout_entry``, ``abort_stall``, ``reset_ready``, ``reset_command`` and
+``logout_loop`` close other runs, and each can also be selected alone. The
+runs and their content are given in the following table.
 
 ============ ==========================================================================
 Run          Content
@@ -207,7 +210,15 @@ pinned       64 logins pinned: BUSY at once without a fetch while closing frames
              fetch, each followed on its port by a FRAME and a READ of a cached
              exchange of the login on the next two edges, which must be answered
              ABORTED or UNKNOWN; the held fetch's lookup ABORTED or UNKNOWN, one
-             abort record for each exchange of the login
+             abort record for each exchange of the login; then the test of
+             ``logout_loop``: 24 lookups of logins 0x100 and 0x101 on ``rx0``, all
+             with xid 0x200, each time after a core reset and with fills 2 to 60
+             cycles late, and a LOGOUT of 0x100 either last or moved ahead of the waiting
+             lookups 0, 40, 100, 175 or 320 cycles after the second OPEN of 0x100
+             is taken, under four fill seeds; every request answered within
+             16,000 cycles of the last take, the LOGOUT answered LOGGED_OUT, and
+             the READ, FRAME, FIRST and CLOSE of 0x100 behind it ABORTED or
+             UNKNOWN
 core_reset   core reset with fetches, fill beats and write-backs in flight; first
              requests taken at the edge where ``req_ready`` rises; exchanges from
              before the reset answered UNKNOWN; a second reset during a sweep with an
@@ -434,6 +445,15 @@ reset_command  the ring node dropped the answer of a        at revision 2: no an
                short core reset
 ============== ============================================ ==============================================
 
+A fault of the RTL of release 1.5 is covered by ``logout_loop``. Replays
+passed the lookups of a logged-out login back and forth between its logout
+entry and an exchange entry of their xid, so they were never answered. The
+test fails on that RTL at 8, 16 and 24 entries and both revisions, and passes
+on the mended RTL everywhere (``tests/fault_tests.sh``, run 055). At 8
+entries 11 of its 24 variants stop with 6 to 12 lookups unanswered and STATUS
+showing two miss entries in use. At 16 and 24 entries only the variant of seed
+11 with the LOGOUT at offset 100 stops, with 20 lookups unanswered.
+
 8. Not covered
 ==============
 
@@ -462,7 +482,11 @@ The following is not tested by the bench:
 * in ``reset_ready``, the valid outputs at the first edge in reset, which
   are checked only from the second edge on;
 * in ``abort_stall``, that the abort queue is full, which the test infers
-  from the time since ``abt_valid`` rose and does not see at the ports.
+  from the time since ``abt_valid`` rose and does not see at the ports;
+* in ``logout_loop``, a LOGOUT taken before the OPENs of its login, because
+  the model cannot tell an OPEN that the sweep will abort from one that
+  allocated after the bump, and the answers of opcodes 6 to 15 behind the
+  LOGOUT, which the model accepts as BAD_OPCODE or ABORTED.
 
 At 8 entries three runs fail on assumptions of the bench that hold at 16
 entries, on the mended RTL and on that of release 1.4 alike (run 050):

@@ -596,11 +596,13 @@ package xcc_ref_pkg;
         return $sformatf("BUSY while only %0d other logins are pinned", pinned_count(handle, now));
       end
 
-      // a lookup parked behind a flushed entry keeps the ABORTED it was given
+      // a lookup parked behind a flushed entry keeps the ABORTED it was given,
+      // and so does a miss taken before its login's LOGOUT was answered
       if (op > OP_LOGOUT) begin
         if (status == ST_BAD_OPCODE)
           return "";
-        if (status == ST_ABORTED && (state[xid] == X_FLUSHED || logout_pending[handle] > 0))
+        if (status == ST_ABORTED && (state[xid] == X_FLUSHED || logout_pending[handle] > 0 ||
+                                     accepted <= logout_answered[handle]))
           return "";
         return "expected BAD_OPCODE";
       end
@@ -639,7 +641,10 @@ package xcc_ref_pkg;
       end
 
       // a miss taken before the login's LOGOUT was answered may be aborted,
-      // and then allocates nothing
+      // and then allocates nothing, also where another login holds the exchange
+      if (state[xid] == X_OPEN && owner[xid] != handle && status == ST_ABORTED && op <= OP_CLOSE &&
+          (logout_pending[handle] > 0 || accepted <= logout_answered[handle]))
+        return "";
       if (state[xid] == X_FREE && status == ST_ABORTED && op <= OP_CLOSE &&
           (logout_pending[handle] > 0 || accepted <= logout_answered[handle])) begin
         open_refused[xid] = op == OP_OPEN;

@@ -515,13 +515,26 @@ module xcc_tb;
       if (rsp_valid[port] === 1'b1) begin
         int xid;
         int found;
+        bit logged_out;
         xid = int'(rsp_data[port][135:124]);
         found = -1;
+        logged_out = int'(rsp_data[port][7:0]) == ST_LOGGED_OUT;
+
+        // A LOGOUT's xid field is ignored, so its answer may pass the
+        // lookups of that xid and be passed by them. LOGGED_OUT is matched to
+        // the oldest LOGOUT, other answers skip it.
         for (int index = 0; index < pending[port].size(); index++)
-          if (req_xid(pending[port][index].data) == xid) begin
+          if (req_xid(pending[port][index].data) == xid &&
+              (req_op(pending[port][index].data) == OP_LOGOUT) == logged_out) begin
             found = index;
             break;
           end
+        if (found < 0)
+          for (int index = 0; index < pending[port].size(); index++)
+            if (req_xid(pending[port][index].data) == xid) begin
+              found = index;
+              break;
+            end
         if (found < 0)
           fail($sformatf("%s gave a response for x=%0d with no request of that exchange outstanding",
                          port_name(port), xid));
@@ -4862,6 +4875,160 @@ module xcc_tb;
   endtask
 
   // ==========================================================================
+  // Run: lookups of a logged-out login between two miss entries
+  // ==========================================================================
+
+  localparam int LOOP_LOGIN  = 'h100;
+  localparam int LOOP_OTHER  = 'h101;
+  localparam int LOOP_XID    = 'h200;
+  localparam int LOOP_LENGTH = 100;
+  localparam int LOOP_LAST   = -1;
+
+  // A lookup behind a LOGOUT waits at most for the bump, and a bump at most
+  // for a running sweep of about 14,100 cycles. The rest of the bound covers
+  // the fills of 2 to 60 cycles and the replays of the burst.
+  localparam int LOOP_BOUND  = 16000;
+
+  // Each variant reseeds the DMA model, so that its fill latencies are the
+  // same whether it runs alone or inside the pinned run.
+  localparam int LOOP_SEEDS [4]   = '{11, 12, 13, 14};
+  localparam int LOOP_OFFSETS [6] = '{LOOP_LAST, 0, 40, 100, 175, 320};
+
+  // READ FRAME CLOSE OPEN OPEN, OPEN FRAME of the other login (plus 16),
+  // FRAME FIRST READ, opcodes 6 to 15, CLOSE READ, OPEN CLOSE of the other
+  localparam int LOOP_STEPS [24]  = '{OP_READ, OP_FRAME, OP_CLOSE, OP_OPEN, OP_OPEN, OP_OPEN + 16,
+                                      OP_FRAME + 16, OP_FRAME, OP_FIRST, OP_READ, 6, 7, 8, 9, 10, 11, 12,
+                                      13, 14, 15, OP_CLOSE, OP_READ, OP_OPEN + 16, OP_CLOSE + 16};
+
+  // Moves a LOGOUT ahead of the requests still waiting on its port.
+  function automatic void queue_next(int port, int label);
+    lookup_t item;
+    int      last;
+    int      place;
+    take_orders();
+    last = waiting[port].size() - 1;
+    if (last < 0 || waiting[port][last].label != label)
+      return;
+    item = waiting[port][last];
+    waiting[port].delete(last);
+    place = presenting[port] ? 1 : 0;
+    if (place > waiting[port].size())
+      place = waiting[port].size();
+    waiting[port].insert(place, item);
+  endfunction
+
+  // The burst of the fault case on rx0, all on x=0x200, with the logins not
+  // resident. The LOGOUT comes last, or moves ahead of the requests still
+  // waiting at its offset, counted from the take of the second OPEN. A
+  // LOGOUT before that OPEN is left out, because the model cannot tell an
+  // OPEN that the sweep aborts from one that allocated after the bump.
+  task automatic loop_case(int seed, int offset, output bit complete);
+    int     labels [$];
+    int     ops [$];
+    int     handles [$];
+    int     logout;
+    int     status_label;
+    int     unanswered;
+    longint start;
+    longint first;
+    longint newest;
+    string  what;
+    string  missing;
+
+    restart_core();
+    bus_rng = new(seed);
+    what = offset == LOOP_LAST ? $sformatf("seed %0d, LOGOUT last", seed) :
+           $sformatf("seed %0d, LOGOUT at offset %0d", seed, offset);
+
+    for (int index = 0; index < 24; index++) begin
+      int op;
+      int handle;
+      op = LOOP_STEPS[index] % 16;
+      handle = LOOP_STEPS[index] >= 16 ? LOOP_OTHER : LOOP_LOGIN;
+      ops.push_back(op);
+      handles.push_back(handle);
+      labels.push_back(send(0, op, handle, LOOP_XID, index, (op == OP_READ || op > OP_CLOSE) ? 0 : LOOP_LENGTH));
+    end
+
+    start = cycle;
+    if (offset == LOOP_LAST)
+      logout = send(0, OP_LOGOUT, LOOP_LOGIN, LOOP_XID, 0, 0, ST_LOGGED_OUT);
+    else begin
+      while (!accept_cycle.exists(labels[4]) && cycle - start < LOOP_BOUND)
+        @(posedge core_clk);
+      wait_cycles(offset);
+      logout = send(0, OP_LOGOUT, LOOP_LOGIN, LOOP_XID, 0, 0, ST_LOGGED_OUT);
+      queue_next(0, logout);
+    end
+    labels.push_back(logout);
+    ops.push_back(OP_LOGOUT);
+    handles.push_back(LOOP_LOGIN);
+
+    // every request answered within the bound after the last was taken
+    forever begin
+      unanswered = 0;
+      newest = start;
+      foreach (labels[index]) begin
+        if (!outcome_status.exists(labels[index]))
+          unanswered++;
+        if (accept_cycle.exists(labels[index]) && accept_cycle[labels[index]] > newest)
+          newest = accept_cycle[labels[index]];
+      end
+      if (unanswered == 0 || cycle - newest > LOOP_BOUND)
+        break;
+      @(posedge core_clk);
+    end
+
+    first = accept_cycle.exists(labels[0]) ? accept_cycle[labels[0]] : start;
+    complete = unanswered == 0;
+    if (!complete) begin
+      missing = "";
+      foreach (pending[0][index])
+        missing = {missing, $sformatf("; %s taken at first + %0d", request_text(pending[0][index].data),
+                                      pending[0][index].accepted - first)};
+      foreach (waiting[0][index])
+        missing = {missing, $sformatf("; %s never taken", request_text(waiting[0][index].data))};
+      fail($sformatf("%s: %0d of %0d requests unanswered %0d cycles after the last was taken%s", what,
+                     unanswered, labels.size(), LOOP_BOUND, missing));
+      status_label = ring_read(REG_STATUS);
+      wait_ring_label(status_label);
+      note($sformatf("%s: STATUS shows %0d miss entries in use", what, ring_result[status_label][12:8]));
+      return;
+    end
+
+    // LOGGED_OUT, and the lookups of the login behind it refused
+    expect_status(logout, ST_LOGGED_OUT, $sformatf("%s: LOGOUT h=%0d", what, LOOP_LOGIN));
+    foreach (labels[index])
+      if (handles[index] == LOOP_LOGIN && ops[index] != OP_OPEN && ops[index] <= OP_CLOSE &&
+          accept_cycle[labels[index]] > accept_cycle[logout])
+        expect_refused(labels[index], logout, ops[index] != OP_READ,
+                       $sformatf("%s: %s h=%0d x=%0d behind the LOGOUT", what, op_name(ops[index]), LOOP_LOGIN,
+                                 LOOP_XID));
+    newest = first;
+    foreach (labels[index])
+      if (outcome_cycle[labels[index]] > newest)
+        newest = outcome_cycle[labels[index]];
+    note($sformatf("%s: LOGOUT taken at first + %0d and answered at first + %0d, all %0d answered by first + %0d",
+                   what, accept_cycle[logout] - first, outcome_cycle[logout] - first, labels.size(), newest - first));
+  endtask
+
+  task automatic run_logout_loop();
+    bit complete;
+    fill_latency_min = 2;
+    fill_latency_max = 60;
+    mreq_stall = 0;
+    evict_stall = 0;
+    abt_stall = 0;
+    set_gaps(0);
+    for (int seed_index = 0; seed_index < 4; seed_index++)
+      for (int offset_index = 0; offset_index < 6; offset_index++)
+        loop_case(LOOP_SEEDS[seed_index], LOOP_OFFSETS[offset_index], complete);
+    if (!complete)
+      restart_core();
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -4926,12 +5093,14 @@ module xcc_tb;
     ring_rx.length = 0;
     load_logins();
 
+    // pinned and logout_loop leave room for every variant of logout_loop to
+    // run out its bound on a design that hangs
     case (test_name)
       "workload":   cycle_limit = 40000;
       "latency":    cycle_limit = 40000;
       "misses":     cycle_limit = 120000;
       "flush":      cycle_limit = 200000;
-      "pinned":     cycle_limit = 100000;
+      "pinned":     cycle_limit = 580000;
       "core_reset": cycle_limit = 120000;
       "ring":       cycle_limit = 60000;
       "freeze":     cycle_limit = 120000;
@@ -4942,6 +5111,7 @@ module xcc_tb;
       "abort_stall": cycle_limit = 60000;
       "reset_ready": cycle_limit = 20000;
       "reset_command": cycle_limit = 80000;
+      "logout_loop":  cycle_limit = 480000;
       default:      cycle_limit = 80000;
     endcase
 
@@ -4949,7 +5119,7 @@ module xcc_tb;
     started = 1;
     if (!(test_name inside {"workload", "latency", "misses", "flush", "pinned", "core_reset", "ring", "freeze",
                             "freeze_cut", "freeze_reset", "freeze_read", "logout_entry", "abort_stall",
-                            "reset_ready", "reset_command", "random", "random2"})) begin
+                            "reset_ready", "reset_command", "logout_loop", "random", "random2"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -5004,6 +5174,7 @@ module xcc_tb;
       run_pinned();
       restart_core();
       run_logout_entry();
+      run_logout_loop();
       end_run();
     end
   end
@@ -5095,6 +5266,14 @@ module xcc_tb;
     wait (started);
     if (test_name == "reset_command") begin
       run_reset_command();
+      end_run();
+    end
+  end
+
+  initial begin : logout_loop_run
+    wait (started);
+    if (test_name == "logout_loop") begin
+      run_logout_loop();
       end_run();
     end
   end
