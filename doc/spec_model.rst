@@ -45,12 +45,34 @@ word. S6 updates with the bypass from the previous result. Installs honour the
 set guard and the way guard and read the victim in the install cycle. Fills
 and evict acceptance are events of the miss buffer at any edge.
 
+1.3 Keys part of the pipeline model
+-----------------------------------
+
+The pipeline model has a second start state for the lists and keys of the
+miss entries. The two parts share no state, so their state counts add. The
+keys part is cycle accurate from S1 to S4 for one login and one exchange ID.
+It holds the parking slots with the exchange chain (newest held lookup,
+previous lookup), the held LOGOUT, an exchange entry keyed by its exchange ID
+and a logout entry keyed by the handle, each with its list in arrival order,
+and the replay stage, which takes the lowest entry with a replay ready and
+allows one replay per entry in flight. A replay reads the login's generation
+at S2 and is decided at S4 two edges later in the order of the S4 decision
+(Ameiva-XCC context cache: specification, section 4.2). The directory read of
+an exchange entry answers the head or fetches, the fill installs the tag with
+the entry's generation, and an entry retires when its list is empty and no
+replay of it is in flight. A LOGOUT takes a logout entry and requests the
+bump. The bump advances the generation, marks the exchange entries and parked
+lookups of the old generation and turns the logout entry's head into
+LOGGED_OUT. The second marking follows at any later edge once no operation in
+S2 to S4 carries the old generation.
+
 2. Size and results
 ===================
 
 The models run at the smallest size at which requests collide. The message
 model runs with one way, so two exchanges compete for it. The size of each is
-given below.
+given below. The keys part of the pipeline model is sized separately in the
+second table.
 
 =============================== ========= ==========
 Parameter                       Message   Pipeline
@@ -68,17 +90,40 @@ write queue depth               --        2
 context values (update count)   modulo 2  modulo 2
 =============================== ========= ==========
 
+The keys part runs at the size below.
+
+=============================== ==========
+Parameter                       Keys part
+=============================== ==========
+logins                          1
+exchange IDs                    1
+miss entries                    2
+parking slots (lookups)         4
+LOGOUTs in a run                1
+generation numbers              2
+=============================== ==========
+
+Two entries always suffice with one login and one exchange ID, because a
+lookup that finds the exchange entry is keyed by it and only one LOGOUT is
+sent. A new lookup is a FRAME or the LOGOUT, and a slot is used again once its
+lookup is answered. With five slots the keys part explored 7,370,000 states
+in 29 s without an error (run 056), but its liveness proof was stopped
+unfinished after about three minutes, which is not a pass.
+
 With the parking reservation, every lookup from S2 to its response holds a
 parking slot or a reservation, so no more lookups than slots can be active. A
 model with three lookups and two slots gave the same 1,439,190 states.
 
-The results of ``make model`` on two threads are listed below.
+The results of ``make model`` on four threads in run 056 are listed below.
+The pipeline model's figures include the keys part. Its state space is
+explored in 4 s, and the rest of the time is the liveness proof. Before the
+keys part was added the pipeline model had 168,685 states (7 s in run 056).
 
 ========== ============ ============= ======== ========== =========
 Model      States       Rules fired   Time     Memory     Result
 ========== ============ ============= ======== ========== =========
-xcc_msg    1,439,190    6,189,047     80 s     121 MB     no error
-xcc_pipe   168,685      778,387       12 s     14 MB      no error
+xcc_msg    1,439,190    6,189,047     48 s     121 MB     no error
+xcc_pipe   858,180      3,223,253     66 s     107 MB     no error
 ========== ============ ============= ======== ========== =========
 
 The message model with three exchange IDs and two ways did not finish. It
@@ -108,9 +153,18 @@ fresh generation                  message  at every bump and login install
 fill credits conserved            message  invariant
 parking never overflows           both     at every park
 no undefined regfile word used    pipeline at S3 tag compare and S6 update
+keyed into another list at most   pipeline at every key match of a replay
+once after the login's bump                (``HOP_MAX`` = 1)
 unexpected message                message  fill beat, evict, fetch tag
 no deadlock                       both     stuck states and liveness
 ================================= ======== ========================================
+
+The keys part also holds two cover properties, and a run in which either is
+not hit fails. One is a replay that read the CAM before the bump and reaches
+S4 after it (3,279 hits in run 056), the other a replay keyed from the logout
+entry into the exchange entry after the bump (27,564 hits). The bound of one
+key match per lookup after the bump is tight. With the release 1.5 rule the
+second such match fails it.
 
 4. Rules of the design
 ======================
@@ -192,6 +246,17 @@ the way guard keeps S4 off that bank, but with other sets the install must
 also wait for a cycle in which S4 reads another bank. The model has one set
 and does not cover that wait.
 
+4.16 A logout entry keys a replay whose login hits only when the replay
+carries the entry's generation, the one that its bump retires. Release 1.5
+keyed every replay of the login that was not a head that allocated. In the
+keys part, a replay that read the CAM before the bump is decided at S4 within
+three edges of the bump. The LOGOUT stays held until its own replay, loaded
+after the bump, is decided at S4 five or more edges after it. Such a replay
+therefore parks behind the held LOGOUT, and once the LOGOUT is answered no
+replay carries the old generation. The logout entry's key then never moves a
+replay, and each lookup is keyed into another list at most once after the
+bump (by the exchange entry's key).
+
 5. Counterexamples
 ==================
 
@@ -252,17 +317,39 @@ fails. The results are listed below.
 ===== ======== ================================================= ===================================== ========
 Fault Model    Fault                                             Caught by                             States
 ===== ======== ================================================= ===================================== ========
-1     message  victim exchange not keyed in the miss buffer      fill returns a stale context          16,463
-2     message  DMA engine's side kept over a core reset          fill beat for an entry that waits     96
-                                                                 for none
-3     message  lookup generation not compared at directory read  OPEN installs with a dead generation  935
-4     message  sweep does not decrement the open count           open count matches the records        5,327
-1     pipeline set guard off in S2 and S3                        tag read of a word written at the     76
+1     message  victim exchange not keyed in the miss buffer      fill returns a stale context          20,205
+2     message  DMA engine's side kept over a core reset          fill credits conserved                90
+3     message  lookup generation not compared at directory read  OPEN installs with a dead generation  1,676
+4     message  sweep does not decrement the open count           open count matches the records        4,977
+1     pipeline set guard off in S2 and S3                        tag read of a word written at the     182
                                                                  same edge
-2     pipeline no forwarding at S4                               update reads an undefined word        894
-3     pipeline way guard off in S4 to S6 and the queue           victim read misses an update          2,060
-4     pipeline parked lookups never replay                       liveness violated                     136
+2     pipeline no forwarding at S4                               update reads an undefined word        1,287
+3     pipeline way guard off in S4 to S6 and the queue           victim read misses an update          766
+4     pipeline parked lookups never replay                       liveness violated                     689,631
+5     pipeline release 1.5 keying: logout entry keys every       lookup keyed from list to list after  203,137
+               replay of its login                               its login's bump
 ===== ======== ================================================= ===================================== ========
+
+The figures above are from run 056, on four threads. A faulted run stops at
+the first error that a thread finds, so its state count and, where several
+checks fail, its catch depend on the thread count. Fault 2 of the message
+model was caught by the fill beat check on two threads and by the credit
+invariant on four. Fault 4 of the pipeline model is caught by the liveness
+proof, which runs after both parts have been explored.
+
+The counterexample of fault 5, from a run on one thread, is the release 1.5
+loop with two FRAMEs of one exchange. The first FRAME (slot 0) fetches and
+installs its exchange, the LOGOUT takes the logout entry, and the second
+FRAME (slot 2) follows slot 0 into the exchange entry. Slot 0's replay reads
+the CAM after the bump, misses the old tag and parks behind the held LOGOUT,
+which is then answered LOGGED_OUT. Slot 2 parked after the bump, so it was
+not marked, and it follows slot 0 into the logout entry. Slot 0 is keyed back
+into the exchange entry by the exchange ID and, replayed from there with the
+new generation, into the logout entry again by the handle, where the hop
+check fails at the 21st edge. Slot 2 follows slot 0 each time, so neither
+entry is ever empty with no replay in flight, and neither retires. With the
+hop check taken out, the same fault fails the liveness property (1,051,157
+states, 160 s, run 056).
 
 7. Not covered
 ==============
@@ -272,10 +359,16 @@ without a lookup in the pipeline), READ and FIRST (the path of FRAME),
 TOO_LONG and BAD_OPCODE, back-pressure on the miss request and abort queues
 (both take a transfer at once, while evicts are accepted at any later point),
 login context data, the register ring, and more than two exchange IDs and one
-way. The pipeline model leaves out logins, generations, the directory, flush
+way. The pipeline part leaves out logins, generations, the directory, flush
 and reset, the limit on miss entries, more than one set, the DMA channels
 (a fill and an evict acceptance are single events) and the port FIFOs. The
-RTL testbench covers these.
+keys part leaves out login entries and login misses, OPEN and its
+allocation (and so the head that allocated), victims and their second key,
+the list without an entry, a second LOGOUT and the bump of a LOGOUT that
+waits behind another, link-down and register logouts, the sweep, the tag and
+data path beyond one tag with its generation, and the length check. Its
+directory answers or fetches at will, but only a live lookup of the first
+generation can fetch. The RTL testbench covers these.
 
 8. Running
 ==========

@@ -17,7 +17,7 @@ RUMUR_FLAGS   := --deadlock-detection stuck --pack-state off --threads $(MODEL_T
 
 MODELS        := xcc_msg xcc_pipe
 MODEL_FAULTS  := xcc_msg.1 xcc_msg.2 xcc_msg.3 xcc_msg.4 \
-                 xcc_pipe.1 xcc_pipe.2 xcc_pipe.3 xcc_pipe.4
+                 xcc_pipe.1 xcc_pipe.2 xcc_pipe.3 xcc_pipe.4 xcc_pipe.5
 
 .PHONY: model model-faults model-clean model-always
 .SECONDARY: $(foreach m,$(MODELS),$(MODEL_BUILD)/$(m).c $(MODEL_BUILD)/$(m).bin) \

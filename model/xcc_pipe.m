@@ -2,6 +2,12 @@
 -- xcc_pipe.m : cycle model of the xcc lookup pipeline
 -- ============================================================================
 
+-- Two parts, each from its own start state, so their states add. The keys
+-- part holds the lists and keys of the miss entries for one login and one
+-- exchange ID. It leaves out login entries and login misses, OPEN and its
+-- allocation, victims and their keys, the list without an entry (two entries
+-- always suffice), a second LOGOUT and the sweep.
+
 const
   XID_COUNT    : 3;
   WAY_COUNT    : 2;
@@ -11,11 +17,17 @@ const
   DATA_MOD     : 2;
   AHEAD_MAX    : 7;
 
+  -- keys part
+  KEY_SLOTS    : 4;
+  KEY_ENTRIES  : 2;
+  HOP_MAX      : 1;
+
   -- Fault switch, 0 in every clean run.
   --   1  set guard off: installs ignore lookups in S2 and S3
   --   2  no forwarding at S4
   --   3  way guard off: installs ignore lookups in S4 to S6 and the queue
---   4  parked lookups never replay
+  --   4  parked lookups never replay
+  --   5  release 1.5 keying: logout entry keys every replay of its login
   FAULT        : 0;
 
 type
@@ -66,6 +78,55 @@ type
     word : word_r;
   end;
 
+  -- keys part
+  part_t    : enum { PART_PIPE, PART_KEYS };
+  opcode_t  : enum { OP_FRAME, OP_LOGOUT };
+  kind_t    : enum { KIND_XCH, KIND_BUMP };
+  estate_t  : enum { E_DIR, E_FETCH, E_BUMP, E_REPLAY };
+  lstate_t  : enum { L_FREE, L_FLIGHT, L_PARKED };
+  slot_t    : 0..KEY_SLOTS-1;
+  scount_t  : 0..KEY_SLOTS;
+  entry_t   : 0..KEY_ENTRIES-1;
+  ecount_t  : 0..KEY_ENTRIES;
+  gen_t     : 0..1;
+  hop_t     : 0..HOP_MAX;
+  place_t   : 1..4;
+  arrival_t : 0..2;
+
+  lookup_r : record
+    state      : lstate_t;
+    opcode     : opcode_t;
+    gen        : gen_t;
+    held       : boolean;
+    flushed    : boolean;
+    list       : entry_t;
+    tail       : boolean;
+    prev_valid : boolean;
+    prev       : slot_t;
+    hops       : hop_t;
+  end;
+
+  entry_r : record
+    valid   : boolean;
+    kind    : kind_t;
+    state   : estate_t;
+    gen     : gen_t;
+    flushed : boolean;
+    status  : boolean;
+    flight  : boolean;
+    count   : scount_t;
+    list    : array [slot_t] of slot_t;
+  end;
+
+  op_r : record
+    valid  : boolean;
+    slot   : slot_t;
+    replay : boolean;
+    entry  : entry_t;
+    gen    : gen_t;
+    forced : boolean;
+  end;
+
 var
   s2, s3, s4, s5, s6 : stage_r;
   last        : queued_r;
@@ -85,6 +146,20 @@ var
 
   -- reference state
   truth       : array [xid_t] of data_t;
+
+  part        : part_t;
+
+  -- keys part
+  login_gen   : gen_t;
+  bump_wait   : boolean;
+  bumped      : boolean;
+  remarked    : boolean;
+  logout_sent : boolean;
+  tag_valid   : boolean;
+  tag_gen     : gen_t;
+  lookup      : array [slot_t] of lookup_r;
+  entry       : array [entry_t] of entry_r;
+  pipe        : array [place_t] of op_r;
 
 -- ----------------------------------------------------------------------------
 -- Queries
@@ -235,7 +310,8 @@ begin
   s.valid := false;
 end;
 
-startstate "reset"
+procedure pipe_reset();
+begin
   clear_stage(s2);
   clear_stage(s3);
   clear_stage(s4);
@@ -260,6 +336,57 @@ startstate "reset"
   endfor;
   undefine fill;
   undefine victim;
+end;
+
+procedure clear_lookup(s : slot_t);
+begin
+  undefine lookup[s];
+  lookup[s].state := L_FREE;
+  lookup[s].held := false;
+  lookup[s].flushed := false;
+  lookup[s].tail := false;
+  lookup[s].prev_valid := false;
+  lookup[s].hops := 0;
+end;
+
+procedure clear_entry(e : entry_t);
+begin
+  undefine entry[e];
+  entry[e].valid := false;
+  entry[e].count := 0;
+  entry[e].flight := false;
+end;
+
+procedure clear_op(var o : op_r);
+begin
+  undefine o;
+  o.valid := false;
+end;
+
+procedure keys_reset();
+begin
+  login_gen := 0;
+  bump_wait := false;
+  bumped := false;
+  remarked := false;
+  logout_sent := false;
+  tag_valid := false;
+  undefine tag_gen;
+  for s : slot_t do clear_lookup(s); endfor;
+  for e : entry_t do clear_entry(e); endfor;
+  for p : place_t do clear_op(pipe[p]); endfor;
+end;
+
+startstate "reset"
+  pipe_reset();
+  keys_reset();
+  part := PART_PIPE;
+end;
+
+startstate "keys reset"
+  pipe_reset();
+  keys_reset();
+  part := PART_KEYS;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -298,8 +425,9 @@ end;
 
 ruleset request : request_t; vway : way_t do
   rule "edge"
-    (can_install(vway)
-     | (vway = 0 & !exists w : way_t do can_install(w) endexists))
+    part = PART_PIPE
+    & (can_install(vway)
+       | (vway = 0 & !exists w : way_t do can_install(w) endexists))
   ==>
   var head_valid  : boolean;
       head        : queued_r;
@@ -507,14 +635,14 @@ endruleset;
 
 ruleset x : xid_t do
   rule "fill returns"
-    mstate[x] = M_FETCH
+    part = PART_PIPE & mstate[x] = M_FETCH
   ==>
     fill[x] := host[x];
     mstate[x] := M_READY;
   endrule;
 
   rule "evict accepted"
-    mstate[x] = M_VICTIM
+    part = PART_PIPE & mstate[x] = M_VICTIM
   ==>
     host[x] := victim[x];
     undefine victim[x];
@@ -525,6 +653,365 @@ ruleset x : xid_t do
     endif;
   endrule;
 endruleset;
+
+-- ----------------------------------------------------------------------------
+-- Keys part: queries
+-- ----------------------------------------------------------------------------
+
+function free_slot() : scount_t;
+begin
+  for s : slot_t do
+    if lookup[s].state = L_FREE then return s; endif;
+  endfor;
+  return KEY_SLOTS;
+end;
+
+function free_entry() : ecount_t;
+begin
+  for e : entry_t do
+    if !entry[e].valid then return e; endif;
+  endfor;
+  return KEY_ENTRIES;
+end;
+
+-- A new lookup follows the newest held lookup of its exchange, a replay the
+-- one that arrived just before it while that one is held.
+function follow_target(o : op_r) : scount_t;
+var s : slot_t;
+begin
+  s := o.slot;
+  if lookup[s].opcode = OP_LOGOUT then return KEY_SLOTS; endif;
+  if o.replay then
+    if lookup[s].prev_valid then
+      if lookup[lookup[s].prev].held then return lookup[s].prev; endif;
+    endif;
+    return KEY_SLOTS;
+  endif;
+  for t : slot_t do
+    if t != s & lookup[t].held then
+      if lookup[t].tail then return t; endif;
+    endif;
+  endfor;
+  return KEY_SLOTS;
+end;
+
+function logout_held(s : slot_t) : scount_t;
+begin
+  for t : slot_t do
+    if t != s & lookup[t].held then
+      if lookup[t].opcode = OP_LOGOUT then return t; endif;
+    endif;
+  endfor;
+  return KEY_SLOTS;
+end;
+
+-- The logout entry keys a replay only with the generation that its bump
+-- retires. Release 1.5 keyed every replay of the login (fault 5).
+function key_entry(o : op_r) : ecount_t;
+begin
+  for e : entry_t do
+    if entry[e].valid & !(o.replay & o.entry = e) then
+      if entry[e].kind = KIND_XCH then
+        if lookup[o.slot].opcode != OP_LOGOUT then return e; endif;
+      elsif !o.replay | FAULT = 5 | entry[e].gen = o.gen then
+        return e;
+      endif;
+    endif;
+  endfor;
+  return KEY_ENTRIES;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Keys part: lists
+-- ----------------------------------------------------------------------------
+
+procedure park_back(s : slot_t; e : entry_t);
+begin
+  assert entry[e].count < KEY_SLOTS "list overflow";
+  entry[e].list[entry[e].count] := s;
+  entry[e].count := entry[e].count + 1;
+  lookup[s].state := L_PARKED;
+  lookup[s].list := e;
+  lookup[s].held := true;
+end;
+
+procedure park_front(s : slot_t; e : entry_t);
+var j : slot_t;
+begin
+  assert entry[e].count < KEY_SLOTS "list overflow";
+  for i : slot_t do
+    j := KEY_SLOTS - 1 - i;
+    if j > 0 & j <= entry[e].count then entry[e].list[j] := entry[e].list[j-1]; endif;
+  endfor;
+  entry[e].list[0] := s;
+  entry[e].count := entry[e].count + 1;
+  lookup[s].state := L_PARKED;
+  lookup[s].list := e;
+  lookup[s].held := true;
+end;
+
+procedure pop_head(e : entry_t);
+begin
+  for i : slot_t do
+    if i + 1 < entry[e].count then entry[e].list[i] := entry[e].list[i+1]; endif;
+  endfor;
+  entry[e].count := entry[e].count - 1;
+  undefine entry[e].list[entry[e].count];
+end;
+
+procedure create_entry(e : entry_t; k : kind_t; g : gen_t);
+begin
+  entry[e].valid := true;
+  entry[e].kind := k;
+  if k = KIND_XCH then entry[e].state := E_DIR; else entry[e].state := E_BUMP; endif;
+  entry[e].gen := g;
+  entry[e].flushed := false;
+  entry[e].status := false;
+  entry[e].flight := false;
+  entry[e].count := 0;
+end;
+
+procedure answer(s : slot_t);
+begin
+  for t : slot_t do
+    if lookup[t].prev_valid then
+      if lookup[t].prev = s then
+        lookup[t].prev_valid := false;
+        undefine lookup[t].prev;
+      endif;
+    endif;
+  endfor;
+  clear_lookup(s);
+end;
+
+procedure mark_old();
+begin
+  for e : entry_t do
+    if entry[e].valid then
+      if entry[e].kind = KIND_XCH & entry[e].gen = 0 then entry[e].flushed := true; endif;
+    endif;
+  endfor;
+  for s : slot_t do
+    if lookup[s].state = L_PARKED then
+      if lookup[s].gen = 0 & lookup[s].opcode != OP_LOGOUT then lookup[s].flushed := true; endif;
+    endif;
+  endfor;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Keys part: S4 decision
+-- ----------------------------------------------------------------------------
+
+procedure decide(o : op_r; var parked : ecount_t);
+var s : slot_t;
+    t : scount_t;
+    e : ecount_t;
+begin
+  s := o.slot;
+  parked := KEY_ENTRIES;
+  if o.replay then entry[o.entry].flight := false; endif;
+  lookup[s].gen := o.gen;
+  t := follow_target(o);
+
+  -- follow the exchange chain
+  if t != KEY_SLOTS then
+    parked := lookup[t].list;
+    park_back(s, parked);
+    if !o.replay then
+      lookup[t].tail := false;
+      lookup[s].tail := true;
+      lookup[s].prev_valid := true;
+      lookup[s].prev := t;
+      lookup[s].flushed := false;
+    endif;
+    return;
+  endif;
+
+  -- answer fixed while parked
+  if o.forced then
+    answer(s);
+    return;
+  endif;
+
+  -- held LOGOUT of the login
+  t := logout_held(s);
+  if t != KEY_SLOTS & !(o.replay & lookup[s].opcode = OP_LOGOUT) then
+    cover "replay read the CAM before the bump and waits behind the LOGOUT"
+      o.replay & o.gen != login_gen;
+    parked := lookup[t].list;
+  else
+    -- key of another entry
+    e := key_entry(o);
+    if e != KEY_ENTRIES then
+      if bumped & o.replay then
+        assert lookup[s].hops < HOP_MAX "lookup keyed from list to list after its login's bump";
+        lookup[s].hops := lookup[s].hops + 1;
+        cover "replay keyed from the logout entry into the exchange entry after the bump"
+          entry[o.entry].kind = KIND_BUMP;
+      endif;
+      parked := e;
+
+    -- settle
+    elsif lookup[s].opcode = OP_LOGOUT then
+      e := free_entry();
+      assert e != KEY_ENTRIES "no free entry for the logout entry";
+      create_entry(e, KIND_BUMP, o.gen);
+      bump_wait := true;
+      parked := e;
+    elsif tag_valid & tag_gen = o.gen then
+      answer(s);
+      return;
+    elsif o.replay & entry[o.entry].kind = KIND_XCH then
+      entry[o.entry].state := E_DIR;
+      entry[o.entry].flushed := false;
+      entry[o.entry].gen := o.gen;
+      park_front(s, o.entry);
+      parked := o.entry;
+      return;
+    else
+      e := free_entry();
+      assert e != KEY_ENTRIES "no free entry for the exchange entry";
+      create_entry(e, KIND_XCH, o.gen);
+      parked := e;
+    endif;
+  endif;
+
+  park_back(s, parked);
+  if !o.replay then
+    lookup[s].tail := lookup[s].opcode != OP_LOGOUT;
+    lookup[s].flushed := false;
+  endif;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Keys part: one core_clk edge
+-- ----------------------------------------------------------------------------
+
+ruleset arrival : arrival_t do
+  rule "keys edge"
+    part = PART_KEYS
+  ==>
+  var pick     : ecount_t;
+      retiring : array [entry_t] of boolean;
+      parked   : ecount_t;
+      s        : scount_t;
+  begin
+    -- replay stage and retirement, from the state before the edge
+    pick := KEY_ENTRIES;
+    for e : entry_t do
+      retiring[e] := entry[e].valid & entry[e].state = E_REPLAY
+                     & entry[e].count = 0 & !entry[e].flight;
+      if pick = KEY_ENTRIES & entry[e].valid & entry[e].state = E_REPLAY
+         & entry[e].count > 0 & !entry[e].flight then
+        pick := e;
+      endif;
+    endfor;
+
+    -- S4
+    parked := KEY_ENTRIES;
+    if pipe[4].valid then decide(pipe[4], parked); endif;
+
+    -- S2 reads the login CAM
+    pipe[4] := pipe[3];
+    pipe[3] := pipe[2];
+    pipe[2] := pipe[1];
+    if pipe[2].valid then pipe[2].gen := login_gen; endif;
+
+    -- S1: replays first
+    clear_op(pipe[1]);
+    if pick != KEY_ENTRIES then
+      s := entry[pick].list[0];
+      pop_head(pick);
+      entry[pick].flight := true;
+      pipe[1].valid := true;
+      pipe[1].slot := s;
+      pipe[1].replay := true;
+      pipe[1].entry := pick;
+      pipe[1].forced := entry[pick].status | lookup[s].flushed;
+      entry[pick].status := false;
+      lookup[s].state := L_FLIGHT;
+    elsif arrival = 1 | (arrival = 2 & !logout_sent) then
+      s := free_slot();
+      if s != KEY_SLOTS then
+        lookup[s].state := L_FLIGHT;
+        if arrival = 2 then
+          lookup[s].opcode := OP_LOGOUT;
+          logout_sent := true;
+        else
+          lookup[s].opcode := OP_FRAME;
+        endif;
+        pipe[1].valid := true;
+        pipe[1].slot := s;
+        pipe[1].replay := false;
+        pipe[1].forced := false;
+      endif;
+    endif;
+
+    for e : entry_t do
+      if retiring[e] & parked != e then clear_entry(e); endif;
+    endfor;
+  endrule;
+endruleset;
+
+-- ----------------------------------------------------------------------------
+-- Keys part: directory, DMA engine and flush engine
+-- ----------------------------------------------------------------------------
+
+-- Without OPEN no record holds the new generation, so only a lookup of the
+-- first generation, live and unmarked, can fetch.
+ruleset e : entry_t; fetch : boolean do
+  rule "directory result"
+    part = PART_KEYS & entry[e].valid & entry[e].state = E_DIR
+    & (!fetch | (!entry[e].flushed & !bump_wait & !bumped))
+  ==>
+    if fetch then
+      entry[e].state := E_FETCH;
+    else
+      entry[e].state := E_REPLAY;
+      entry[e].status := true;
+    endif;
+  endrule;
+endruleset;
+
+ruleset e : entry_t do
+  rule "exchange fill returns"
+    part = PART_KEYS & entry[e].valid & entry[e].state = E_FETCH
+  ==>
+    if entry[e].flushed then
+      entry[e].status := true;
+    else
+      tag_valid := true;
+      tag_gen := entry[e].gen;
+    endif;
+    entry[e].state := E_REPLAY;
+  endrule;
+endruleset;
+
+rule "bump taken"
+  part = PART_KEYS & bump_wait
+==>
+  bump_wait := false;
+  bumped := true;
+  login_gen := 1;
+  mark_old();
+  for e : entry_t do
+    if entry[e].valid then
+      if entry[e].kind = KIND_BUMP & entry[e].state = E_BUMP then
+        entry[e].state := E_REPLAY;
+        entry[e].status := true;
+      endif;
+    endif;
+  endfor;
+endrule;
+
+-- after the drain no operation in S2 to S4 carries the old generation
+rule "second marking"
+  part = PART_KEYS & bumped & !remarked
+  & !exists p : place_t do p > 1 & pipe[p].valid & pipe[p].gen = 0 endexists
+==>
+  remarked := true;
+  mark_old();
+endrule;
 
 -- ----------------------------------------------------------------------------
 -- Properties
@@ -543,4 +1030,7 @@ invariant "resident exchange not at the host"
 liveness "every lookup completes"
   !s2.valid & !s3.valid & !s4.valid & !s5.valid & !s6.valid
   & wq_count = 0 & park_count = 0
-  & (forall x : xid_t do mstate[x] = M_NONE endforall);
+  & (forall x : xid_t do mstate[x] = M_NONE endforall)
+  & (forall s : slot_t do lookup[s].state = L_FREE endforall)
+  & (forall e : entry_t do !entry[e].valid endforall)
+  & (forall p : place_t do !pipe[p].valid endforall);
