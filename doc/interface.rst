@@ -256,7 +256,8 @@ lookup during the logout of its login        a hit arbitrated before the LOGOUT 
                                              arbitrated after it, gets ABORTED or UNKNOWN,
                                              except that an OPEN arbitrated after it gets
                                              ABORTED, or OPENED with the login's new
-                                             generation
+                                             generation; opcodes 6 to 15 get BAD_OPCODE,
+                                             or ABORTED where they waited for the bump
 fetch in flight when its login is flushed    fill accepted and dropped, credit returned;
                                              its waiting lookups get ABORTED
 login miss with every resident login pinned  BUSY at once; no fetch is issued
