@@ -175,22 +175,41 @@ for {set bit 0} {$bit < 3} {incr bit} {
     set read_flop($bit) [find_inst "u_csr.ans_rdata\\\[$bit\\\]\$*"]
 }
 
-# The CONTROL write strobe, with the core reset in it: each link_down bit
-# loads AND2(wdata bit, strobe), with the data bit from an inverter on its
-# flop's QN, and both bits share the strobe net.
+# The CONTROL write strobe, with the core reset in it. Each link_down bit
+# loads an AND gate of its data bit, from an inverter on the wdata flop's QN,
+# and of strobe terms that both bits share. With one shared term that net is
+# the strobe. Synthesis may split the strobe over several shared terms
+# instead, and then a chain of spare AND2s beside the gate forms it.
 proc link_gate {flop} {
     return [driver_of [before_buffers [pin_net $flop D]]]
 }
-set link_gate [link_gate $link_down0]
-set wdata0    [driver_of [before_buffers [pin_net $link_gate A]]]
-if {![string match AND2* [master_of $link_gate]] || ![string match INV* [master_of $wdata0]]
-    || [lindex [input_nets $wdata0] 0] ne [pin_net $wdata0_flop QN]} {
-    utl::error FLW 984 "metal_patch: link_down\[0\] is loaded by [master_of $link_gate], not AND2 of wdata\[0\]"
+proc is_data_bit {net flop} {
+    set driver [driver_of [before_buffers $net]]
+    return [expr {$driver ne "NULL" && [string match INV* [master_of $driver]]
+                  && [lindex [input_nets $driver] 0] eq [pin_net $flop QN]}]
 }
-set strobe [pin_net $link_gate B]
-if {[pin_net [link_gate $link_down1] B] ne $strobe} {
-    utl::error FLW 985 "metal_patch: link_down\[1\] does not share the strobe [$strobe getName]"
+set link_gate  [link_gate $link_down0]
+set link_gate1 [link_gate $link_down1]
+set shared     [lmap net [input_nets $link_gate1] {before_buffers $net}]
+set data_found 0
+set terms      {}
+foreach net [input_nets $link_gate] {
+    if {[is_data_bit $net $wdata0_flop]} {
+        incr data_found
+    } elseif {[lsearch -exact $shared [before_buffers $net]] >= 0} {
+        lappend terms $net
+    } else {
+        utl::error FLW 985 "metal_patch: link_down\[1\] does not share the strobe term [$net getName]"
+    }
 }
+if {![regexp {^AND[2-5]x} [master_of $link_gate]] || $data_found != 1 || [llength $terms] == 0} {
+    utl::error FLW 984 "metal_patch: link_down\[0\] is loaded by [master_of $link_gate], not an AND of wdata\[0\] and the strobe"
+}
+set strobe [lindex $terms 0]
+foreach term [lrange $terms 1 end] {
+    set strobe [gate and2 [centre $link_gate] freeze_strobe_[llength $::used] [list A $strobe B $term]]
+}
+utl::info FLW 993 "metal_patch: CONTROL strobe from [llength $terms] shared terms of the link_down gates"
 
 # a net and every net behind buffers and inverters from it
 proc through_repeaters {net} {
@@ -257,7 +276,13 @@ for {set depth 0} {$depth < 5} {incr depth} {
     }
     set frontier $next_frontier
 }
+# Where the data gates take both the load and its complement, both nets are
+# found, and the one with even parity from QN is the load itself.
 set load_candidates [lsort -unique $load_candidates]
+set true_loads [lsearch -all -inline -index 1 $load_candidates 0]
+if {[llength $load_candidates] == 2 && [llength $true_loads] == 1} {
+    set load_candidates $true_loads
+}
 if {[llength $load_candidates] != 1} {
     utl::error FLW 986 "metal_patch: [llength $load_candidates] nets from cmd_write's QN load ans_rdata\[2:0\]"
 }
@@ -278,25 +303,40 @@ if {$parity == 1} {
     set load $inverted
 }
 
-# address decode of revision 1: addr[7:3] == 0 (the map's range)
-proc gate_on {nets masters} {
-    set found {}
-    foreach iterm [[lindex $nets 0] getITerms] {
+# Address decode of revision 1: addr[7:3] == 0 (the map's range). The
+# widest AND gate of the netlist on these QN nets alone is taken, and spare
+# AND2s beside the read data add the bits that it leaves out.
+set upper_bits [lmap bit {3 4 5 6 7} {set address_n($bit)}]
+set mapped     ""
+set covered    {}
+foreach net $upper_bits {
+    foreach iterm [$net getITerms] {
         set gate [$iterm getInst]
-        if {![$iterm isInputSignal]} {
+        if {![$iterm isInputSignal] || ![regexp {^AND[2-5]x} [master_of $gate]]} {
             continue
         }
-        set inputs [lsort [input_nets $gate]]
-        if {$inputs eq [lsort $nets] && [regexp "^([join $masters |])x" [master_of $gate]]} {
-            lappend found [[$gate getFirstOutput] getNet]
+        set inputs [lsort -unique [input_nets $gate]]
+        set outside 0
+        foreach input $inputs {
+            if {[lsearch -exact $upper_bits $input] < 0} {
+                set outside 1
+            }
+        }
+        if {!$outside && [llength $inputs] > [llength $covered]} {
+            set mapped  [[$gate getFirstOutput] getNet]
+            set covered $inputs
         }
     }
-    if {[llength $found] == 0} {
-        utl::error FLW 987 "metal_patch: no [join $masters /] on [lmap net $nets {$net getName}]"
-    }
-    return [lindex $found 0]
 }
-set mapped [gate_on [list $address_n(3) $address_n(4) $address_n(5) $address_n(6) $address_n(7)] {AND5}]
+if {$mapped eq ""} {
+    utl::error FLW 987 "metal_patch: no AND gate on the QN of cmd_addr\[7:3\] alone"
+}
+foreach net $upper_bits {
+    if {[lsearch -exact $covered $net] < 0} {
+        set mapped [gate and2 [centre $read_flop(1)] decode_[llength $::used] [list A $mapped B $net]]
+    }
+}
+utl::info FLW 994 "metal_patch: cmd_addr\[7:3\] decode from an AND of [llength $covered] bits and [expr {5 - [llength $covered]}] spare AND2s"
 
 # ============================================================================
 # Counter logic
@@ -444,7 +484,8 @@ proc clock_and_chain {flop output} {
         set distance [expr {hypot($cx - $x, $cy - $y)}]
         if {($best eq "" || $distance < [lindex $best 0]) && [string match SDFHx1_* [master_of $inst]]
             && [free_running $inst]
-            && [span [pin_net $inst SI]] <= 10.0 && ![dict exists $::successors [$inst getName]]} {
+            && [span [pin_net $inst SI]] <= 10.0 && ![dict exists $::successors [$inst getName]]
+            && [top_level [pin_net $inst CLK]] <= 4 && [top_level [pin_net $inst SE]] <= 4} {
             set best [list $distance $inst [lindex $entry 0]]
         }
     }
@@ -458,6 +499,77 @@ proc clock_and_chain {flop output} {
     utl::info FLW 988 "metal_patch: [$flop getName] joins chain $chain ahead of [$successor getName],\
         [format %.1f [expr {$distance / $::dbu}]] um away"
 }
+
+# A new load of a net with wire above M4 would move that wire, so it takes
+# the nearest copy of the net behind buffers or inverter pairs whose wire
+# stays at or below M4, else a spare inverter on such a complement, where
+# there is one.
+proc low_copy {net place} {
+    set reached [list $net]
+    for {set index 0} {$index < [llength $reached]} {incr index} {
+        set current [lindex $reached $index]
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[string match BUF* [master_of $inst]]} {
+                lappend reached [[$inst getFirstOutput] getNet]
+            } elseif {[string match INV* [master_of $inst]]} {
+                foreach second [[[$inst getFirstOutput] getNet] getITerms] {
+                    set pair [$second getInst]
+                    if {[$second isInputSignal] && [string match INV* [master_of $pair]]} {
+                        lappend reached [[$pair getFirstOutput] getNet]
+                    }
+                }
+            }
+        }
+    }
+    if {[top_level $net] <= 4} {
+        return $net
+    }
+    set best ""
+    foreach copy $reached {
+        if {[top_level $copy] > 4} {
+            continue
+        }
+        set distance [distance [driver_of $copy] $place]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $copy]
+        }
+    }
+    if {$best ne ""} {
+        return [lindex $best 1]
+    }
+
+    # else a spare inverter beside the place, on the nearest complement
+    # behind one inverter whose wire stays at or below M4
+    foreach copy $reached {
+        foreach iterm [$copy getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match INV* [master_of $inst]]} {
+                continue
+            }
+            set complement [[$inst getFirstOutput] getNet]
+            if {[top_level $complement] > 4} {
+                continue
+            }
+            set distance [distance $inst $place]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $complement]
+            }
+        }
+    }
+    if {$best eq ""} {
+        return $net
+    }
+    if {![dict exists $::regenerated [$net getName]]} {
+        dict set ::regenerated [$net getName] \
+            [gate inv $place [$net getName]_low [list A [lindex $best 1]]]
+    }
+    return [dict get $::regenerated [$net getName]]
+}
+set regenerated {}
 
 # ============================================================================
 # FREEZE register
@@ -522,8 +634,8 @@ proc freeze_true {owner} {
 
 # next FREEZE = strobe ? wdata[2] : FREEZE AND NOT reset
 set strobe_n [gate inv  $place freeze_strobe_n [list A $strobe]]
-set kept     [gate nor2 $place freeze_kept [list A $freeze_n B [pin_net $reset_flop QN]]]
-set wdata2   [gate inv  $place freeze_wdata2 [list A [pin_net $wdata2_flop QN]]]
+set kept     [gate nor2 $place freeze_kept [list A $freeze_n B [low_copy [pin_net $reset_flop QN] $place]]]
+set wdata2   [gate inv  $place freeze_wdata2 [list A [low_copy [pin_net $wdata2_flop QN] $place]]]
 set next     [gate ao22 $place freeze_next [list A1 $strobe A2 $wdata2 B1 $strobe_n B2 $kept]]
 # The AO22 drives the first copy, and a buffer beside it each other copy:
 # driving four copies over 120 um, it gave their D pins a 430 ps slew at SS.
@@ -562,8 +674,9 @@ dict for {event copy} $copies {
 #   - Where the register's own net stays at or below M4 and feeds one
 #     buffer, the NAND2 drives that buffer, and scan inputs behind the
 #     buffer move to the register's net.
-#   - Where the register's net itself is the long wire, the register and its
-#     scan successor move to a new net, and the NAND2 drives the long wire.
+#   - Otherwise, where the register's net itself is the long wire or feeds
+#     the logic without a buffer, the register and its scan successor move
+#     to a new net, and the NAND2 drives the register's old net.
 # Where the loads sit on one net, behind the register's own buffer, the OR2
 # takes that net, so the long wire keeps its buffer.
 foreach event {hit miss abort busy} {
@@ -592,14 +705,11 @@ foreach event {hit miss abort busy} {
     $late setSigType SIGNAL
     hook $late_flop QN $late
     set freeze_n_copy [lindex [dict get $copies $owner] 1]
-    if {[top_level $output] <= 4} {
-        set buffers [lmap iterm [$output getITerms] {
-            if {[$iterm isOutputSignal] || ![string match BUF* [master_of [$iterm getInst]]]} continue
-            $iterm getInst
-        }]
-        if {[llength $buffers] != 1 || [before_buffers $event_n] ne $output} {
-            utl::error FLW 999 "metal_patch: [$register getName] feeds no single buffer ahead of its loads"
-        }
+    set buffers [lmap iterm [$output getITerms] {
+        if {[$iterm isOutputSignal] || ![string match BUF* [master_of [$iterm getInst]]]} continue
+        $iterm getInst
+    }]
+    if {[top_level $output] <= 4 && [llength $buffers] == 1 && [before_buffers $event_n] eq $output} {
         set buffer [lindex $buffers 0]
         hook $late_flop D $output
         foreach iterm [scan_loads [[$buffer getFirstOutput] getNet]] {
@@ -648,11 +758,11 @@ close $record
 #   bit 2 OR (load AND CONTROL AND FREEZE)
 set place [centre $read_flop(1)]
 set upper  [gate and2 $place read_upper [list A $load B $mapped]]
-set lower  [gate ao21 $place read_high_zero [list A1 $upper A2 $address_n(2)]]
-set low1   [gate ao22 $place read_bit1_zero [list A1 $lower A2 $address_n(1)]]
-set id_n   [gate nand2 $place read_id_n [list A $low1 B $address_n(0)]]
+set lower  [gate ao21 $place read_high_zero [list A1 $upper A2 [low_copy $address_n(2) $place]]]
+set low1   [gate ao22 $place read_bit1_zero [list A1 $lower A2 [low_copy $address_n(1) $place]]]
+set id_n   [gate nand2 $place read_id_n [list A $low1 B [low_copy $address_n(0) $place]]]
 set id     [gate inv $place read_id [list A $id_n]]
-set control_frozen [gate nor2 $place read_control_frozen [list A $address_n(0) B $freeze_n]]
+set control_frozen [gate nor2 $place read_control_frozen [list A [low_copy $address_n(0) $place] B $freeze_n]]
 
 set data0 [pin_net $read_flop(0) D]
 set data1 [pin_net $read_flop(1) D]

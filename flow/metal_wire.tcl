@@ -5,8 +5,9 @@
 # Every wire of the ECO revision stays. A via12 that lands on a pin which
 # the patch moved off its net is taken out, and the branch above it stays on
 # the net as a stub. Only the new connections are routed, and a new pin of a
-# net with wire above M4 joins that net at the landing of its nearest cut,
-# so that no layer above M4 changes (run 037).
+# net with wire above M4 joins that net at the landing of its nearest cut, or
+# on its M2 wire where it has no cut, so that no layer above M4 changes
+# (runs 037 and 057).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -149,6 +150,31 @@ proc covered {path others} {
     return 0
 }
 
+# an M2 segment that passes through a landing gets a point there
+proc split_at {net x y} {
+    set paths {}
+    foreach path [wire_paths $net] {
+        if {[[lindex $path 0 1] getName] eq "M2"} {
+            set split [list [lindex $path 0]]
+            set last ""
+            foreach item [lrange $path 1 end] {
+                if {[lindex $item 0] eq "POINT"} {
+                    lassign [lrange $item 1 2] px py
+                    if {$last ne "" && $py == $y && [lindex $last 1] == $y
+                        && $x > min($px, [lindex $last 0]) && $x < max($px, [lindex $last 0])} {
+                        lappend split [list POINT $x $y]
+                    }
+                    set last [list $px $py]
+                }
+                lappend split $item
+            }
+            set path $split
+        }
+        lappend paths $path
+    }
+    write_paths $net $paths
+}
+
 proc top_level {net} {
     set level 0
     foreach path [wire_paths $net] {
@@ -244,15 +270,79 @@ foreach name $names {
     }
 }
 
-# A new pin of a net with wire above M4 joins the nearest cut's landing
+# A new pin of a net with wire above M4 joins the nearest cut's landing.
+# A net that lost no pin, such as a clock or a reset that only gains loads,
+# has no cut, and its new pin joins the nearest point of its own M2 wire.
 set m2 [$tech findLayer M2]
 set m3 [$tech findLayer M3]
 set joins {}
 set join_points {}
+set blockages {}
 foreach net $to_route {
     set name [$net getName]
-    if {[top_level $net] <= 4 || ![dict exists $cut_points $name]} {
+    if {[top_level $net] <= 4} {
         continue
+    }
+    if {[dict exists $cut_points $name]} {
+        set landings [dict get $cut_points $name]
+    } else {
+        # points where a via lands are left out, since the new route brings
+        # a via of its own to the landing
+        set landings {}
+        set vias {}
+        foreach path [wire_paths $net] {
+            set last ""
+            foreach item [lrange $path 1 end] {
+                if {[lindex $item 0] eq "POINT"} {
+                    set last [lrange $item 1 2]
+                    if {[[lindex $path 0 1] getName] ne "M2"} {
+                        lappend vias $last
+                    }
+                } elseif {$last ne ""} {
+                    lappend vias $last
+                }
+            }
+        }
+        foreach path [wire_paths $net] {
+            if {[[lindex $path 0 1] getName] ne "M2"} {
+                continue
+            }
+            set last ""
+            foreach item [lrange $path 1 end] {
+                if {[lindex $item 0] ne "POINT"} {
+                    continue
+                }
+                set point [lrange $item 1 2]
+                if {$point ni $vias} {
+                    lappend landings $point
+                } elseif {$last ne ""} {
+                    lassign $last x1 y1
+                    lassign $point x2 y2
+                    if {$y1 == $y2 && abs($x2 - $x1) >= 400} {
+                        lappend landings [list [expr {($x1 + $x2) / 2 / 18 * 18}] $y1]
+                    }
+                }
+                set last $point
+            }
+        }
+        # and so are points within 1 um of another net's cut, whose stub
+        # stays beside the new route
+        set landings [lmap point $landings {
+            lassign $point px py
+            set near 0
+            dict for {other points} $cut_points {
+                foreach cut $points {
+                    if {abs([lindex $cut 0] - $px) + abs([lindex $cut 1] - $py) < 1000} {
+                        set near 1
+                    }
+                }
+            }
+            if {$near} continue
+            set point
+        }]
+        if {$landings eq {}} {
+            utl::error FLW 979 "metal_wire: $name has wire above M4, no cut and no M2 to join"
+        }
     }
     foreach iterm [$net getITerms] {
         if {![is_new $net $iterm]} {
@@ -260,7 +350,7 @@ foreach net $to_route {
         }
         set box [$iterm getBBox]
         set best ""
-        foreach point [dict get $cut_points $name] {
+        foreach point $landings {
             lassign $point x y
             set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
             if {$best eq "" || $distance < [lindex $best 0]} {
@@ -269,6 +359,7 @@ foreach net $to_route {
         }
         lassign $best distance x y
 
+        split_at $net $x $y
         set kept {}
         set taken {}
         set ends {}
@@ -286,12 +377,33 @@ foreach net $to_route {
                 if {$point ne [list $x $y]} {
                     lappend ends [list $m2 {*}$point]
                 }
+                set landings [lsearch -all -inline -not -exact $landings $point]
             }
             if {[lindex $path end 0] eq "TECH_VIA"} {
                 lappend ends [list $m3 $x $y]
             }
         }
         write_paths $net $kept
+
+        # The taken wire comes back after the route, so no other route may
+        # use its place meanwhile. Each of its M2 segments is blocked but for
+        # 0.1 um at either end, which leaves the pins and stubs reachable.
+        set half [expr {[$m2 getWidth] / 2}]
+        foreach path $taken {
+            set points [lmap item [lrange $path 1 end] {if {[lindex $item 0] ne "POINT"} continue; lrange $item 1 2}]
+            foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+                lassign $from x1 y1
+                lassign $to x2 y2
+                if {$y1 == $y2 && abs($x2 - $x1) > 200} {
+                    set piece [list [expr {min($x1, $x2) + 100}] [expr {$y1 - $half}] [expr {max($x1, $x2) - 100}] [expr {$y1 + $half}]]
+                } elseif {$x1 == $x2 && abs($y2 - $y1) > 200} {
+                    set piece [list [expr {$x1 - $half}] [expr {min($y1, $y2) + 100}] [expr {$x1 + $half}] [expr {max($y1, $y2) - 100}]]
+                } else {
+                    continue
+                }
+                lappend blockages [odb::dbObstruction_create $block $m2 {*}$piece]
+            }
+        }
 
         set temporary [odb::dbNet_create $block "join_[llength $joins]_$name"]
         $temporary setSigType SIGNAL
@@ -375,6 +487,10 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 # ============================================================================
 # Joins merged
 # ============================================================================
+
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+}
 
 foreach join $joins {
     lassign $join net temporary bterm iterm taken
