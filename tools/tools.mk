@@ -324,7 +324,7 @@ $(ECO_RESULTS_DIR)/5_route.odb: $(ECO_RESULTS_DIR)/eco_2_place.odb flow/eco_rout
 	    XCC_ECO_NETS="$(CURDIR)/$(ECO_RESULTS_DIR)/eco_1_nets.txt $(CURDIR)/$(ECO_RESULTS_DIR)/eco_2_nets.txt" \
 	    $(call ORFS_ECO_RUN,flow/eco_route.tcl) > $(ECO_DIR)/eco_route.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/eco_route.log; exit 1; }
-	grep -h 'FLW-0962\|GRT-9010\|GRT-9011\|DRT-0199\|Number of violations' $(ECO_DIR)/eco_route.log | tail -5
+	grep -h 'FLW-0962\|FLW-0963\|GRT-9010\|GRT-9011\|DRT-0199\|Number of violations' $(ECO_DIR)/eco_route.log | tail -5
 	python3 scripts/check_overflow.py $(ECO_DIR)/eco_route.log
 
 # The stock flow's fill, final report and GDS merge on the ECO's routed
