@@ -430,10 +430,10 @@ chain mixes clocks. The lengths are given in the following table.
 ========= ========= ================ ===========
 Chains    Clock     Flops per chain  Total
 ========= ========= ================ ===========
-0 to 8    core_clk  918              8,262
-9 to 14   core_clk  917              5,502
+0 to 9    core_clk  919              9,190
+10 to 14  core_clk  918              4,590
 15        ring_clk  147              147
-total                                13,911
+total                                13,927
 ========= ========= ================ ===========
 
 The chains are stitched by location after the first placement, each in a
@@ -442,8 +442,8 @@ gate follow each other in runs of up to 50 um, so that a chain seldom
 crosses from one branch of the tree to another. The order of the flops in
 each chain is recorded in
 ``build/flow/orfs/reports/asap7/xcc/base/scan_chains.txt``, one line per flop
-with its chain number. A full load of the longest chain takes 918 shift
-cycles, 9.18 us at 100 MHz.
+with its chain number. A full load of the longest chain takes 919 shift
+cycles, 9.19 us at 100 MHz.
 
 The kit's SDFH scan flops have only a QN output, and each stage drives the
 next SI from QN, so every stage inverts. A chain of n flops returns at
@@ -647,9 +647,12 @@ router sees them.
   M4 with the router's per-net layer range, and joins the net's wire
   wherever the router finds it nearest within those layers.
 - A new pin of a net with wire above M4 joins that net at the M2 landing of
-  its nearest cut, so the stub of that cut carries it. For the route it
-  goes to a temporary net whose second pin is a box where the landing was,
-  and the two are merged afterwards.
+  its nearest cut, so the stub of that cut carries it. A net with no cut
+  joins at the nearest point of its own M2 wire that is clear of vias and
+  lies 1 um or more from other nets' cuts, and a segment is split there
+  where needed. For the route the pin goes to a temporary net whose second
+  pin is a box where the landing was, the taken M2 wire is blocked on M2
+  but for 0.1 um at its ends, and the two nets are merged afterwards.
 - The router removes, on every call, wire that ends at no pin. Each cut
   branch therefore holds a temporary block pin at its landing during the
   route, which is taken off after it.
@@ -690,8 +693,8 @@ above, to M2 to M4.
 
 Revision 2 (``xcc_metal``) adds CONTROL bit 2, FREEZE, and reads 0x58434302
 from ID ("Ameiva-XCC context cache: interface", section 6.3). Its constraints,
-budgets and pins are those of ``xcc_eco``. The change uses 31 spares of
-nine clusters, and the patch record
+budgets and pins are those of ``xcc_eco``. The change uses 28 spares of
+seven clusters, and the patch record
 (``build/metal/orfs/reports/asap7/xcc/base/metal_patch.txt``) lists each
 spare with its place and every pin that moved. The following table gives
 the logic.
@@ -699,15 +702,19 @@ the logic.
 =============================== ==================================================
 Function                        Spares
 =============================== ==================================================
-FREEZE                          four SDFHx1, one in the cluster nearest to each
-                                counter's logic or event register, all loading
-                                the same next value; the MISSES and ABORTS copies
-                                each with an INVx2 for the true value
-next FREEZE                     INVx2 (the strobe's complement), NOR2 (FREEZE and
-                                not reset), INVx2 (write data bit 2), AO22 (the
-                                CONTROL write strobe selects), a BUFx2 beside
-                                the AO22 for each far copy, and a second BUFx2
-                                halfway to a copy more than 100 um away
+FREEZE                          SDFHx1 in the cluster nearest to each counter's
+                                logic or event register, shared by two counters
+                                whose logic lies together (two in this layout),
+                                all loading the same next value; the MISSES and
+                                ABORTS copy with an INVx2 for the true value
+next FREEZE                     AND2s that form the CONTROL write strobe from
+                                the terms that the link_down gates share (two
+                                in this layout), INVx2 (the strobe's
+                                complement), NOR2 (FREEZE and not reset), INVx2
+                                (write data bit 2), AO22 (the strobe selects),
+                                a BUFx2 beside the AO22 for each far copy, and a
+                                second BUFx2 halfway to a copy more than 100 um
+                                away
 DONE and BUSY one cycle later   one SDFHx1 for each, beside the event register
 counting held                   OR2 of the event register's net and FREEZE for
                                 MISSES and ABORTS, beside their counters; NAND2 of
@@ -716,15 +723,22 @@ counting held                   OR2 of the event register's net and FREEZE for
                                 the counter
 ID revision byte, CONTROL read  AND2, AO21, AO22, NAND2, NOR2, AND2, OR2, AOI21
                                 and INVx2 behind the load multiplexers of
-                                ``ans_rdata[2:0]``
+                                ``ans_rdata[2:0]``, an AND2 for each bit of
+                                ``cmd_addr[7:3]`` that the netlist's decode
+                                leaves out (one in this layout), and an INVx2
+                                for an address bit whose net runs above M4
 =============================== ==================================================
 
-The patch finds the CONTROL write strobe as the net that both ``link_down``
-bits share with their data bits, the read load from ``cmd_write``'s QN as
-the one net that reaches the data gates of ``ans_rdata[2:0]`` (or its
-complement, whose inverter then gives the load), and the register map's
-range from the decode of ``cmd_addr[7:3]``. It stops where one of these is
-not found.
+The patch finds the CONTROL write strobe as the terms that both
+``link_down`` gates share beside their data bits, the read load from
+``cmd_write``'s QN as the net of even parity that reaches the data gates of
+``ans_rdata[2:0]`` (or its complement, whose inverter then gives the load),
+and the register map's range from the widest AND gate on the QN nets of
+``cmd_addr[7:3]``. It stops where one of these is not found. A new load of
+a net with wire above M4 takes a copy of that net behind buffers or an
+inverter pair, or a spare inverter on a complement behind one inverter,
+whose wire stays at or below M4, and a new flop joins a chain ahead of a
+flop whose clock and scan-enable nets stay at or below M4 (run 057).
 
 The counters lie up to 120 um apart, and one flop of FREEZE for all of them
 missed setup at SS by 87 ps. Each counter therefore takes the nearest flop,
@@ -748,14 +762,16 @@ made the router move wires on M5 to M7 of the joined nets and their
 neighbours (run 051).
 
 Each new flop is clocked from the leaf net of the chain flop that follows
-it, and joins the core chains: one each in chains 3, 6, 7, 8, 9 and 11. Those
-chains hold one flop more in revision 2 than section 7.2 gives, and the
+it, and joins the core chains: one in chain 5, one in chain 6 and two in
+chain 7. Those chains hold that many flops more in revision 2 than section
+7.2 gives, and the
 chain order file of the revision is ``build/metal/scan_chains.txt``.
 
 Releases 1.2 and 1.3 of the metal revision used 28 spares and counted DONE
 and BUSY answers if FREEZE was 0 in the cycle in which they reached the
 ports, one cycle before the interface's rule. Release 1.4 used 26 spares
-on the layout of that release. Release 1.5 replaces them all.
+on the layout of that release and release 1.5 used 31. Release 1.6
+replaces them all.
 
 12. Revision status
 ===================
