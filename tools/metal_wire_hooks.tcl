@@ -15,3 +15,10 @@ proc check_wires {report} {
     set faults [check_wiring -verbose]
     utl::info FLW 996 "metal_wire: wiring check $faults faults"
 }
+
+# Detailed route in which the wires of the given nets give way last. The
+# router moves sound wires to make way for new ones, and in the metal stage
+# that moved a via45 of a net beside a new route (run 058).
+proc route_keeping {nets bottom top} {
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1 -first_nets $nets
+}
