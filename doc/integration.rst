@@ -653,6 +653,10 @@ router sees them.
   where needed. For the route the pin goes to a temporary net whose second
   pin is a box where the landing was, the taken M2 wire is blocked on M2
   but for 0.1 um at its ends, and the two nets are merged afterwards.
+- The router moves sound wires to make way for new ones. Every net that
+  the stage does not route is given to the router to keep its wires where
+  it can, and those whose wire stays at or below M4 are held there, so a
+  wire that moves takes no jog above M4 (run 058).
 - The router removes, on every call, wire that ends at no pin. Each cut
   branch therefore holds a temporary block pin at its landing during the
   route, which is taken off after it.
@@ -693,7 +697,7 @@ above, to M2 to M4.
 
 Revision 2 (``xcc_metal``) adds CONTROL bit 2, FREEZE, and reads 0x58434302
 from ID ("Ameiva-XCC context cache: interface", section 6.3). Its constraints,
-budgets and pins are those of ``xcc_eco``. The change uses 28 spares of
+budgets and pins are those of ``xcc_eco``. The change uses 32 spares of
 seven clusters, and the patch record
 (``build/metal/orfs/reports/asap7/xcc/base/metal_patch.txt``) lists each
 spare with its place and every pin that moved. The following table gives
@@ -703,27 +707,32 @@ the logic.
 Function                        Spares
 =============================== ==================================================
 FREEZE                          SDFHx1 in the cluster nearest to each counter's
-                                logic or event register, shared by two counters
-                                whose logic lies together (two in this layout),
-                                all loading the same next value; the MISSES and
-                                ABORTS copy with an INVx2 for the true value
+                                logic or event register, shared only by two
+                                counters of one polarity within 5 um of it (none
+                                in this layout); the HITS and BUSIES copies load
+                                the next value, the MISSES and ABORTS copies, in
+                                the cluster of their OR2, its complement, so
+                                that their QN is FREEZE
 next FREEZE                     AND2s that form the CONTROL write strobe from
                                 the terms that the link_down gates share (two
                                 in this layout), INVx2 (the strobe's
                                 complement), NOR2 (FREEZE and not reset), INVx2
                                 (write data bit 2), AO22 (the strobe selects),
-                                a BUFx2 beside the AO22 for each far copy, and a
+                                a BUFx2 (INVx2 for a complement copy) beside the
+                                AO22 for each far copy, and a
                                 second BUFx2 halfway to a copy more than 100 um
                                 away
 DONE and BUSY one cycle later   one SDFHx1 for each, beside the event register
 counting held                   OR2 of the event register's net and FREEZE for
-                                MISSES and ABORTS, beside their counters; NAND2 of
+                                MISSES and ABORTS, taken first beside their
+                                counters; NAND2 of
                                 the later register and FREEZE's complement for
                                 HITS and BUSIES, at the head of the long wire to
                                 the counter
-ID revision byte, CONTROL read  AND2, AO21, AO22, NAND2, NOR2, AND2, OR2, AOI21
-                                and INVx2 behind the load multiplexers of
-                                ``ans_rdata[2:0]``, an AND2 for each bit of
+ID revision byte, CONTROL read  AO21, AO22, two AND2s and NOR2 on the address
+                                and FREEZE, then NAND2, AND2, OR2, AOI21 and two
+                                INVx2s on the load behind the load multiplexers
+                                of ``ans_rdata[2:0]``, an AND2 for each bit of
                                 ``cmd_addr[7:3]`` that the netlist's decode
                                 leaves out (one in this layout), and an INVx2
                                 for an address bit whose net runs above M4
@@ -738,7 +747,10 @@ and the register map's range from the widest AND gate on the QN nets of
 a net with wire above M4 takes a copy of that net behind buffers or an
 inverter pair, or a spare inverter on a complement behind one inverter,
 whose wire stays at or below M4, and a new flop joins a chain ahead of a
-flop whose clock and scan-enable nets stay at or below M4 (run 057).
+flop whose clock and scan-enable nets stay at or below M4 (run 057). The
+read load arrives late in the cycle, so the address terms are formed
+apart and the load passes three gates at most before the read data flops
+(run 058).
 
 The counters lie up to 120 um apart, and one flop of FREEZE for all of them
 missed setup at SS by 87 ps. Each counter therefore takes the nearest flop,
@@ -762,8 +774,8 @@ made the router move wires on M5 to M7 of the joined nets and their
 neighbours (run 051).
 
 Each new flop is clocked from the leaf net of the chain flop that follows
-it, and joins the core chains: one in chain 5, one in chain 6 and two in
-chain 7. Those chains hold that many flops more in revision 2 than section
+it, and joins the core chains: one each in chains 4 and 6 and two each in
+chains 5 and 7. Those chains hold that many flops more in revision 2 than section
 7.2 gives, and the
 chain order file of the revision is ``build/metal/scan_chains.txt``.
 

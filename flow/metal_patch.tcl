@@ -144,7 +144,11 @@ proc hook {inst pin net} {
 
 # a spare cell on these inputs, driving a new net; unnamed inputs stay low
 proc gate {kind place name inputs} {
-    set inst [take $kind $place]
+    return [gate_on [take $kind $place] $name $inputs]
+}
+
+# the same on a spare taken beforehand
+proc gate_on {inst name inputs} {
     foreach {pin net} $inputs {
         hook $inst $pin $net
     }
@@ -174,6 +178,8 @@ for {set bit 0} {$bit < 8} {incr bit} {
 for {set bit 0} {$bit < 3} {incr bit} {
     set read_flop($bit) [find_inst "u_csr.ans_rdata\\\[$bit\\\]\$*"]
 }
+
+set read_place [centre $read_flop(1)]
 
 # The CONTROL write strobe, with the core reset in it. Each link_down bit
 # loads an AND gate of its data bit, from an inverter on the wdata flop's QN,
@@ -333,7 +339,7 @@ if {$mapped eq ""} {
 }
 foreach net $upper_bits {
     if {[lsearch -exact $covered $net] < 0} {
-        set mapped [gate and2 [centre $read_flop(1)] decode_[llength $::used] [list A $mapped B $net]]
+        set mapped [gate and2 [centre [find_inst {u_ring.cmd_addr\[3\]$*}]] decode_[llength $::used] [list A $mapped B $net]]
     }
 }
 utl::info FLW 994 "metal_patch: cmd_addr\[7:3\] decode from an AND of [llength $covered] bits and [expr {5 - [llength $covered]}] spare AND2s"
@@ -578,9 +584,11 @@ set regenerated {}
 # FREEZE is held in spare flops beside the counters' logic. The counters lie
 # up to 120 um apart, and a single flop's FREEZE, through one inverter and
 # 90 um of wire, reached the furthest counter's OR2 100 ps late at SS. Each
-# counter takes the nearest flop, free or already a copy, so two counters
-# whose logic lies together share one. Each copy loads the same next value;
-# the first, beside the ABORTS counter, feeds the CSR's own logic.
+# counter takes the nearest flop, free or a copy within 5 um that a counter
+# of the same polarity holds, so only two counters whose logic lies
+# together share one: a copy 16.5 um away left the MISSES carry 54 ps late
+# (run 058). The MISSES and ABORTS copies are taken beside their OR2, which
+# is taken first beside the counter's logic.
 proc distance {inst place} {
     lassign [centre $inst] x y
     lassign $place px py
@@ -591,6 +599,10 @@ set copies {}
 set copy_of {}
 foreach event {abort hit busy miss} {
     set place [dict get $centres $event]
+    if {$event in {miss abort}} {
+        set counter_or2($event) [take or2 $place]
+        set place [centre $counter_or2($event)]
+    }
     set owner ""
     set nearest ""
     foreach flop [dict get $free flop] {
@@ -601,7 +613,8 @@ foreach event {abort hit busy miss} {
     }
     dict for {other copy} $copies {
         set d [distance [lindex $copy 0] $place]
-        if {$nearest eq "" || $d < $nearest} {
+        if {($nearest eq "" || $d < $nearest) && $d < 5 * $dbu
+            && ($event in {miss abort}) == ($other in {miss abort})} {
             set nearest $d
             set owner $other
         }
@@ -619,7 +632,18 @@ foreach event {abort hit busy miss} {
     dict set copies $event [list $flop $flop_n]
     dict set copy_of $event $event
 }
-lassign [dict get $copies abort] main_flop freeze_n
+# The copies that only MISSES and ABORTS use load the complement of the next
+# value, so their QN is FREEZE itself and their OR2 needs no inverter: with
+# one, the MISSES carry still missed setup at SS by 38 ps (run 058). The
+# copy of the HITS counter feeds the CSR's own logic.
+set inverted {}
+foreach event {miss abort} {
+    set owner [dict get $copy_of $event]
+    if {$owner ni [list [dict get $copy_of hit] [dict get $copy_of busy]]} {
+        lappend inverted $owner
+    }
+}
+lassign [dict get $copies [dict get $copy_of hit]] main_flop freeze_n
 set place [centre $main_flop]
 
 # the true FREEZE of a copy, from an inverter beside it
@@ -637,7 +661,8 @@ set strobe_n [gate inv  $place freeze_strobe_n [list A $strobe]]
 set kept     [gate nor2 $place freeze_kept [list A $freeze_n B [low_copy [pin_net $reset_flop QN] $place]]]
 set wdata2   [gate inv  $place freeze_wdata2 [list A [low_copy [pin_net $wdata2_flop QN] $place]]]
 set next     [gate ao22 $place freeze_next [list A1 $strobe A2 $wdata2 B1 $strobe_n B2 $kept]]
-# The AO22 drives the first copy, and a buffer beside it each other copy:
+# The AO22 drives the first copy, and a buffer (an inverter for a copy that
+# loads the complement) beside it each other copy:
 # driving four copies over 120 um, it gave their D pins a 430 ps slew at SS.
 # A copy more than 100 um away takes a second buffer halfway, since one
 # buffer over 185 um of M2 to M4 gave 340 ps at its D pin (limit 320).
@@ -648,7 +673,12 @@ dict for {event copy} $copies {
         clock_and_chain $flop $flop_n
         continue
     }
-    set driven [gate buf $place freeze_next_$event [list A $next]]
+    if {$event in $inverted} {
+        set driven [gate inv $place freeze_next_n_$event [list A $next]]
+        dict set copies $event [list $flop $flop_n $flop_n]
+    } else {
+        set driven [gate buf $place freeze_next_$event [list A $next]]
+    }
     lassign [centre $flop] x y
     lassign $place px py
     if {abs($x - $px) + abs($y - $py) > 100 * $dbu} {
@@ -692,7 +722,7 @@ foreach event {hit miss abort busy} {
     set owner [dict get $copy_of $event]
     if {$event in {miss abort}} {
         set freeze [freeze_true $owner]
-        set gated [gate or2 [dict get $centres $event] ${event}_counted_n [list A $event_n B $freeze]]
+        set gated [gate_on $counter_or2($event) ${event}_counted_n [list A $event_n B $freeze]]
         foreach iterm $loads {
             hook [$iterm getInst] [[$iterm getMTerm] getName] $gated
         }
@@ -709,7 +739,8 @@ foreach event {hit miss abort busy} {
         if {[$iterm isOutputSignal] || ![string match BUF* [master_of [$iterm getInst]]]} continue
         $iterm getInst
     }]
-    if {[top_level $output] <= 4 && [llength $buffers] == 1 && [before_buffers $event_n] eq $output} {
+    if {[top_level $output] <= 4 && [llength $buffers] == 1 && $event_n ne $output
+        && [before_buffers $event_n] eq $output} {
         set buffer [lindex $buffers 0]
         hook $late_flop D $output
         foreach iterm [scan_loads [[$buffer getFirstOutput] getNet]] {
@@ -722,6 +753,12 @@ foreach event {hit miss abort busy} {
         $head setSigType SIGNAL
         foreach iterm [scan_loads $output] {
             hook [$iterm getInst] SI $head
+        }
+        foreach buffer $buffers {
+            set behind [[$buffer getFirstOutput] getNet]
+            if {[llength [scan_loads $behind]] == [llength [$behind getITerms]] - 1} {
+                hook $buffer A $head
+            }
         }
         hook $register QN $head
         hook $late_flop D $head
@@ -756,20 +793,23 @@ close $record
 #   bit 0 AND NOT (load AND ID)       the revision byte's bit 0 falls
 #   bit 1 OR (load AND ID)            and its bit 1 rises
 #   bit 2 OR (load AND CONTROL AND FREEZE)
-set place [centre $read_flop(1)]
-set upper  [gate and2 $place read_upper [list A $load B $mapped]]
-set lower  [gate ao21 $place read_high_zero [list A1 $upper A2 [low_copy $address_n(2) $place]]]
+# The address terms are formed first, so the load passes three gates at most.
+set place $read_place
+set address0 [low_copy $address_n(0) $place]
+set lower  [gate ao21 $place read_high_zero [list A1 $mapped A2 [low_copy $address_n(2) $place]]]
 set low1   [gate ao22 $place read_bit1_zero [list A1 $lower A2 [low_copy $address_n(1) $place]]]
-set id_n   [gate nand2 $place read_id_n [list A $low1 B [low_copy $address_n(0) $place]]]
+set id_select [gate and2 $place read_id_select [list A $low1 B $address0]]
+set control_frozen [gate nor2 $place read_control_frozen [list A $address0 B $freeze_n]]
+set control_select [gate and2 $place read_control_select [list A $low1 B $control_frozen]]
+set id_n   [gate nand2 $place read_id_n [list A $load B $id_select]]
 set id     [gate inv $place read_id [list A $id_n]]
-set control_frozen [gate nor2 $place read_control_frozen [list A [low_copy $address_n(0) $place] B $freeze_n]]
 
 set data0 [pin_net $read_flop(0) D]
 set data1 [pin_net $read_flop(1) D]
 set data2 [pin_net $read_flop(2) D]
 set new0 [gate and2 $place read_data0 [list A $data0 B $id_n]]
 set new1 [gate or2 $place read_data1 [list A $data1 B $id]]
-set new2_n [gate aoi21 $place read_data2_n [list A1 $low1 A2 $control_frozen B $data2]]
+set new2_n [gate aoi21 $place read_data2_n [list A1 $load A2 $control_select B $data2]]
 set new2 [gate inv $place read_data2 [list A $new2_n]]
 hook $read_flop(0) D $new0
 hook $read_flop(1) D $new1

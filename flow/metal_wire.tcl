@@ -481,8 +481,30 @@ foreach net $routed {
 global_route -end_incremental
 source [file join [file dirname [info script]] route_overflow.tcl]
 
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -verbose 1
+# Every net that the stage does not route keeps its wires where the router
+# allows it, since a wire moved above M4 would change a frozen mask.
+# Those whose wire stays at or below M4 are held there too, so that a wire
+# moved to make way for a new one takes no jog above M4.
+set kept_nets {}
+set kept_low {}
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && $net ni $routed} {
+        lappend kept_nets [$net getName]
+        if {[$net getSigType] eq "SIGNAL" && [top_level $net] <= 4} {
+            lappend kept_low $net
+        }
+    }
+}
+if {[info procs hold_layers] ne ""} {
+    hold_layers $kept_low M2 M4
+}
+if {[info procs route_keeping] ne ""} {
+    route_keeping $kept_nets $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)
+} else {
+    utl::warn FLW 978 "metal_wire: no hook keeps other nets' wires, so the router may move them"
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -verbose 1
+}
 
 # ============================================================================
 # Joins merged
