@@ -509,7 +509,7 @@ proc clock_and_chain {flop output} {
 # A new load of a net with wire above M4 would move that wire, so it takes
 # the nearest copy of the net behind buffers or inverter pairs whose wire
 # stays at or below M4, else a spare inverter on such a complement, where
-# there is one.
+# there is one, else the net's driver through a spare buffer.
 proc low_copy {net place} {
     set reached [list $net]
     for {set index 0} {$index < [llength $reached]} {incr index} {
@@ -567,7 +567,7 @@ proc low_copy {net place} {
         }
     }
     if {$best eq ""} {
-        return $net
+        return [driver_tap $net $place]
     }
     if {![dict exists $::regenerated [$net getName]]} {
         dict set ::regenerated [$net getName] \
@@ -576,6 +576,22 @@ proc low_copy {net place} {
     return [dict get $::regenerated [$net getName]]
 }
 set regenerated {}
+
+# Failing all copies, the net's driver moves to a new net, at or below M4,
+# and a spare buffer beside it drives the old net. The driver's cut gives
+# the buffer's output a landing to join, and the new net carries the new
+# load.
+proc driver_tap {net place} {
+    set output [$net getFirstOutput]
+    set inst [$output getInst]
+    set tap [odb::dbNet_create $::block [$net getName]_tap]
+    $tap setSigType SIGNAL
+    hook $inst [[$output getMTerm] getName] $tap
+    set buffer [take buf [centre $inst]]
+    hook $buffer A $tap
+    hook $buffer Y $net
+    return $tap
+}
 
 # ============================================================================
 # FREEZE register

@@ -5,9 +5,8 @@
 # Every wire of the ECO revision stays. A via12 that lands on a pin which
 # the patch moved off its net is taken out, and the branch above it stays on
 # the net as a stub. Only the new connections are routed, and a new pin of a
-# net with wire above M4 joins that net at the landing of its nearest cut, or
-# on its M2 wire where it has no cut, so that no layer above M4 changes
-# (runs 037 and 057).
+# net with wire above M4 joins that net at the landing of its nearest cut,
+# so that no layer above M4 changes (run 037).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -150,31 +149,6 @@ proc covered {path others} {
     return 0
 }
 
-# an M2 segment that passes through a landing gets a point there
-proc split_at {net x y} {
-    set paths {}
-    foreach path [wire_paths $net] {
-        if {[[lindex $path 0 1] getName] eq "M2"} {
-            set split [list [lindex $path 0]]
-            set last ""
-            foreach item [lrange $path 1 end] {
-                if {[lindex $item 0] eq "POINT"} {
-                    lassign [lrange $item 1 2] px py
-                    if {$last ne "" && $py == $y && [lindex $last 1] == $y
-                        && $x > min($px, [lindex $last 0]) && $x < max($px, [lindex $last 0])} {
-                        lappend split [list POINT $x $y]
-                    }
-                    set last [list $px $py]
-                }
-                lappend split $item
-            }
-            set path $split
-        }
-        lappend paths $path
-    }
-    write_paths $net $paths
-}
-
 proc top_level {net} {
     set level 0
     foreach path [wire_paths $net] {
@@ -270,9 +244,7 @@ foreach name $names {
     }
 }
 
-# A new pin of a net with wire above M4 joins the nearest cut's landing.
-# A net that lost no pin, such as a clock or a reset that only gains loads,
-# has no cut, and its new pin joins the nearest point of its own M2 wire.
+# A new pin of a net with wire above M4 joins the nearest cut's landing
 set m2 [$tech findLayer M2]
 set m3 [$tech findLayer M3]
 set joins {}
@@ -283,67 +255,10 @@ foreach net $to_route {
     if {[top_level $net] <= 4} {
         continue
     }
-    if {[dict exists $cut_points $name]} {
-        set landings [dict get $cut_points $name]
-    } else {
-        # points where a via lands are left out, since the new route brings
-        # a via of its own to the landing
-        set landings {}
-        set vias {}
-        foreach path [wire_paths $net] {
-            set last ""
-            foreach item [lrange $path 1 end] {
-                if {[lindex $item 0] eq "POINT"} {
-                    set last [lrange $item 1 2]
-                    if {[[lindex $path 0 1] getName] ne "M2"} {
-                        lappend vias $last
-                    }
-                } elseif {$last ne ""} {
-                    lappend vias $last
-                }
-            }
-        }
-        foreach path [wire_paths $net] {
-            if {[[lindex $path 0 1] getName] ne "M2"} {
-                continue
-            }
-            set last ""
-            foreach item [lrange $path 1 end] {
-                if {[lindex $item 0] ne "POINT"} {
-                    continue
-                }
-                set point [lrange $item 1 2]
-                if {$point ni $vias} {
-                    lappend landings $point
-                } elseif {$last ne ""} {
-                    lassign $last x1 y1
-                    lassign $point x2 y2
-                    if {$y1 == $y2 && abs($x2 - $x1) >= 400} {
-                        lappend landings [list [expr {($x1 + $x2) / 2 / 18 * 18}] $y1]
-                    }
-                }
-                set last $point
-            }
-        }
-        # and so are points within 1 um of another net's cut, whose stub
-        # stays beside the new route
-        set landings [lmap point $landings {
-            lassign $point px py
-            set near 0
-            dict for {other points} $cut_points {
-                foreach cut $points {
-                    if {abs([lindex $cut 0] - $px) + abs([lindex $cut 1] - $py) < 1000} {
-                        set near 1
-                    }
-                }
-            }
-            if {$near} continue
-            set point
-        }]
-        if {$landings eq {}} {
-            utl::error FLW 979 "metal_wire: $name has wire above M4, no cut and no M2 to join"
-        }
+    if {![dict exists $cut_points $name]} {
+        utl::error FLW 979 "metal_wire: $name has wire above M4 and no cut to join"
     }
+    set landings [dict get $cut_points $name]
     foreach iterm [$net getITerms] {
         if {![is_new $net $iterm]} {
             continue
@@ -359,7 +274,6 @@ foreach net $to_route {
         }
         lassign $best distance x y
 
-        split_at $net $x $y
         set kept {}
         set taken {}
         set ends {}
