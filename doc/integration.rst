@@ -647,12 +647,12 @@ router sees them.
   M4 with the router's per-net layer range, and joins the net's wire
   wherever the router finds it nearest within those layers.
 - A new pin of a net with wire above M4 joins that net at the M2 landing of
-  its nearest cut, so the stub of that cut carries it. A net with no cut
-  joins at the nearest point of its own M2 wire that is clear of vias and
-  lies 1 um or more from other nets' cuts, and a segment is split there
-  where needed. For the route the pin goes to a temporary net whose second
-  pin is a box where the landing was, the taken M2 wire is blocked on M2
-  but for 0.1 um at its ends, and the two nets are merged afterwards.
+  its nearest cut, so the stub of that cut carries it. For the route it
+  goes to a temporary net whose second pin is a box where the landing was,
+  the taken M2 wire is blocked on M2 but for 0.1 um at its ends, and the
+  two nets are merged afterwards. A net with wire above M4 and no cut
+  stops the stage, since taking a segment of its wire for the route opens
+  the net (run 059).
 - The router moves sound wires to make way for new ones. Every net that
   the stage does not route is given to the router to keep its wires where
   it can, and those whose wire stays at or below M4 are held there, so a
@@ -697,7 +697,7 @@ above, to M2 to M4.
 
 Revision 2 (``xcc_metal``) adds CONTROL bit 2, FREEZE, and reads 0x58434302
 from ID ("Ameiva-XCC context cache: interface", section 6.3). Its constraints,
-budgets and pins are those of ``xcc_eco``. The change uses 32 spares of
+budgets and pins are those of ``xcc_eco``. The change uses 33 spares of
 seven clusters, and the patch record
 (``build/metal/orfs/reports/asap7/xcc/base/metal_patch.txt``) lists each
 spare with its place and every pin that moved. The following table gives
@@ -746,7 +746,9 @@ and the register map's range from the widest AND gate on the QN nets of
 ``cmd_addr[7:3]``. It stops where one of these is not found. A new load of
 a net with wire above M4 takes a copy of that net behind buffers or an
 inverter pair, or a spare inverter on a complement behind one inverter,
-whose wire stays at or below M4, and a new flop joins a chain ahead of a
+whose wire stays at or below M4, or else the net's driver moves to a new
+net for the new load, with a spare BUFx2 beside it driving the old net
+from the driver's cut (run 059), and a new flop joins a chain ahead of a
 flop whose clock and scan-enable nets stay at or below M4 (run 057). The
 read load arrives late in the cycle, so the address terms are formed
 apart and the load passes three gates at most before the read data flops

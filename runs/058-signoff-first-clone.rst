@@ -64,5 +64,6 @@ net16862, _054797_ and net15639, _002727_), which the frozen check and the
 GDS comparison caught. The stage now asks the router to keep the wires of
 every net that it does not route, and holds those whose wire stays at or
 below M4 there. The last form has no change above M4 in the DEF, and the GDS
-comparison passes (760e16a). Run 059 signs off all three from a fresh clone
-of it.
+comparison passes (760e16a). Run 059 signed off the base and the ECO
+revision from a fresh clone of it, and run 060 all three after one more
+mend.
