@@ -56,3 +56,9 @@ ci-dry-run-slew-margin,2026-12-20,the flow of run 009 on a clean clone,detailed 
 052-signoff-three,2026-12-23,10856f6 in a fresh clone,make signoff: three revisions built and signed off two at a time with their own checks,0.0161,0.0,0.0098,0,0,67000,10595.7,SIGNOFF PASS xcc (28 passed) xcc_eco (29 passed) xcc_metal (29 passed); every own check passed; a first clone of c4679f0 failed the metal revision's slew check; the first make signoff in this clone was stopped for memory and run again without rebuilding; figures are the metal revision's (base setup 0.0598)
 053-release,2026-12-23,10856f6 in the clone of run 052 (no build step ran again),release runs of the three revisions,0.0161,0.0,0.0098,,0,67000,10595.7,SIGNOFF PASS xcc (29 passed; record 18 of 18) xcc_eco (30 passed; record 19 of 19) xcc_metal (30 passed; record 19 of 19)
 054-handoff-views,2026-12-23,10856f6 in the clone of run 052,hand-off views of the three revisions rebuilt and read back,,,,,,,,LEF pins 1238 of 1238 in each; Liberty within 0.2 ps of flat timing at SS TT FF; ECO and metal pin files identical; 4 of 4 planted faults caught
+055-logout-loop,2026-12-23,10856f6 and 4e5a122 RTL with the bench of 5bc5ba9,five fault tests at 8 16 24 entries and both revisions,,,,,,,,logout_loop fails on 10856f6 in all six builds (11 of 24 variants hang at 8 entries; 1 at 16 and 24) and passes on 4e5a122 in all six; the other four tests pass on both
+056-model-keys,2026-12-23,8f00700,make model and make model-faults on four threads,,,,,,,,xcc_msg 1439190 states 48 s; xcc_pipe 858180 states 66 s with the keys part; 9 of 9 faults caught; fault 5 (release 1.5 keying) caught by the hop assertion at 203137 states
+057-layout-three,2026-12-23,ef21e83 in the main checkout,base ECO and metal layouts of the mended RTL,,,,0,0,68972,,base from synthesis (54064 cells); ECO 75 added 333 moved 82 resized and 115 nets beside a 2-track M2 overflow routed again; metal 28 spares 102 pin changes 65 nets 2 joins on M2-M4 after forms that changed V4 to M7 or left a short; figures from run 058
+058-signoff-first-clone,2026-12-23,a4d7e42 in a fresh clone,make signoff of the three revisions,-0.0542,,0.0117,0,0,68972,,SIGNOFF PASS xcc (28 passed; setup 0.0516 hold 0.0071); xcc_eco stopped by the kernel for memory beside the CI script; SIGNOFF FAIL xcc_metal (25 passed; gatesim equiv rtl slack: BUSIES gating on a scan buffer and a shared FREEZE copy); figures are the metal revision's
+059-signoff-second-clone,2026-12-23,760e16a in a fresh clone,make signoff of the three revisions,0.0495,0.0,0.0071,0,0,68972,,SIGNOFF PASS xcc (28 passed) xcc_eco (29 passed); SIGNOFF FAIL xcc_metal (28 passed; parasitics: one net joined at a non-cut point left open); figures are the ECO revision's setup and the base's hold
+060-signoff-three,2026-12-23,24e2e21 in a fresh clone,make signoff: three revisions built and signed off two at a time with their own checks,0.0231,0.0,0.0112,0,0,69047,10731,SIGNOFF PASS xcc (28 passed; setup 0.0516 hold 0.0071) xcc_eco (29 passed; setup 0.0495 hold 0.0118) xcc_metal (29 passed); every own check passed; figures are the metal revision's; CI passed in a clean clone of 24e2e21 (680 s)
