@@ -62,3 +62,5 @@ ci-dry-run-slew-margin,2026-12-20,the flow of run 009 on a clean clone,detailed 
 058-signoff-first-clone,2026-12-23,a4d7e42 in a fresh clone,make signoff of the three revisions,-0.0542,,0.0117,0,0,68972,,SIGNOFF PASS xcc (28 passed; setup 0.0516 hold 0.0071); xcc_eco stopped by the kernel for memory beside the CI script; SIGNOFF FAIL xcc_metal (25 passed; gatesim equiv rtl slack: BUSIES gating on a scan buffer and a shared FREEZE copy); figures are the metal revision's
 059-signoff-second-clone,2026-12-23,760e16a in a fresh clone,make signoff of the three revisions,0.0495,0.0,0.0071,0,0,68972,,SIGNOFF PASS xcc (28 passed) xcc_eco (29 passed); SIGNOFF FAIL xcc_metal (28 passed; parasitics: one net joined at a non-cut point left open); figures are the ECO revision's setup and the base's hold
 060-signoff-three,2026-12-23,24e2e21 in a fresh clone,make signoff: three revisions built and signed off two at a time with their own checks,0.0231,0.0,0.0112,0,0,69047,10731,SIGNOFF PASS xcc (28 passed; setup 0.0516 hold 0.0071) xcc_eco (29 passed; setup 0.0495 hold 0.0118) xcc_metal (29 passed); every own check passed; figures are the metal revision's; CI passed in a clean clone of 24e2e21 (680 s)
+061-release,2026-12-23,24e2e21 in the clone of run 060 (no build step ran again),release runs of the three revisions,0.0231,0.0,0.0112,,0,69047,10731,SIGNOFF PASS xcc (29 passed; record 18 of 18) xcc_eco (30 passed; record 19 of 19) xcc_metal (30 passed; record 19 of 19)
+062-handoff-views,2026-12-23,24e2e21 in the clone of run 060,hand-off views of the three revisions rebuilt and read back,,,,,,,,LEF pins 1238 of 1238 in each; Liberty within 0.7 ps of flat timing at SS TT FF; base and ECO pin tables differ in dma_ only and ECO and metal are identical; 4 of 4 planted faults caught
