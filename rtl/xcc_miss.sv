@@ -1198,9 +1198,12 @@ module xcc_miss
         head_alloc[i]        <= 1'b0;
         all_busy[i]          <= 1'b0;
       end else begin
+        // a head back at the directory drops its pin, so the next install
+        // of the entry never waits for a way that it holds itself
         if (owner) begin
-          state[i]   <= STATE_DIR;
-          flushed[i] <= 1'b0;
+          state[i]     <= STATE_DIR;
+          flushed[i]   <= 1'b0;
+          pin_valid[i] <= 1'b0;
         end else if (marked && kind[i] == ENTRY_XCH) begin
           flushed[i] <= 1'b1;
         end
