@@ -109,6 +109,8 @@ registers under traffic             each counter between its value when the comm
                                     initialized, with at least as many miss entries in use as
                                     fetches held
 sweep with a marked fetch held      STATUS bit 1 set 3,000 cycles after the last abort record
+READ, CLOSE and OPEN of one set     every request answered within 2,000 cycles of the last take,
+                                    each READ FILLED, each CLOSE CLOSED and each OPEN OPENED
 =================================== ===========================================================
 
 A lookup whose response fails a check leaves its exchange unchecked for the
@@ -155,9 +157,9 @@ a ring command that meets a core reset                  answered or dropped, exc
 Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. Only workload and latency print ``FIGURE`` lines. The
 sign-off configuration allows twelve runs, so the tests ``freeze_read``,
-``logout_entry``, ``abort_stall``, ``reset_ready``, ``reset_command`` and
-``logout_loop`` close other runs, and each can also be selected alone. The
-runs and their content are given in the following table.
+``logout_entry``, ``abort_stall``, ``reset_ready``, ``reset_command``,
+``logout_loop`` and ``reinstall`` close other runs, and each can also be
+selected alone. The runs and their content are given in the following table.
 
 ============ ==========================================================================
 Run          Content
@@ -179,7 +181,18 @@ misses       back-to-back frames of one exchange, from one and from four ports; 
              while three ports hit; hits on the victim set during a miss; two misses to
              one set; OPEN into a set while the old owner's frames stream; M1 at 30
              offsets; M3, M4, a login miss with every entry busy, M3 with one entry
-             free; M2 on one port (CAM entry 0) and on two ports
+             free; M2 on one port (CAM entry 0) and on two ports; then the test of
+             ``reinstall`` in 11 variants, each after a core reset: login 0x95 opens
+             and frames exchanges 0x3ee, 0x56e, 0x6ee and 0x86e of set 0x6e (0xa6e
+             too in three variants), and four more exchanges of the set push them
+             out to host memory. Each port then takes a READ, a CLOSE and an OPEN
+             of one of them on three successive edges (the fifth exchange on
+             ``rx0`` behind the first). The fills are held until the fourth fetch
+             is out (seeds 21 and 22, and 41 with five exchanges), or come 2 to 60
+             cycles after their fetch (seeds 31 to 36, and 42 and 43 with five).
+             Every request must be answered within 2,000 cycles of the last take,
+             the READ FILLED, the CLOSE CLOSED and the OPEN OPENED, and every
+             exchange of the set then reads back with the model's context
 flush        logout by opcode with a fill held through the whole sweep; OPEN by a
              login being swept; lookups that miss around a bump; link-down of each
              link with a fill held; logout by register; two logouts of one login;
@@ -454,6 +467,14 @@ entries 11 of its 24 variants stop with 6 to 12 lookups unanswered and STATUS
 showing two miss entries in use. At 16 and 24 entries only the variant of seed
 11 with the LOGOUT at offset 100 stops, with 20 lookups unanswered.
 
+``reinstall`` fails on the RTL of release 1.6 at 8, 16 and 24 entries and
+both revisions, and passes on the mended RTL everywhere
+(``tests/fault_tests.sh``, run 064). With four exchanges
+both held variants stop, and so do seeds 31, 33 and 36 of the late fills,
+each with the READs answered FILLED, the CLOSEs CLOSED and the four OPENs
+unanswered. Seeds 32, 34 and 35 pass. With five exchanges seeds 41 and 42
+stop at every size, and seed 43 at 16 and 24 entries.
+
 8. Not covered
 ==============
 
@@ -486,7 +507,13 @@ The following is not tested by the bench:
 * in ``logout_loop``, a LOGOUT taken before the OPENs of its login, because
   the model cannot tell an OPEN that the sweep will abort from one that
   allocated after the bump, and the answers of opcodes 6 to 15 behind the
-  LOGOUT, which the model accepts as BAD_OPCODE or ABORTED.
+  LOGOUT, which the model accepts as BAD_OPCODE or ABORTED;
+* in ``reinstall``, other sets and logins than set 0x6e and login 0x95, and
+  the edges of the original report, since the setup before the burst is the
+  bench's own. At 8 entries the fifth READ of a held variant is held back at
+  its port while 12 lookups are parked ("Ameiva-XCC context cache:
+  specification", section 2.2), so its fetch follows the release of the
+  other four fills.
 
 At 8 entries three runs fail on assumptions of the bench that hold at 16
 entries, on the mended RTL and on that of release 1.4 alike (run 050):

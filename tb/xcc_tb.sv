@@ -5029,6 +5029,172 @@ module xcc_tb;
   endtask
 
   // ==========================================================================
+  // Run: READ, CLOSE and OPEN of written-back exchanges of one set
+  // ==========================================================================
+
+  localparam int REINSTALL_LOGIN = 'h95;
+
+  // All in set 0x6e: the exchanges looked up, and four more that keep them
+  // out of the cache
+  localparam int REINSTALL_XIDS [5]    = '{'h3ee, 'h56e, 'h6ee, 'h86e, 'ha6e};
+  localparam int REINSTALL_FILLERS [4] = '{'h0ee, 'h16e, 'h1ee, 'h26e};
+
+  // A fill of up to 60 cycles, the install with its write-back, the replays
+  // and the directory read and install of the OPEN take 100 to 200 cycles
+  // for the last exchange of the set. The bound stays well under the stall
+  // watchdog, so that a hang fails its variant and the next one still runs.
+  localparam int REINSTALL_BOUND = 2000;
+
+  // Each variant reseeds the DMA model, so that its fills come alike alone
+  // and inside the misses run.
+  localparam int REINSTALL_HELD_SEEDS [2] = '{21, 22};
+  localparam int REINSTALL_LATE_SEEDS [6] = '{31, 32, 33, 34, 35, 36};
+  localparam int REINSTALL_FIVE_SEEDS [3] = '{41, 42, 43};
+
+  function automatic bit reinstall_spilled(int count);
+    for (int index = 0; index < count; index++)
+      if (!in_host[REINSTALL_XIDS[index]] || !is_open(REINSTALL_XIDS[index]))
+        return 0;
+    return 1;
+  endfunction
+
+  // On each port a READ, then a CLOSE and an OPEN of the same exchange on
+  // the next two edges. Held fills come back once the fourth fetch is out,
+  // the others 2 to 60 cycles after their fetch. At 8 entries the fifth READ
+  // waits at its port while 12 lookups are parked, so its fetch can only
+  // follow the release.
+  task automatic reinstall_case(int count, bit held, int seed, output bit complete);
+    int     xids [$];
+    int     handles [$];
+    int     fillers [$];
+    int     labels [$];
+    int     status_label;
+    int     unanswered;
+    longint fetched;
+    longint start;
+    longint first;
+    longint newest;
+    string  what;
+    string  missing;
+
+    restart_core();
+    bus_rng = new(seed);
+    fill_latency_min = 2;
+    fill_latency_max = held ? 2 : 60;
+    if (held)
+      what = $sformatf("%0d exchanges of set 0x6e, fills held, seed %0d", count, seed);
+    else
+      what = $sformatf("%0d exchanges of set 0x6e, fills 2 to 60 cycles late, seed %0d", count, seed);
+    complete = 1;
+
+    // opened and framed, then written back by the fillers of the set
+    for (int index = 0; index < count; index++) begin
+      xids.push_back(REINSTALL_XIDS[index]);
+      handles.push_back(REINSTALL_LOGIN);
+    end
+    open_all(xids, handles);
+    touch_all(xids);
+    handles.delete();
+    foreach (REINSTALL_FILLERS[index]) begin
+      fillers.push_back(REINSTALL_FILLERS[index]);
+      handles.push_back(REINSTALL_LOGIN);
+    end
+    open_all(fillers, handles);
+    for (int round = 0; round < 4 && !reinstall_spilled(count); round++)
+      touch_all(fillers);
+    settle();
+    if (!reinstall_spilled(count)) begin
+      fail($sformatf("%s: the exchanges were not all written back to host memory, so the case was not set up",
+                     what));
+      return;
+    end
+
+    // the burst
+    fetched = count_fetch;
+    foreach (xids[index])
+      hold_xid[xids[index]] = held;
+    foreach (xids[index]) begin
+      labels.push_back(send(index % 4, OP_READ, REINSTALL_LOGIN, xids[index], -1, 0, ST_FILLED));
+      labels.push_back(send(index % 4, OP_CLOSE, REINSTALL_LOGIN, xids[index], -1, -1, ST_CLOSED));
+      labels.push_back(send(index % 4, OP_OPEN, REINSTALL_LOGIN, xids[index], -1, -1, ST_OPENED));
+    end
+    if (held) begin
+      wait_fetches(fetched + 4, REINSTALL_BOUND);
+      foreach (xids[index])
+        hold_xid[xids[index]] = 0;
+    end
+
+    // every request answered within the bound after the last take
+    start = cycle;
+    forever begin
+      unanswered = 0;
+      newest = start;
+      foreach (labels[index]) begin
+        if (!outcome_status.exists(labels[index]))
+          unanswered++;
+        if (accept_cycle.exists(labels[index]) && accept_cycle[labels[index]] > newest)
+          newest = accept_cycle[labels[index]];
+      end
+      if (unanswered == 0 || cycle - newest > REINSTALL_BOUND)
+        break;
+      @(posedge core_clk);
+    end
+
+    first = accept_cycle.exists(labels[0]) ? accept_cycle[labels[0]] : start;
+    if (unanswered != 0) begin
+      complete = 0;
+      missing = "";
+      for (int port = 0; port < 4; port++) begin
+        foreach (pending[port][index])
+          missing = {missing, $sformatf("; %s on %s taken at first + %0d", request_text(pending[port][index].data),
+                                        port_name(port), pending[port][index].accepted - first)};
+        foreach (waiting[port][index])
+          missing = {missing, $sformatf("; %s on %s never taken", request_text(waiting[port][index].data),
+                                        port_name(port))};
+      end
+      fail($sformatf("%s: %0d of %0d requests unanswered %0d cycles after the last was taken%s", what,
+                     unanswered, labels.size(), REINSTALL_BOUND, missing));
+      status_label = ring_read(REG_STATUS);
+      wait_ring_label(status_label);
+      note($sformatf("%s: STATUS shows %0d miss entries in use, %0d fetches outstanding", what,
+                     ring_result[status_label][12:8], fetches.size()));
+      return;
+    end
+
+    newest = first;
+    foreach (labels[index])
+      if (outcome_cycle[labels[index]] > newest)
+        newest = outcome_cycle[labels[index]];
+    note($sformatf("%s: all %0d answered by first + %0d, %0d fetches", what, labels.size(), newest - first,
+                   count_fetch - fetched));
+
+    // the reopened exchanges and the written-back fillers read back
+    foreach (xids[index])
+      void'(send(index % 4, OP_READ, REINSTALL_LOGIN, xids[index], -1, 0, EXPECT_SERVED));
+    foreach (fillers[index])
+      void'(send(index % 4, OP_READ, REINSTALL_LOGIN, fillers[index], -1, 0, EXPECT_SERVED));
+    settle();
+  endtask
+
+  task automatic run_reinstall();
+    bit complete;
+    mreq_stall = 0;
+    evict_stall = 0;
+    abt_stall = 0;
+    set_gaps(0);
+    foreach (REINSTALL_HELD_SEEDS[index])
+      reinstall_case(4, 1, REINSTALL_HELD_SEEDS[index], complete);
+    foreach (REINSTALL_LATE_SEEDS[index])
+      reinstall_case(4, 0, REINSTALL_LATE_SEEDS[index], complete);
+    reinstall_case(5, 1, REINSTALL_FIVE_SEEDS[0], complete);
+    reinstall_case(5, 0, REINSTALL_FIVE_SEEDS[1], complete);
+    reinstall_case(5, 0, REINSTALL_FIVE_SEEDS[2], complete);
+    if (!complete)
+      restart_core();
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -5094,11 +5260,12 @@ module xcc_tb;
     load_logins();
 
     // pinned and logout_loop leave room for every variant of logout_loop to
-    // run out its bound on a design that hangs
+    // run out its bound on a design that hangs, and misses and reinstall do
+    // the same for reinstall
     case (test_name)
       "workload":   cycle_limit = 40000;
       "latency":    cycle_limit = 40000;
-      "misses":     cycle_limit = 120000;
+      "misses":     cycle_limit = 140000;
       "flush":      cycle_limit = 200000;
       "pinned":     cycle_limit = 580000;
       "core_reset": cycle_limit = 120000;
@@ -5112,6 +5279,7 @@ module xcc_tb;
       "reset_ready": cycle_limit = 20000;
       "reset_command": cycle_limit = 80000;
       "logout_loop":  cycle_limit = 480000;
+      "reinstall":  cycle_limit = 80000;
       default:      cycle_limit = 80000;
     endcase
 
@@ -5119,7 +5287,8 @@ module xcc_tb;
     started = 1;
     if (!(test_name inside {"workload", "latency", "misses", "flush", "pinned", "core_reset", "ring", "freeze",
                             "freeze_cut", "freeze_reset", "freeze_read", "logout_entry", "abort_stall",
-                            "reset_ready", "reset_command", "logout_loop", "random", "random2"})) begin
+                            "reset_ready", "reset_command", "logout_loop", "reinstall", "random",
+                            "random2"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -5154,6 +5323,7 @@ module xcc_tb;
     wait (started);
     if (test_name == "misses") begin
       run_misses();
+      run_reinstall();
       end_run();
     end
   end
@@ -5274,6 +5444,14 @@ module xcc_tb;
     wait (started);
     if (test_name == "logout_loop") begin
       run_logout_loop();
+      end_run();
+    end
+  end
+
+  initial begin : reinstall_run
+    wait (started);
+    if (test_name == "reinstall") begin
+      run_reinstall();
       end_run();
     end
   end
