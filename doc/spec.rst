@@ -283,7 +283,8 @@ hit                                                   served from the cache
 head that allocated its exchange                      ABORTED, allocation withdrawn
                                                       (section 4.3)
 replay of the entry that owns this exchange           back to the head of its entry,
-                                                      which reads the directory again
+                                                      which drops its way pin and reads
+                                                      the directory again
 otherwise                                             new exchange entry, park
 ===================================================== =================================
 
@@ -389,8 +390,17 @@ chooses its victim in S3 from the ways of the set that no live entry has
 pinned: an invalid way first, else the pseudo-LRU way, else the first way not
 pinned. With all four ways pinned the install is retried later. The install
 writes the new tag, reads the victim's data through the forwarding path of
-section 2.3, writes the new context in S6 and pins its way until its entry
-retires. The lookups of the entry then replay in order, the head first.
+section 2.3, writes the new context in S6 and pins its way. The lookups of
+the entry then replay in order, the head first.
+
+The pin lasts while the entry replays its list and waits for its evict. It
+ends when the entry retires, or at the edge where a replay takes the entry
+back to its head (section 4.6). An entry that reads the directory, waits for a
+fill or waits to install therefore pins no way, and a second install of the
+entry may choose any way that no other live entry pins, its former way
+included. The entries that hold pins need no further install before they
+retire or drop their pins, so an install that finds all four ways pinned
+waits only for pins that are released.
 
 A hit that was in flight when the victim was chosen is answered before the
 install in the pipeline, and its update is part of the data that the install
@@ -424,7 +434,8 @@ formed from the next counts.
 The replay stage is a register that holds the next replay or install. An
 entry has at most one replay between the stage and S4, so a replay that goes
 back to the head of its list cannot be overtaken by the next lookup of the
-same list. An entry retires when its list is empty, no replay or install of
+same list. Such a replay takes the entry back to its directory read and
+releases the way that the entry pinned at its install (section 4.4). An entry retires when its list is empty, no replay or install of
 it is in flight and its evict was accepted. A retiring login entry releases
 the pin on the login that it installed.
 
