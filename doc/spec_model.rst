@@ -10,8 +10,8 @@ Ameiva-XCC context cache: protocol models
 =========
 
 The miss, fill, write-back, replay and flush protocol of ``xcc`` is checked
-with two Murphi models, run by rumur. Each model is compiled to C and built
-with ``gcc -O2 -mcx16``. Both use rumur's stuck-state deadlock check and a
+with three Murphi models, run by rumur. Each model is compiled to C and built
+with ``gcc -O2 -mcx16``. All use rumur's stuck-state deadlock check and a
 liveness property (from every reachable state, a state with no lookup, miss
 entry or sweep outstanding can be reached), so a circular wait fails the run
 even where new requests could still arrive.
@@ -66,6 +66,52 @@ lookups of the old generation and turns the logout entry's head into
 LOGGED_OUT. The second marking follows at any later edge once no operation in
 S2 to S4 carries the old generation.
 
+1.4 Pin model
+-------------
+
+``model/xcc_pin.m`` checks the way pins of the exchange entries for the
+exchanges of one set (Ameiva-XCC context cache: specification, section 4.4,
+and rule 4.17). It holds the ways with their tags (valid bit, exchange ID,
+dirty bit), the directory record of each exchange (FREE, RESIDENT, HOST) and
+one exchange entry per exchange. Each entry has a state (directory read,
+fetch, install, evict, replay), its list of lookups in arrival order, the
+answer fixed for its head and its pin. The lookups held in all lists share the
+parking slots. Opcodes are READ, CLOSE and OPEN. Exchange IDs and ways are
+scalarsets, so states that differ only in their numbering are counted once.
+
+A new lookup of any opcode and exchange arrives at any step while a slot is
+free. It parks at the tail of the list of the entry that holds its
+exchange's key, which is the exchange's own entry or the entry that waits
+for the evict of that exchange as its victim. Otherwise it is served if its
+exchange hits, and on a miss it takes a new entry as the head of its list.
+The head's directory read is made at any later step and gives the outcome
+below (Ameiva-XCC context cache: specification, section 4.3, without
+generations).
+
+=============== ================================ ==========================
+Record          OPEN                             READ, CLOSE
+=============== ================================ ==========================
+FREE            allocate (RESIDENT), install     UNKNOWN
+                zeros, OPENED
+HOST            EXISTS                           fetch
+RESIDENT        error: the head missed           error: the head missed
+=============== ================================ ==========================
+
+A fill arrives at any step after the fetch. The install chooses its victim
+among the ways that no live entry pins. An invalid way is taken first,
+otherwise any way, which covers every state of the pseudo-LRU bits. While
+every way is pinned the install is not taken, which stands for its retry.
+The install writes the tag, pins its way and sets the victim's record to
+HOST. A dirty victim (a zero install) goes to an evict, which the DMA engine
+accepts at any later step, and a clean one is dropped. The entry's list then
+replays, head first, one lookup per step. A head with a fixed answer is
+given it, and a lookup of another exchange moves to the list that holds that
+exchange's key or takes a new entry. A hit is served (READ answers FILLED,
+CLOSE frees the record and clears the tag, OPEN answers EXISTS). A miss of
+the entry's own exchange takes the entry back to its head, which reads the
+directory again, and clears the entry's pin at that step. An entry retires
+when its list is empty and it waits for no evict.
+
 2. Size and results
 ===================
 
@@ -110,6 +156,37 @@ lookup is answered. With five slots the keys part explored 7,370,000 states
 in 29 s without an error (run 056), but its liveness proof was stopped
 unfinished after about three minutes, which is not a pass.
 
+The pin model runs at the three sizes below. Only the first two are part of
+``make model``.
+
+=============================== ============= ============= =============
+Parameter                       xcc_pin       xcc_pin_w2    xcc_pin_w4
+=============================== ============= ============= =============
+ways                            1             2             4
+exchange IDs, all in one set    2             3             5
+parking slots (lookups held)    3             4             6
+miss entries                    per exchange  per exchange  per exchange
+records at the start            FREE          FREE          FREE
+=============================== ============= ============= =============
+
+An install can wait for a pin only when every way is pinned. With the pins of
+rule 4.17 these are entries that replay or wait for an evict, and with a
+pin held until the entry retires (fault 1 below) they can also be entries
+that wait themselves. An entry installs a second time only after a replay misses its
+own exchange and takes it back to its head. While the entry pins its way only
+a CLOSE in its own list takes the exchange out of the cache, and from a FREE
+record only an OPEN installs. The entry therefore holds OPEN, CLOSE and OPEN
+in its list at once, three slots. With one way a single such entry waits for
+its own pin, so one way, one exchange ID and three slots is the smallest size
+at which the wait occurs. The second exchange ID of ``xcc_pin`` lets an
+install of another exchange wait behind a pin in the clean model, and it
+gives one more exchange than ways. With W ways the wait needs W entries, each
+pinning a way. An entry that waits holds one slot, and the last one needs
+three, so the wait needs W exchange IDs and W + 2 slots. ``xcc_pin_w2`` has
+two ways, one more exchange than ways, and the four slots of its wait.
+``xcc_pin_w4`` has the design's four ways, five exchanges of one set and
+the six slots of its wait.
+
 With the parking reservation, every lookup from S2 to its response holds a
 parking slot or a reservation, so no more lookups than slots can be active. A
 model with three lookups and two slots gave the same 1,439,190 states.
@@ -129,35 +206,65 @@ xcc_pipe   858,180      3,223,253     66 s     107 MB     no error
 The message model with three exchange IDs and two ways did not finish. It
 explored 7,250,000 states in 280 s without an error, which is not a pass.
 
+The results of the pin model on four threads in run 063 are listed below.
+The state space of ``xcc_pin_w2`` is explored in 4 s, and the rest of the
+time is the liveness proof.
+
+============ ============ ============= ======== ========== ============
+Model        States       Rules fired   Time     Memory     Result
+============ ============ ============= ======== ========== ============
+xcc_pin      7,117        19,307        < 1 s    2 MB       no error
+xcc_pin_w2   493,149      1,736,351     13 s     41 MB      no error
+xcc_pin_w4   7,670,000    --            300 s    759 MB     not finished
+============ ============ ============= ======== ========== ============
+
+``xcc_pin_w4`` was stopped at the 300 s limit with its state space still
+being explored (about 400,000 states queued) and without an error, which is
+not a pass. With three ways, four exchange IDs and five slots the model
+explored 16,420,000 states in 297 s without finishing, which is not a pass
+either.
+
 3. Properties
 =============
 
 The properties below are checked in every reachable state or at the step
 named.
 
-================================= ======== ========================================
-Property                          Model    Checked
-================================= ======== ========================================
-one live copy of an exchange      message  invariant over tags
-live tag has its RESIDENT record  message  invariant
-RESIDENT record has its tag       message  invariant
-context holds the latest update   both     invariant (message), every S6 and
-                                           victim read (pipeline)
-host copy holds the latest update message  invariant, and at every fill
-exchange order                    both     every response (message), every
-                                           update at S6 (pipeline)
-open count matches the records    message  invariant, with previous generations
-no open exchange answered         message  at every UNKNOWN or ABORTED
-UNKNOWN or ABORTED
-fresh generation                  message  at every bump and login install
-fill credits conserved            message  invariant
-parking never overflows           both     at every park
-no undefined regfile word used    pipeline at S3 tag compare and S6 update
-keyed into another list at most   pipeline at every key match of a replay
-once after the login's bump                (``HOP_MAX`` = 1)
-unexpected message                message  fill beat, evict, fetch tag
-no deadlock                       both     stuck states and liveness
-================================= ======== ========================================
+==================================== ============== ====================================
+Property                             Model          Checked
+==================================== ============== ====================================
+one live copy of an exchange         message, pin   invariant over tags
+live tag has its RESIDENT record     message, pin   invariant
+RESIDENT record has its tag          message, pin   invariant (pin: or its zero install
+                                                    waits)
+context holds the latest update      message,       invariant (message), every S6 and
+                                     pipeline       victim read (pipeline)
+host copy holds the latest update    message        invariant, and at every fill
+exchange order                       message,       every response (message), every
+                                     pipeline       update at S6 (pipeline)
+open count matches the records       message        invariant, with previous generations
+no open exchange answered UNKNOWN    message        at every UNKNOWN or ABORTED
+or ABORTED
+fresh generation                     message        at every bump and login install
+fill credits conserved               message        invariant
+parking never overflows              all            at every park
+no undefined regfile word used       pipeline       at S3 tag compare and S6 update
+keyed into another list at most      pipeline       at every key match of a replay
+once after the login's bump                         (``HOP_MAX`` = 1)
+unexpected message                   message        fill beat, evict, fetch tag
+no waiting entry holds a pin         pin            invariant (directory read, fetch
+                                                    and install)
+no install blocked by a waiting pin  pin            invariant (its own pin or another
+                                                    waiting entry's)
+one pin per way                      pin            invariant
+pinned way holds its own exchange    pin            invariant (or the way is invalid)
+allocation hits at the head's replay pin            at the replay of a head that
+                                                    allocated
+head returns only after a CLOSE      pin            at every return to the head of an
+                                                    entry that installed: the record
+                                                    is FREE
+no deadlock                          all            stuck states and liveness
+==================================== ============== ====================================
 
 The keys part also holds two cover properties, and a run in which either is
 not hit fails. One is a replay that read the CAM before the bump and reaches
@@ -166,11 +273,16 @@ entry into the exchange entry after the bump (27,564 hits). The bound of one
 key match per lookup after the bump is tight. With the release 1.5 rule the
 second such match fails it.
 
+The pin model holds two cover properties as well. One is an entry that
+installs again after its head went back to the directory (268 hits in
+``xcc_pin`` and 32,445 in ``xcc_pin_w2``, run 063), the other a state in
+which every way is pinned while an install waits (352 and 9,664 hits).
+
 4. Rules of the design
 ======================
 
 The rules below are part of the specification. Rules 4.1 to 4.5 complete the
-architecture plan's miss and flush description (section 3). Rules 4.6 to 4.15
+architecture plan's miss and flush description (section 3). Rules 4.6 to 4.17
 settle points where the plan is silent or, as found by the models, not enough.
 
 4.1 Every fetch entry carries a second key for its own victim, held until the
@@ -217,10 +329,15 @@ across a second parking. This is the fix of counterexample 5.4.
 context through the fill path, with no fetch. It is answered OPENED at the
 install, and lookups parked behind it replay after it.
 
-4.11 The victim is an invalid way if there is one. Otherwise it is a way whose
-exchange has no lookup in flight and no miss entry, either its own fetch queue
-still replaying or its write-back. A victim of a stale generation is dropped
-without a write-back. A clean victim is dropped and its record becomes HOST.
+4.11 The install chooses its victim among the ways that no live entry pins
+(rule 4.17): an invalid way first, else the pseudo-LRU way, else the first way
+not pinned. This pin rule of the design (Ameiva-XCC context cache:
+specification, section 4.4) is checked by the pin model. The message model,
+which has one way, uses a rule of its own. Its victim is an invalid way if
+there is one, otherwise a way whose exchange has no lookup in flight and no
+miss entry, either its own fetch queue still replaying or its write-back. A
+victim of a stale generation is dropped without a write-back. A clean victim
+is dropped and its record becomes HOST.
 
 4.12 A fill's credits return when it is installed or dropped. A login fill
 needs two credits and takes them back to back.
@@ -256,6 +373,20 @@ therefore parks behind the held LOGOUT, and once the LOGOUT is answered no
 replay carries the old generation. The logout entry's key then never moves a
 replay, and each lookup is keyed into another list at most once after the
 bump (by the exchange entry's key).
+
+4.17 An exchange entry pins the way of its install from the install until the
+entry retires, or until a replay takes the entry back to its head, at the edge
+of that replay. An entry that waits for its directory record, a fill or an
+install therefore pins no way. The pins are held only by entries that replay
+their lists or wait for their evict, and these retire without another
+install, so no install waits for a way that its own entry or another waiting
+entry pins. A second install of an entry may choose any way that no other live
+entry pins, including the way of its first install. While the pin is held,
+a head also goes back to the directory after a CLOSE in its own list frees
+the exchange, or when a lookup of another login misses the tag of the
+exchange, since the tag holds the generation of the login that owns it. In
+the pin model, which has one login and no generations, only the first
+happens, so there a head goes back only to find a FREE record.
 
 5. Counterexamples
 ==================
@@ -328,9 +459,17 @@ Fault Model    Fault                                             Caught by      
 4     pipeline parked lookups never replay                       liveness violated                     689,631
 5     pipeline release 1.5 keying: logout entry keys every       lookup keyed from list to list after  203,137
                replay of its login                               its login's bump
+1     pin      pin held until the entry retires                  no waiting entry holds a pin          991
+1     pin (w2) pin held until the entry retires                  no waiting entry holds a pin          2,913
+2     pin      pin held only until the head is answered          head goes back before its list        1,481
+                                                                 closed the exchange
+2     pin (w2) pin held only until the head is answered          head goes back before its list        6,339
+                                                                 closed the exchange
 ===== ======== ================================================= ===================================== ========
 
-The figures above are from run 056, on four threads. A faulted run stops at
+The figures above are from run 056, on four threads, and those of the pin
+model from run 063. Each fault of the pin model runs at the sizes of
+``xcc_pin`` and ``xcc_pin_w2``. A faulted run stops at
 the first error that a thread finds, so its state count and, where several
 checks fail, its catch depend on the thread count. Fault 2 of the message
 model was caught by the fill beat check on two threads and by the credit
@@ -351,6 +490,25 @@ entry is ever empty with no replay in flight, and neither retires. With the
 hop check taken out, the same fault fails the liveness property (1,051,157
 states, 160 s, run 056).
 
+Fault 1 of the pin model is caught at the first return of a pinned entry to
+its head. With the two pin invariants taken out, it fails the stuck-state
+check (1,800 states with one way and 114,456 with two, run 063). In the
+one-way counterexample, OPEN, CLOSE and OPEN of one exchange wait in one
+entry. The first OPEN allocates and installs zeros, the CLOSE frees the
+exchange and the second OPEN misses, goes back to the head and allocates
+again. Its install then waits for the way that its own entry still pins, and
+once the lookups that arrive later have filled the slots no rule is enabled.
+In the two-way counterexample two entries each pin one way in this manner.
+
+Fault 2 loses an install to another entry's install before the list has
+replayed. In its counterexample the head OPEN of X0 is answered and its pin
+dropped, an OPEN of X1 installs over X0, and the READ of X0 behind the head
+misses and goes back to a HOST record. The lookups are still answered after
+a second fetch, so with the assertion taken out the run finds no error
+(12,138 states with one way and 1,518,110 with two, run 063). The liveness
+property cannot catch a fault of this kind, because it asks only that a state
+with no lookup outstanding can be reached, not that every path reaches one.
+
 7. Not covered
 ==============
 
@@ -368,11 +526,24 @@ the list without an entry, a second LOGOUT and the bump of a LOGOUT that
 waits behind another, link-down and register logouts, the sweep, the tag and
 data path beyond one tag with its generation, and the length check. Its
 directory answers or fetches at will, but only a live lookup of the first
-generation can fetch. The RTL testbench covers these.
+generation can fetch. The pin model leaves out other sets, logins,
+generations, bumps and the sweep, the pipeline's cycle timing (a decision at
+S4, a directory read, an install and a replay are single steps), FRAME,
+FIRST and the context data (only a zero install sets a dirty bit), fill
+credits, the evict queue's size and the install's wait for room in it, the
+directory's queue of frees, the limit on miss entries and the list without
+an entry, and core reset. It leaves out the exchange chain across entries as
+well. A new lookup of an exchange is not taken while an older lookup of it
+waits in the list of an entry that no longer holds its key. The RTL
+testbench covers these.
 
 8. Running
 ==========
 
-``make model`` runs both models and fails on an error, a deadlock, a liveness
-violation or a run longer than 300 s. ``make model-faults`` runs the faulted
-copies. Logs are kept in ``build/model``. Neither target runs in CI.
+``make model`` runs the models and fails on an error, a deadlock, a liveness
+violation or a run longer than 300 s. The sized copies of the pin model are
+made from ``model/xcc_pin.m`` in the build folder by changing its sizes.
+``xcc_pin_w4`` is made by the same rules but is not part of ``make model``
+(``make -f model/model.mk build/model/xcc_pin_w4.pass``).
+``make model-faults`` runs the faulted copies. Logs are kept in
+``build/model``. Neither target runs in CI.

@@ -15,12 +15,18 @@ MODEL_CC      ?= gcc
 MODEL_CFLAGS  ?= -std=gnu11 -O2 -mcx16
 RUMUR_FLAGS   := --deadlock-detection stuck --pack-state off --threads $(MODEL_THREADS)
 
-MODELS        := xcc_msg xcc_pipe
+MODELS        := xcc_msg xcc_pipe xcc_pin xcc_pin_w2
 MODEL_FAULTS  := xcc_msg.1 xcc_msg.2 xcc_msg.3 xcc_msg.4 \
-                 xcc_pipe.1 xcc_pipe.2 xcc_pipe.3 xcc_pipe.4 xcc_pipe.5
+                 xcc_pipe.1 xcc_pipe.2 xcc_pipe.3 xcc_pipe.4 xcc_pipe.5 \
+                 xcc_pin.1 xcc_pin.2 xcc_pin_w2.1 xcc_pin_w2.2
+
+# Sized copies of xcc_pin. xcc_pin_w4 has the design's four ways and does not
+# finish within the limit, so it is not in MODELS.
+MODEL_SIZED   := xcc_pin_w2 xcc_pin_w4
 
 .PHONY: model model-faults model-clean model-always
 .SECONDARY: $(foreach m,$(MODELS),$(MODEL_BUILD)/$(m).c $(MODEL_BUILD)/$(m).bin) \
+            $(foreach m,$(MODEL_SIZED),$(MODEL_BUILD)/$(m).m) \
             $(foreach f,$(MODEL_FAULTS),$(addprefix $(MODEL_BUILD)/fault/$(f),.m .c .bin))
 
 # ----------------------------------------------------------------------------
@@ -35,8 +41,25 @@ $(MODEL_BUILD)/%.c: $(MODEL_SRC)/%.m
 	@command -v $(RUMUR) > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur > /dev/null; }
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	@command -v $(RUMUR) > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur > /dev/null; }
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# Sized copy: name, ways, exchange IDs, parking slots
+define model_size
+$(MODEL_BUILD)/$(1).m: $(MODEL_SRC)/xcc_pin.m
+	@mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  WAY_COUNT    : .*;/  WAY_COUNT    : $(2);/' \
+	    -e 's/^  XID_COUNT    : .*;/  XID_COUNT    : $(3);/' \
+	    -e 's/^  SLOT_COUNT   : .*;/  SLOT_COUNT   : $(4);/' $$< > $$@
+	grep -q '^  WAY_COUNT    : $(2);' $$@
+endef
+
+$(eval $(call model_size,xcc_pin_w2,2,3,4))
+$(eval $(call model_size,xcc_pin_w4,4,5,6))
 
 # A run that times out, crashes or finds an error fails.
 $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.bin model-always
@@ -59,8 +82,9 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.bin model-always
 
 model-faults: $(addprefix $(MODEL_BUILD)/fault/,$(addsuffix .caught,$(MODEL_FAULTS)))
 
+# A sized copy is faulted from its copy in the build folder.
 define model_fault
-$(MODEL_BUILD)/fault/$(1).$(2).m: $(MODEL_SRC)/$(1).m
+$(MODEL_BUILD)/fault/$(1).$(2).m: $(or $(wildcard $(MODEL_SRC)/$(1).m),$(MODEL_BUILD)/$(1).m)
 	@mkdir -p $(MODEL_BUILD)/fault
 	sed 's/^  FAULT        : 0;/  FAULT        : $(2);/' $$< > $$@
 	grep -q '^  FAULT        : $(2);' $$@

@@ -64,3 +64,4 @@ ci-dry-run-slew-margin,2026-12-20,the flow of run 009 on a clean clone,detailed 
 060-signoff-three,2026-12-23,24e2e21 in a fresh clone,make signoff: three revisions built and signed off two at a time with their own checks,0.0231,0.0,0.0112,0,0,69047,10731,SIGNOFF PASS xcc (28 passed; setup 0.0516 hold 0.0071) xcc_eco (29 passed; setup 0.0495 hold 0.0118) xcc_metal (29 passed); every own check passed; figures are the metal revision's; CI passed in a clean clone of 24e2e21 (680 s)
 061-release,2026-12-23,24e2e21 in the clone of run 060 (no build step ran again),release runs of the three revisions,0.0231,0.0,0.0112,,0,69047,10731,SIGNOFF PASS xcc (29 passed; record 18 of 18) xcc_eco (30 passed; record 19 of 19) xcc_metal (30 passed; record 19 of 19)
 062-handoff-views,2026-12-23,24e2e21 in the clone of run 060,hand-off views of the three revisions rebuilt and read back,,,,,,,,LEF pins 1238 of 1238 in each; Liberty within 0.7 ps of flat timing at SS TT FF; base and ECO pin tables differ in dma_ only and ECO and metal are identical; 4 of 4 planted faults caught
+063-model-pins,2026-12-24,c947069 with the pin model of the working tree,make model and make model-faults on four threads,,,,,,,,xcc_msg 1439190 states 43 s; xcc_pipe 858180 states 54 s; xcc_pin 7117 states; xcc_pin_w2 493149 states 13 s; 13 of 13 faults caught; fault 1 (pin held until the entry retires) by the invariant no waiting entry holds a pin and by the stuck-state check without it; xcc_pin_w4 not finished in 300 s
