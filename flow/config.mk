@@ -74,7 +74,11 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(XCC_ROOT)/flow/spares.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(XCC_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL         = $(XCC_ROOT)/flow/place_repair.tcl
 
+# One site of padding each side of a cell at global placement spreads the
+# flop clusters whose pins fill M2: without it the global route ended one or
+# two tracks over at two draws of the placer, with it at none (run 065).
 export PLACE_DENSITY          = 0.60
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

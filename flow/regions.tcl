@@ -81,7 +81,10 @@ proc make_region {name boxes members} {
 # third. As one box over the whole north-east it held the members along its
 # rim and kept 14% of the core empty, which drove up the density and the
 # traffic over the macros elsewhere. At 8 um the bands were full and
-# crowded the routes to the dma_ pins (run 010).
+# crowded the routes to the dma_ pins (run 010). The north band starts at
+# the east regfile column's row halo, not at the middle of the die: the
+# members drawn west piled up at a west end in the middle and ran M2 one
+# track over there, in the base of run 065 and the ECO of run 057.
 
 set top_of_directory [$core yMin]
 foreach inst [$block getInsts] {
@@ -90,7 +93,15 @@ foreach inst [$block getInsts] {
     }
 }
 set band [expr {16 * $dbu}]
-set north_band [list [expr {[$die xMax] / 2}] [expr {[$core yMax] - $band}] [$core xMax] [$core yMax]]
+set east_column 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64" && [$box xMax] < [$die xMax] / 2} {
+        set east_column [expr {max($east_column, [$box xMax])}]
+    }
+}
+set north_west [expr {$east_column + 3 * $dbu}]
+set north_band [list $north_west [expr {[$core yMax] - $band}] [$core xMax] [$core yMax]]
 set east_band  [list [expr {[$core xMax] - $band}] [expr {$top_of_directory + 2 * $dbu}] \
                      [$core xMax] [expr {[$core yMax] - $band}]]
 
