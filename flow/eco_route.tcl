@@ -41,6 +41,7 @@ foreach name $names {
 
 source [file join [file dirname [info script]] fastroute.tcl]
 set report $::env(REPORTS_DIR)/eco_congestion.rpt
+file delete $report
 global_route -congestion_iterations 100 -verbose -congestion_report_file $report
 utl::info FLW 962 "eco_route: [llength $nets] nets routed again"
 
@@ -50,10 +51,14 @@ utl::info FLW 962 "eco_route: [llength $nets] nets routed again"
 # guides cross such an edge, or the gcells beside it, lose their wires and are
 # routed again with the changed ones, once. Clock nets keep theirs. The
 # table that route_overflow prints then judges the result, because a route
-# without overflow leaves the report's earlier markers in place.
-set handle [open $report]
-set text [read $handle]
-close $handle
+# without overflow leaves the report's earlier markers in place. The router
+# writes no report for a route without overflow (run 065).
+set text ""
+if {[file exists $report]} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+}
 set micron [$block getDbUnitsPerMicron]
 set boxes {}
 foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {

@@ -97,11 +97,11 @@ keep   = ["clock_tree", "logic", "outline", "pins"]
 except = ["dma_*"]
 reason = "the DMA bus moves from the north edge to the upper third of the east edge, as the ECO asks; every other pin stays"
 
-# At most 3% of the base's 68,972 placed standard cells (taps and fill not
+# At most 3% of the base's 68,720 placed standard cells (taps and fill not
 # counted) may be added or moved.
 [[goal]]
 figure = "eco_cells_percent"
-value  = "(cells_added + cells_moved) * 100.0 / 68972"
+value  = "(cells_added + cells_moved) * 100.0 / 68720"
 max    = 3
 
 # ----------------------------------------------------------------------------
