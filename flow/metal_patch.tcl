@@ -500,6 +500,13 @@ proc clock_and_chain {flop output} {
     hook $flop CLK [pin_net $successor CLK]
     hook $flop SE  [pin_net $successor SE]
     hook $flop SI  $scan_in
+    # A successor more than 10 um away takes its scan input from a spare
+    # buffer beside the flop, so that the wire to it does not load the
+    # flop's output: the late BUSY flop, 22 um from its successor, drove
+    # 10 fF with a 160 ps edge and missed setup at SS by 9.5 ps (run 065).
+    if {$distance > 10 * $::dbu} {
+        set output [gate buf [centre $flop] "[$flop getName]_scan" [list A $output]]
+    }
     hook $successor SI $output
     dict set ::successors [$successor getName] [$flop getName]
     utl::info FLW 988 "metal_patch: [$flop getName] joins chain $chain ahead of [$successor getName],\
@@ -812,7 +819,7 @@ close $record
 # The address terms are formed first, so the load passes three gates at most.
 set place $read_place
 set address0 [low_copy $address_n(0) $place]
-set lower  [gate ao21 $place read_high_zero [list A1 $mapped A2 [low_copy $address_n(2) $place]]]
+set lower  [gate ao21 $place read_high_zero [list A1 [low_copy $mapped $place] A2 [low_copy $address_n(2) $place]]]
 set low1   [gate ao22 $place read_bit1_zero [list A1 $lower A2 [low_copy $address_n(1) $place]]]
 set id_select [gate and2 $place read_id_select [list A $low1 B $address0]]
 set control_frozen [gate nor2 $place read_control_frozen [list A $address0 B $freeze_n]]
