@@ -697,8 +697,8 @@ above, to M2 to M4.
 
 Revision 2 (``xcc_metal``) adds CONTROL bit 2, FREEZE, and reads 0x58434302
 from ID ("Ameiva-XCC context cache: interface", section 6.3). Its constraints,
-budgets and pins are those of ``xcc_eco``. The change uses 33 spares of
-seven clusters, and the patch record
+budgets and pins are those of ``xcc_eco``. The change uses 34 spares of
+nine clusters, and the patch record
 (``build/metal/orfs/reports/asap7/xcc/base/metal_patch.txt``) lists each
 spare with its place and every pin that moved. The following table gives
 the logic.
@@ -714,8 +714,8 @@ FREEZE                          SDFHx1 in the cluster nearest to each counter's
                                 the cluster of their OR2, its complement, so
                                 that their QN is FREEZE
 next FREEZE                     AND2s that form the CONTROL write strobe from
-                                the terms that the link_down gates share (two
-                                in this layout), INVx2 (the strobe's
+                                the terms that the link_down gates share (one
+                                in this layout, which needs none), INVx2 (the strobe's
                                 complement), NOR2 (FREEZE and not reset), INVx2
                                 (write data bit 2), AO22 (the strobe selects),
                                 a BUFx2 (INVx2 for a complement copy) beside the
@@ -734,8 +734,11 @@ ID revision byte, CONTROL read  AO21, AO22, two AND2s and NOR2 on the address
                                 INVx2s on the load behind the load multiplexers
                                 of ``ans_rdata[2:0]``, an AND2 for each bit of
                                 ``cmd_addr[7:3]`` that the netlist's decode
-                                leaves out (one in this layout), and an INVx2
+                                leaves out (none in this layout), and an INVx2
                                 for an address bit whose net runs above M4
+scan                            a BUFx2 beside a new flop whose chain
+                                successor is more than 10 um away, driving the
+                                successor's SI
 =============================== ==================================================
 
 The patch finds the CONTROL write strobe as the terms that both
@@ -776,16 +779,18 @@ made the router move wires on M5 to M7 of the joined nets and their
 neighbours (run 051).
 
 Each new flop is clocked from the leaf net of the chain flop that follows
-it, and joins the core chains: one each in chains 4 and 6 and two each in
-chains 5 and 7. Those chains hold that many flops more in revision 2 than section
-7.2 gives, and the
+it, and joins the core chains: four in chain 6 and one each in chains 8
+and 12. A successor more than 10 um away takes its scan input from a spare
+buffer beside the new flop, so that the scan wire does not load the flop's
+output, which also drives a counter (run 065). Those chains hold that many
+flops more in revision 2 than section 7.2 gives, and the
 chain order file of the revision is ``build/metal/scan_chains.txt``.
 
 Releases 1.2 and 1.3 of the metal revision used 28 spares and counted DONE
 and BUSY answers if FREEZE was 0 in the cycle in which they reached the
 ports, one cycle before the interface's rule. Release 1.4 used 26 spares
-on the layout of that release and release 1.5 used 31. Release 1.6
-replaces them all.
+on the layout of that release, release 1.5 used 31 and release 1.6 33.
+Release 1.7 replaces them all.
 
 12. Revision status
 ===================

@@ -823,7 +823,10 @@ The upper third of the east edge carries no pin and no supply metal on M4 or
 M6, so that a later revision can move the ``dma_`` bus there. The ``dma_``
 flops sit in a placement region in the north-east, an L of two 16 um bands
 under their pins on the north edge and beside that free stretch of the east
-edge. The placer and the legalizer keep every other cell out of a region, so
+edge. The north band starts at the row halo of the east regfile column, so
+that the flops drawn west do not pile up at its end in the middle of the
+die. Global placement pads each cell by one site on either side, which
+spreads the flop clusters whose pins fill M2. The placer and the legalizer keep every other cell out of a region, so
 the region is held to what its flops need. The flops that take ``rx``
 requests sit in an 8 um region along the west edge, with no logic between
 pin and flop.
