@@ -65,5 +65,5 @@ ci-dry-run-slew-margin,2026-12-20,the flow of run 009 on a clean clone,detailed 
 061-release,2026-12-23,24e2e21 in the clone of run 060 (no build step ran again),release runs of the three revisions,0.0231,0.0,0.0112,,0,69047,10731,SIGNOFF PASS xcc (29 passed; record 18 of 18) xcc_eco (30 passed; record 19 of 19) xcc_metal (30 passed; record 19 of 19)
 062-handoff-views,2026-12-23,24e2e21 in the clone of run 060,hand-off views of the three revisions rebuilt and read back,,,,,,,,LEF pins 1238 of 1238 in each; Liberty within 0.7 ps of flat timing at SS TT FF; base and ECO pin tables differ in dma_ only and ECO and metal are identical; 4 of 4 planted faults caught
 063-model-pins,2026-12-24,c947069 with the pin model of the working tree,make model and make model-faults on four threads,,,,,,,,xcc_msg 1439190 states 43 s; xcc_pipe 858180 states 54 s; xcc_pin 7117 states; xcc_pin_w2 493149 states 13 s; 13 of 13 faults caught; fault 1 (pin held until the entry retires) by the invariant no waiting entry holds a pin and by the stuck-state check without it; xcc_pin_w4 not finished in 300 s
-065-layout-three,2026-12-24,380e6f0 (flow of 648920d 4cdf27b 992be04) in the main checkout,base ECO and metal layouts of the pin mend,0.0416,0.0,0.0094,0,0,68720,,base overflow 2 tracks with the flow unchanged; north band moved and one site of global-placement padding judged over two placer draws (0 and 0); ECO 40 added 332 moved 83 resized (0.54%); metal 34 spares 121 pin changes 75 nets after a low copy of the address decode and a scan buffer for a far successor; figures from partial sign-offs
 064-reinstall,2026-12-24,24e2e21 and c947069 RTL with the bench of 95dd4d0,six fault tests at 8 16 24 entries and both revisions,,,,,,,,reinstall fails on 24e2e21 in all six builds (the OPENs unanswered) and passes on c947069 in all six; the other five tests pass on both
+065-layout-three,2026-12-24,380e6f0 (flow of 648920d 4cdf27b 992be04) in the main checkout,base ECO and metal layouts of the pin mend,0.0416,0.0,0.0094,0,0,68720,,base overflow 2 tracks with the flow unchanged; north band moved and one site of global-placement padding judged over two placer draws (0 and 0); ECO 40 added 332 moved 83 resized (0.54%); metal 34 spares 121 pin changes 75 nets after a low copy of the address decode and a scan buffer for a far successor; figures from partial sign-offs
