@@ -369,11 +369,41 @@ proc logic_loads {net} {
         if {[string match BUF* [master_of $inst]]} {
             set below [[$inst getFirstOutput] getNet]
             set inner [logic_loads $below]
-            if {[llength $inner] == [llength [$below getITerms]] - 1} {
+            if {[llength $inner] == 0} {
+                continue
+            } elseif {[llength $inner] == [llength [$below getITerms]] - 1} {
                 lappend loads $iterm
             } else {
                 lappend loads {*}$inner
             }
+        } elseif {[string match INV* [master_of $inst]]} {
+            # An inverter whose loads lead to scan inputs alone is part of
+            # the chain. One that also drives logic is a load, and the scan
+            # branches behind it are noted, so that FREEZE does not reach
+            # them: gated with it, chain 5 shifted one bit in four wrong
+            # (run 066).
+            set below [[$inst getFirstOutput] getNet]
+            set inner [logic_loads $below]
+            if {[llength $inner] == 0} {
+                continue
+            }
+            set scan {}
+            foreach other [$below getITerms] {
+                if {[$other isOutputSignal]} {
+                    continue
+                }
+                set next [$other getInst]
+                if {[[$other getMTerm] getName] eq "SI"} {
+                    lappend scan $other
+                } elseif {[regexp {^(BUF|INV)} [master_of $next]]
+                          && [llength [logic_loads [[$next getFirstOutput] getNet]]] == 0} {
+                    lappend scan $other
+                }
+            }
+            if {[llength $scan] > 0} {
+                dict set ::scan_behind [$inst getName] $scan
+            }
+            lappend loads $iterm
         } else {
             lappend loads $iterm
         }
@@ -383,6 +413,7 @@ proc logic_loads {net} {
 
 
 # The logic loads of each event register and their centre
+set scan_behind {}
 set event_loads {}
 set centres {}
 foreach event {hit miss abort busy} {
@@ -748,6 +779,18 @@ foreach event {hit miss abort busy} {
         set gated [gate_on $counter_or2($event) ${event}_counted_n [list A $event_n B $freeze]]
         foreach iterm $loads {
             hook [$iterm getInst] [[$iterm getMTerm] getName] $gated
+        }
+        # scan branches behind a gated inverter keep the ungated value
+        foreach iterm $loads {
+            set name [[$iterm getInst] getName]
+            if {![dict exists $scan_behind $name]} {
+                continue
+            }
+            set place [centre [$iterm getInst]]
+            set ungated [gate inv $place ${event}_scan_n [list A [low_copy $event_n $place]]]
+            foreach branch [dict get $scan_behind $name] {
+                hook [$branch getInst] [[$branch getMTerm] getName] $ungated
+            }
         }
         continue
     }
