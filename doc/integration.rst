@@ -697,7 +697,7 @@ above, to M2 to M4.
 
 Revision 2 (``xcc_metal``) adds CONTROL bit 2, FREEZE, and reads 0x58434302
 from ID ("Ameiva-XCC context cache: interface", section 6.3). Its constraints,
-budgets and pins are those of ``xcc_eco``. The change uses 34 spares of
+budgets and pins are those of ``xcc_eco``. The change uses 35 spares of
 nine clusters, and the patch record
 (``build/metal/orfs/reports/asap7/xcc/base/metal_patch.txt``) lists each
 spare with its place and every pin that moved. The following table gives
@@ -725,7 +725,9 @@ next FREEZE                     AND2s that form the CONTROL write strobe from
 DONE and BUSY one cycle later   one SDFHx1 for each, beside the event register
 counting held                   OR2 of the event register's net and FREEZE for
                                 MISSES and ABORTS, taken first beside their
-                                counters; NAND2 of
+                                counters, and an INVx2 on the ungated event for
+                                the scan branches behind an inverter that the
+                                OR2 drives (one in this layout); NAND2 of
                                 the later register and FREEZE's complement for
                                 HITS and BUSIES, at the head of the long wire to
                                 the counter
