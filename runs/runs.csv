@@ -69,3 +69,4 @@ ci-dry-run-slew-margin,2026-12-20,the flow of run 009 on a clean clone,detailed 
 065-layout-three,2026-12-24,380e6f0 (flow of 648920d 4cdf27b 992be04) in the main checkout,base ECO and metal layouts of the pin mend,0.0416,0.0,0.0094,0,0,68720,,base overflow 2 tracks with the flow unchanged; north band moved and one site of global-placement padding judged over two placer draws (0 and 0); ECO 40 added 332 moved 83 resized (0.54%); metal 34 spares 121 pin changes 75 nets after a low copy of the address decode and a scan buffer for a far successor; figures from partial sign-offs
 066-signoff-first-clone,2026-12-24,380e6f0 in a fresh clone,make signoff of the three revisions,0.0055,0.0,0.0094,0,0,68720,,SIGNOFF PASS xcc (28 passed) xcc_eco (29 passed) xcc_metal (29 passed); own checks of base and ECO passed; the metal scan shift simulation failed on chain 5 (53 of 260 bits: the FREEZE OR2 ahead of an inverter that also fed a scan branch); mended in f654bc1
 067-signoff-three,2026-12-24,f654bc1 in a fresh clone,make signoff: three revisions built and signed off two at a time with their own checks,0.0036,0.0,0.0094,0,0,68760,10695,SIGNOFF PASS xcc (28 passed; setup 0.0574 hold 0.0094) xcc_eco (29 passed; setup 0.0416 hold 0.0097) xcc_metal (29 passed; setup 0.0036 hold 0.0101); every own check passed; runs/signoff.csv from it
+068-release,2026-12-24,f654bc1 in the clone of run 067 (no build step ran again),release runs of the three revisions,0.0036,0.0,0.0094,,0,68760,10695,SIGNOFF PASS xcc (29 passed; record 18 of 18) xcc_eco (30 passed; record 19 of 19) xcc_metal (30 passed; record 19 of 19); CI passed in a clean clone of 52f7fd8 (766 s)
