@@ -111,6 +111,9 @@ registers under traffic             each counter between its value when the comm
 sweep with a marked fetch held      STATUS bit 1 set 3,000 cycles after the last abort record
 READ, CLOSE and OPEN of one set     every request answered within 2,000 cycles of the last take,
                                     each READ FILLED, each CLOSE CLOSED and each OPEN OPENED
+victim looked up after its evict    the victim's fetch taken before the last lookup of the
+                                    installed exchange is answered; none of those lookups
+                                    answered while the evict is held; every lookup FILLED
 =================================== ===========================================================
 
 A lookup whose response fails a check leaves its exchange unchecked for the
@@ -158,8 +161,9 @@ Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. Only workload and latency print ``FIGURE`` lines. The
 sign-off configuration allows twelve runs, so the tests ``freeze_read``,
 ``logout_entry``, ``abort_stall``, ``reset_ready``, ``reset_command``,
-``logout_loop`` and ``reinstall`` close other runs, and each can also be
-selected alone. The runs and their content are given in the following table.
+``logout_loop``, ``reinstall`` and ``victim_refetch`` close other runs, and
+each can also be selected alone. The runs and their content are given in
+the following table.
 
 ============ ==========================================================================
 Run          Content
@@ -192,7 +196,16 @@ misses       back-to-back frames of one exchange, from one and from four ports; 
              cycles after their fetch (seeds 31 to 36, and 42 and 43 with five).
              Every request must be answered within 2,000 cycles of the last take,
              the READ FILLED, the CLOSE CLOSED and the OPEN OPENED, and every
-             exchange of the set then reads back with the model's context
+             exchange of the set then reads back with the model's context. The
+             run ends with the test of ``victim_refetch``. In each of sets 0x0a,
+             0x30, 0x51 and 0x77 one login opens five exchanges, so that one of
+             them is in host memory. In each of four rounds the four cached
+             contexts are framed in a new order, and the fifth is looked up
+             with ``dma_evict`` held. Once the write-back request names the
+             victim, 11 more lookups of the fifth (9 at 8 entries) are taken on
+             the four ports. The evict is then let go, and 2 to 6 cycles after
+             it is taken one lookup of the victim follows. Its fetch must be
+             taken before the last lookup of the fifth exchange is answered
 flush        logout by opcode with a fill held through the whole sweep; OPEN by a
              login being swept; lookups that miss around a bump; link-down of each
              link with a fill held; logout by register; two logouts of one login;
@@ -475,6 +488,38 @@ each with the READs answered FILLED, the CLOSEs CLOSED and the four OPENs
 unanswered. Seeds 32, 34 and 35 pass. With five exchanges seeds 41 and 42
 stop at every size, and seed 43 at 16 and 24 entries.
 
+``victim_refetch`` covers a fault that changes only the timing at the
+ports: a miss entry that keeps the victim key of its install after the
+evict is accepted, until it retires. The key is dropped at that edge
+("Ameiva-XCC context cache: specification", section 4.5), so a lookup of
+the victim taken after the evict misses and fetches the context at once.
+With the key kept, the lookup parks at the tail of the entry's list, and
+its replay, which ignores its own entry, misses and fetches only after
+every lookup ahead of it. Every answer is still correct. An entry has at
+most one replay between the replay stage and S4 (section 4.6), so a list of
+12 lookups takes about 60 cycles to replay, while a new miss has its fetch
+taken about 10 cycles after its lookup. The case checks that order in 16
+rounds. The victim was the first or the second of the four contexts framed
+before the miss, in 9 and 7 rounds when the case runs alone and in 8 and 8
+within the misses run. The margin is the
+number of cycles by which the victim's fetch comes before the last answer.
+The results are given in the following table.
+
+======= ======= ========== ===================================================
+Entries Lookups RTL margin With the victim key kept
+======= ======= ========== ===================================================
+8       10      37 to 44   fails in all 16 rounds, the fetch taken at evict +
+                           61 and the last answer at evict + 54
+16      12      48 to 55   fails in all 16 rounds, the fetch taken at evict +
+                           71 and the last answer at evict + 64
+24      12      48 to 55   as at 16 entries
+======= ======= ========== ===================================================
+
+The figures are the same at both revisions. The misses run, which now ends
+with the case, passes on the RTL at 16 and 24 entries and ends at cycle
+87,484 at 16 entries, against its limit of 140,000. With the fault it fails
+at 16 and 24 entries in the same 16 rounds.
+
 8. Not covered
 ==============
 
@@ -513,13 +558,28 @@ The following is not tested by the bench:
   bench's own. At 8 entries the fifth READ of a held variant is held back at
   its port while 12 lookups are parked ("Ameiva-XCC context cache:
   specification", section 2.2), so its fetch follows the release of the
-  other four fills.
+  other four fills;
+* in ``victim_refetch``, a victim looked up after the installing entry has
+  retired, where a kept victim key would change nothing at the ports, and
+  an entry that goes back to its head after the evict. A replay goes back
+  to the head only when its own exchange misses, which while the entry
+  pins its way ("Ameiva-XCC context cache: specification", section 4.4)
+  needs a CLOSE in its list or a bump of its login. The record is then
+  FREE or of another generation, so the entry fetches nothing again and at
+  most installs zeros for an OPEN, which the bench cannot hold. The case checks an order, not a cycle count. Its
+  margin rests on the replay rate of section 4.6 of the specification and
+  on a miss path that the specification gives in stages, so a design whose
+  miss path were about 40 cycles slower would fail the case without a
+  fault.
 
 At 8 entries three runs fail on assumptions of the bench that hold at 16
 entries, on the mended RTL and on that of release 1.4 alike (run 050):
 misses at both revisions (``only 642 of 643 fetches within 4000
 cycles``), and freeze and freeze_cut at revision 2 (``no HITS event on one
-side of the cut``). Sign-off runs the bench at 16 entries.
+side of the cut``). The misses run then stops at cycle 65,244 with 17
+lookups unanswered, before its tests of ``reinstall`` and
+``victim_refetch``, which pass alone at 8 entries. Sign-off runs the bench
+at 16 entries.
 
 The gate-level runs and the four-state runs are made by the sign-off checks
 and not recorded here.

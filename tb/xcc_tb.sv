@@ -333,9 +333,11 @@ module xcc_tb;
   bit           in_host [XIDS];
   bit           clean [XIDS];
   int           fetches_of [XIDS];
+  longint       fetch_taken_at [XIDS];
   int           login_fetches_of [HANDLES];
   longint       count_writeback = 0;
   longint       count_evict = 0;
+  longint       last_evict_at = -1;
   longint       count_login_fetch = 0;
   int           outstanding_fetches = 0;
   int           most_fetches = 0;
@@ -651,6 +653,7 @@ module xcc_tb;
       evict_checks.push_back(check);
       tag_busy[item.tag] = 0;
       count_evict++;
+      last_evict_at = cycle;
     end
 
     if (trace && mreq_valid === 1'b1 && mreq_ready)
@@ -708,6 +711,7 @@ module xcc_tb;
             in_host[xid] = 0;
             clean[xid] = 1;
             fetches_of[xid]++;
+            fetch_taken_at[xid] = cycle;
             count_fetch++;
             event_cycles[EVENT_MISS].push_back(cycle);
             model.count_event(EVENT_MISS);
@@ -5195,6 +5199,197 @@ module xcc_tb;
   endtask
 
   // ==========================================================================
+  // Run: lookup of a victim after its evict
+  // ==========================================================================
+
+  localparam int REFETCH_SETS [4]   = '{'h0a, 'h30, 'h51, 'h77};
+  localparam int REFETCH_LOGINS [4] = '{'h96, 'h99, 'ha2, 'hab};
+  localparam int REFETCH_SEEDS [4]  = '{51, 52, 53, 54};
+  localparam int REFETCH_ROUNDS     = 4;
+  localparam int REFETCH_BOUND      = 2000;
+
+  // Lookups of the missing exchange, its head included. At 8 entries ten of
+  // them leave six of the 16 parking slots free, so the victim's lookup is
+  // never held back at its port.
+  localparam int REFETCH_LOOKUPS    = MISS_ENTRIES > 8 ? 12 : 10;
+
+  int refetch_margins [$];
+  int refetch_places [4];
+
+  function automatic int refetch_member(int set, int member);
+    return set + 128 * (member + 16);
+  endfunction
+
+  // The victim's key is dropped when its evict is taken, so a lookup of the
+  // victim that follows misses and is fetched while the installing entry
+  // still replays its list, one replay at a time. The evict of the victim's
+  // own install is not held, and the exchange that it writes back is the
+  // next round's miss.
+  task automatic refetch_case(int set, int handle, int round, xcc_random order_rng);
+    int     host;
+    int     cached [$];
+    int     labels [$];
+    int     victim;
+    int     place;
+    int     probe;
+    int     delay;
+    longint written;
+    longint evicted;
+    longint fetched;
+    longint released;
+    longint start;
+    longint last;
+    string  what;
+
+    what = $sformatf("victim_refetch: set 0x%02h round %0d", set, round);
+    host = -1;
+    for (int member = 0; member < 5; member++)
+      if (in_host[refetch_member(set, member)] && is_open(refetch_member(set, member)))
+        host = refetch_member(set, member);
+      else if (is_open(refetch_member(set, member)))
+        cached.push_back(refetch_member(set, member));
+
+    // the cached four framed in a new order, which moves the pseudo-LRU victim
+    for (int index = cached.size() - 1; index > 0; index--) begin
+      int other;
+      int xid;
+      other = order_rng.range(0, index);
+      xid = cached[index];
+      cached[index] = cached[other];
+      cached[other] = xid;
+    end
+    foreach (cached[index])
+      void'(send(0, OP_FRAME, handle, cached[index]));
+    settle();
+    foreach (cached[index])
+      if (!surely_resident(cached[index]))
+        host = -1;
+    if (host < 0 || cached.size() != 4 || in_host[host] == 0) begin
+      fail($sformatf("%s: the set does not hold four dirty contexts and one in host memory, so the case was not set up",
+                     what));
+      return;
+    end
+
+    // the miss, with the evict of its victim held back
+    written = count_writeback;
+    evicted = count_evict;
+    evict_hold = 1;
+    labels.push_back(send(round % 4, OP_FRAME, handle, host, -1, -1, ST_FILLED));
+    start = cycle;
+    while (count_writeback == written && cycle - start < REFETCH_BOUND)
+      @(posedge core_clk);
+    if (count_writeback == written) begin
+      fail($sformatf("%s: the fill of x=%0d into a set of four dirty contexts gave no write-back", what, host));
+      evict_hold = 0;
+      settle();
+      return;
+    end
+    victim = last_writeback_xid;
+    place = -1;
+    foreach (cached[index])
+      if (cached[index] == victim)
+        place = index;
+    if (place < 0)
+      fail($sformatf("%s: the fill of x=%0d wrote back x=%0d, which is not cached in its set", what, host, victim));
+    else
+      refetch_places[place]++;
+
+    // the rest of the lookups of the exchange, parked behind its head
+    for (int index = 1; index < REFETCH_LOOKUPS; index++)
+      labels.push_back(send(index % 4, index % 3 == 0 ? OP_READ : OP_FRAME, handle, host, -1, -1, ST_FILLED));
+    start = cycle;
+    while (!accept_cycle.exists(labels[REFETCH_LOOKUPS - 1]) && cycle - start < REFETCH_BOUND)
+      @(posedge core_clk);
+    wait_cycles(8);
+    foreach (labels[index])
+      if (outcome_status.exists(labels[index]))
+        fail($sformatf("%s: a lookup of x=%0d was answered while the evict of its victim x=%0d was held (specification 4.5: the entry's lookups replay when the evict is accepted)",
+                       what, host, victim));
+
+    // the evict let go, then one lookup of the victim 0 to 4 cycles after
+    // the bench sees it taken
+    delay = order_rng.range(0, 4);
+    evict_hold = 0;
+    start = cycle;
+    while (count_evict == evicted && cycle - start < REFETCH_BOUND)
+      @(posedge core_clk);
+    if (count_evict == evicted)
+      fail($sformatf("%s: the evict of x=%0d was not taken within %0d cycles of its release", what, victim,
+                     REFETCH_BOUND));
+    released = last_evict_at;
+    wait_cycles(delay);
+    fetched = fetches_of[victim];
+    probe = send((round + 2) % 4, round % 2 == 0 ? OP_FRAME : OP_READ, owner_of(victim), victim, -1, -1, ST_FILLED);
+    foreach (labels[index])
+      wait_label(labels[index], REFETCH_BOUND);
+    wait_label(probe, REFETCH_BOUND);
+
+    // the victim's fetch is out before the entry has replayed its list
+    last = 0;
+    foreach (labels[index])
+      if (outcome_cycle[labels[index]] > last)
+        last = outcome_cycle[labels[index]];
+    if (fetches_of[victim] == fetched)
+      fail($sformatf("%s: the lookup of the victim x=%0d was answered without a fetch", what, victim));
+    else begin
+      if (fetch_taken_at[victim] >= last)
+        fail($sformatf("%s: the fetch of the victim x=%0d was taken at evict + %0d, after the last of the %0d lookups of x=%0d was answered at evict + %0d; its lookup, taken at evict + %0d, found the victim key that the evict drops (specification 4.5) and waited for the entry's replays",
+                       what, victim, fetch_taken_at[victim] - released, REFETCH_LOOKUPS, host, last - released,
+                       accept_cycle[probe] - released));
+      refetch_margins.push_back(int'(last - fetch_taken_at[victim]));
+      note($sformatf("%s: x=%0d wrote back x=%0d (place %0d of the framing order); victim taken at evict + %0d, fetched at evict + %0d, last of %0d lookups of x=%0d answered at evict + %0d, margin %0d cycles",
+                     what, host, victim, place, accept_cycle[probe] - released, fetch_taken_at[victim] - released,
+                     REFETCH_LOOKUPS, host, last - released, last - fetch_taken_at[victim]));
+    end
+    settle();
+  endtask
+
+  task automatic run_victim_refetch();
+    int least;
+    int most;
+    fill_latency_min = 8;
+    fill_latency_max = 40;
+    mreq_stall = 0;
+    evict_stall = 0;
+    abt_stall = 0;
+    set_gaps(0);
+    refetch_margins.delete();
+    refetch_places = '{0, 0, 0, 0};
+
+    // five exchanges of each set on one login, so that one is in host memory
+    foreach (REFETCH_SETS[index]) begin
+      xcc_random order_rng;
+      int        xids [$];
+      int        handles [$];
+      bus_rng = new(REFETCH_SEEDS[index]);
+      order_rng = new(REFETCH_SEEDS[index]);
+      for (int member = 0; member < 5; member++) begin
+        xids.push_back(refetch_member(REFETCH_SETS[index], member));
+        handles.push_back(REFETCH_LOGINS[index]);
+      end
+      open_all(xids, handles);
+      settle();
+      for (int round = 0; round < REFETCH_ROUNDS; round++)
+        refetch_case(REFETCH_SETS[index], REFETCH_LOGINS[index], round, order_rng);
+    end
+
+    least = REFETCH_BOUND;
+    most = -REFETCH_BOUND;
+    foreach (refetch_margins[index]) begin
+      if (refetch_margins[index] < least)
+        least = refetch_margins[index];
+      if (refetch_margins[index] > most)
+        most = refetch_margins[index];
+    end
+    if (refetch_margins.size() != REFETCH_ROUNDS * 4)
+      fail($sformatf("victim_refetch: %0d of %0d cases checked", refetch_margins.size(), REFETCH_ROUNDS * 4));
+    note($sformatf("victim_refetch: %0d cases, %0d lookups each, margin %0d to %0d cycles; victims by place in the framing order %0d, %0d, %0d, %0d",
+                   refetch_margins.size(), REFETCH_LOOKUPS, least, most, refetch_places[0], refetch_places[1],
+                   refetch_places[2], refetch_places[3]));
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -5280,6 +5475,7 @@ module xcc_tb;
       "reset_command": cycle_limit = 80000;
       "logout_loop":  cycle_limit = 480000;
       "reinstall":  cycle_limit = 80000;
+      "victim_refetch": cycle_limit = 40000;
       default:      cycle_limit = 80000;
     endcase
 
@@ -5287,8 +5483,8 @@ module xcc_tb;
     started = 1;
     if (!(test_name inside {"workload", "latency", "misses", "flush", "pinned", "core_reset", "ring", "freeze",
                             "freeze_cut", "freeze_reset", "freeze_read", "logout_entry", "abort_stall",
-                            "reset_ready", "reset_command", "logout_loop", "reinstall", "random",
-                            "random2"})) begin
+                            "reset_ready", "reset_command", "logout_loop", "reinstall", "victim_refetch",
+                            "random", "random2"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -5324,6 +5520,7 @@ module xcc_tb;
     if (test_name == "misses") begin
       run_misses();
       run_reinstall();
+      run_victim_refetch();
       end_run();
     end
   end
@@ -5452,6 +5649,14 @@ module xcc_tb;
     wait (started);
     if (test_name == "reinstall") begin
       run_reinstall();
+      end_run();
+    end
+  end
+
+  initial begin : victim_refetch_run
+    wait (started);
+    if (test_name == "victim_refetch") begin
+      run_victim_refetch();
       end_run();
     end
   end

@@ -5,14 +5,14 @@
 # usage: tests/fault_tests.sh [COMMIT], from the project's root. The RTL is
 # taken from COMMIT (default: the working tree) and the bench from the
 # working tree. Each of logout_entry, abort_stall, reset_ready, reset_command,
-# logout_loop and reinstall runs alone at 8, 16 and 24 miss entries and at
-# revisions 1 and 2. The script prints one line a run and exits 1 if any run
-# fails.
+# logout_loop, reinstall and victim_refetch runs alone at 8, 16 and 24 miss
+# entries and at revisions 1 and 2. The script prints one line a run and
+# exits 1 if any run fails.
 
 commit=${1:-}
 work=build/fault_tests/${commit:-tree}
 jobs=4
-tests=(logout_entry abort_stall reset_ready reset_command logout_loop reinstall)
+tests=(logout_entry abort_stall reset_ready reset_command logout_loop reinstall victim_refetch)
 period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 mapfile -t sources < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
 
