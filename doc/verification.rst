@@ -501,9 +501,9 @@ most one replay between the replay stage and S4 (section 4.6), so a list of
 taken about 10 cycles after its lookup. The case checks that order in 16
 rounds. The victim was the first or the second of the four contexts framed
 before the miss, in 9 and 7 rounds when the case runs alone and in 8 and 8
-within the misses run. The margin is the
-number of cycles by which the victim's fetch comes before the last answer.
-The results are given in the following table.
+within the misses run. The margin is the number of cycles by which the
+victim's fetch comes before the last answer. The results of run 070 are
+given in the following table.
 
 ======= ======= ========== ===================================================
 Entries Lookups RTL margin With the victim key kept
@@ -564,13 +564,14 @@ The following is not tested by the bench:
   an entry that goes back to its head after the evict. A replay goes back
   to the head only when its own exchange misses, which while the entry
   pins its way ("Ameiva-XCC context cache: specification", section 4.4)
-  needs a CLOSE in its list or a bump of its login. The record is then
-  FREE or of another generation, so the entry fetches nothing again and at
-  most installs zeros for an OPEN, which the bench cannot hold. The case checks an order, not a cycle count. Its
-  margin rests on the replay rate of section 4.6 of the specification and
-  on a miss path that the specification gives in stages, so a design whose
-  miss path were about 40 cycles slower would fail the case without a
-  fault.
+  needs a CLOSE in its list, a bump of its login or a lookup of another
+  login on the same exchange ID. The record is then FREE or of another
+  generation, so the entry fetches nothing again and at most installs
+  zeros for an OPEN, which the bench cannot hold. The case checks an
+  order, not a cycle count. Its margin rests on the replay rate of section
+  4.6 of the specification and on a miss path that the specification gives
+  in stages, so a design whose miss path were about 40 cycles slower would
+  fail the case without a fault.
 
 At 8 entries three runs fail on assumptions of the bench that hold at 16
 entries, on the mended RTL and on that of release 1.4 alike (run 050):
