@@ -2,15 +2,22 @@
 # ============================================================================
 # fault_tests.sh : the port-fault tests at every size and revision
 # ============================================================================
-# usage: tests/fault_tests.sh [COMMIT], from the project's root. The RTL is
-# taken from COMMIT (default: the working tree) and the bench from the
-# working tree. Each of logout_entry, abort_stall, reset_ready, reset_command,
-# logout_loop, reinstall and victim_refetch runs alone at 8, 16 and 24 miss
-# entries and at revisions 1 and 2. The script prints one line a run and
-# exits 1 if any run fails.
+# usage: tests/fault_tests.sh [--fault PATCH] [COMMIT], from the project's
+# root. The RTL is taken from COMMIT (default: the working tree) and the
+# bench from the working tree. Each of logout_entry, abort_stall,
+# reset_ready, reset_command, logout_loop, reinstall and victim_refetch runs
+# alone at 8, 16 and 24 miss entries and at revisions 1 and 2. With --fault
+# the patch is applied to each copy of the RTL, to show which tests catch
+# it. The script prints one line a run and exits 1 if any run fails.
 
+fault=
+if [ "${1:-}" = "--fault" ]; then
+    fault=$2
+    shift 2
+    [ -f "$fault" ] || { echo "FAIL  no fault patch $fault"; exit 1; }
+fi
 commit=${1:-}
-work=build/fault_tests/${commit:-tree}
+work=build/fault_tests/${commit:-tree}${fault:+-$(basename "$fault" .patch)}
 jobs=4
 tests=(logout_entry abort_stall reset_ready reset_command logout_loop reinstall victim_refetch)
 period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
@@ -35,6 +42,9 @@ build() {
         git archive "$commit" rtl | tar -x -C "$dir" || return 1
     else
         cp -r rtl/. "$dir/rtl/"
+    fi
+    if [ -n "$fault" ]; then
+        patch -s -p1 -d "$dir" < "$fault" > "$dir/patch.log" 2>&1 || return 1
     fi
     sed -i "s/parameter int OUTSTANDING_MISSES = 16/parameter int OUTSTANDING_MISSES = $entries/" "$dir/rtl/xcc.sv"
     grep -q "OUTSTANDING_MISSES = $entries" "$dir/rtl/xcc.sv" || return 1
