@@ -72,3 +72,4 @@ ci-dry-run-slew-margin,2026-12-20,the flow of run 009 on a clean clone,detailed 
 068-release,2026-12-24,f654bc1 in the clone of run 067 (no build step ran again),release runs of the three revisions,0.0036,0.0,0.0094,,0,68760,10695,SIGNOFF PASS xcc (29 passed; record 18 of 18) xcc_eco (30 passed; record 19 of 19) xcc_metal (30 passed; record 19 of 19); CI passed in a clean clone of 52f7fd8 (766 s)
 069-handoff-views,2026-12-24,f654bc1 in the clone of run 067,hand-off views of the three revisions rebuilt and read back,,,,,,,,LEF pins 1238 of 1238 in each; Liberty within 0.5 ps of flat timing at SS TT FF; base and ECO pin tables differ in dma_ only and ECO and metal are identical; 4 of 4 planted faults caught
 070-victim-refetch,2026-12-24,RTL of f654bc1 with the bench of fcca339 and the fault patch of 080ac44,victim_refetch and misses at 8 16 24 entries and both revisions with and without the fault; fault tests; CI,,,,,,,,victim_refetch passes on the RTL in all six builds (margin 48 to 55 cycles at 16 and 24 entries and 37 to 44 at 8) and fails in all six with the victim key kept (16 of 16 rounds); misses passes at 16 and 24 entries (87484 cycles at 16); fault tests 42 of 42 on the RTL; CI passed on de4f4cb (792 s of steps)
+071-signoff-three,2026-12-24,52d22d8 built in a fresh clone then brought to de4f4cb (bench of victim_refetch),make signoff: three revisions signed off two at a time with their own checks,0.0036,0.0,0.0094,0,0,68760,10695,SIGNOFF PASS xcc (28 passed) xcc_eco (29 passed) xcc_metal (29 passed); every own check passed; final DEFs and runs/signoff.csv identical to run 067; mutants 28/30 and 20/20 at each revision
