@@ -253,11 +253,13 @@ lookup of an exchange being evicted          waits until its write-back is accep
                                              fetched again
 lookup during the logout of its login        a hit arbitrated before the LOGOUT is
                                              answered normally; a miss, or a lookup
-                                             arbitrated after it, gets ABORTED or UNKNOWN,
-                                             except that an OPEN arbitrated after it gets
-                                             ABORTED, or OPENED with the login's new
-                                             generation; opcodes 6 to 15 get BAD_OPCODE,
-                                             or ABORTED where they waited for the bump
+                                             arbitrated after it, gets ABORTED or UNKNOWN
+                                             (an OPEN that missed before the LOGOUT may
+                                             also get EXISTS), except that an OPEN
+                                             arbitrated after it gets ABORTED, or OPENED
+                                             with the login's new generation; opcodes 6
+                                             to 15 get BAD_OPCODE, or ABORTED where they
+                                             waited for the bump
 fetch in flight when its login is flushed    fill accepted and dropped, credit returned;
                                              its waiting lookups get ABORTED
 login miss with every resident login pinned  BUSY at once; no fetch is issued

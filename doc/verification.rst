@@ -488,16 +488,19 @@ each with the READs answered FILLED, the CLOSEs CLOSED and the four OPENs
 unanswered. Seeds 32, 34 and 35 pass. With five exchanges seeds 41 and 42
 stop at every size, and seed 43 at 16 and 24 entries.
 
-``victim_refetch`` covers a fault that changes only the timing at the
-ports: a miss entry that keeps the victim key of its install after the
-evict is accepted, until it retires. The key is dropped at that edge
-("Ameiva-XCC context cache: specification", section 4.5), so a lookup of
-the victim taken after the evict misses and fetches the context at once.
-With the key kept, the lookup parks at the tail of the entry's list, and
-its replay, which ignores its own entry, misses and fetches only after
-every lookup ahead of it. Every answer is still correct. An entry has at
-most one replay between the replay stage and S4 (section 4.6), so a list of
-12 lookups takes about 60 cycles to replay, while a new miss has its fetch
+``victim_refetch`` covers a miss entry that keeps the victim key of its
+install after the evict is accepted, until it retires. The key is dropped
+at that edge ("Ameiva-XCC context cache: specification", section 4.5), so a
+lookup of the victim taken after the evict misses and fetches the context
+at once. A kept key splits the lookups of the victim's exchange between the
+list of the installing entry and the list of the entry that holds that
+exchange's miss, which delays and reorders them and can leave them
+unanswered, and the case detects it by the order of the victim's fetch. In
+the case, the lookup of the victim parks at the tail of the installing
+entry's list, and its replay, which ignores its own entry, misses and
+fetches only after every lookup ahead of it. An entry has at most one
+replay between the replay stage and S4 (section 4.6), so a list of 12
+lookups takes about 60 cycles to replay, while a new miss has its fetch
 taken about 10 cycles after its lookup. The case checks that order in 16
 rounds. The victim was the first or the second of the four contexts framed
 before the miss, in 9 and 7 rounds when the case runs alone and in 8 and 8
