@@ -10,10 +10,14 @@ place of clearing it, at the edge where the entry's evict is accepted
 passed every test of CI at 52d22d8. The entry then keeps its victim key
 until it retires. A lookup of the victim taken in that time parks at the
 tail of the entry's list, and its replay ignores its own entry, misses and
-fetches the context, so every answer stays correct and only the time of
-the victim's fetch and answer changes. The DR-5 case of the misses run
-looks the victims up only while their evicts are held, where the key is
-meant to hold them, so it could not see the fault.
+fetches the context, so in that shape every answer stays correct and
+only the time of the victim's fetch and answer changes. Where another
+entry then holds the miss of the victim's exchange, the lookups of that
+exchange are split between the two lists, which delays and reorders them
+and can leave them unanswered; this run did not drive that case. The
+DR-5 case of the misses run looks the victims up only while their evicts
+are held, where the key is meant to hold them, so it could not see the
+fault.
 
 The test ``victim_refetch`` (fcca339, closing the misses run, alone by
 ``+test=victim_refetch``; verification document, sections 2, 4 and 7)
