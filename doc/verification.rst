@@ -135,7 +135,10 @@ requests to one exchange on several ports               any order, applied once 
                                                         one cycle are tried in every order
 a lookup of a login whose flush is in flight            the normal answer if taken before the bump,
                                                         else ABORTED or UNKNOWN, and never a
-                                                        normal answer after either
+                                                        normal answer after either, except that
+                                                        an OPEN of a flushed exchange is accepted
+                                                        EXISTS whenever it was taken, until the
+                                                        exchange's abort record
 a miss taken before the login's LOGOUT is answered      ABORTED, with nothing allocated, also
                                                         where another login holds the exchange
                                                         and for opcodes 6 to 15; an OPEN
@@ -562,6 +565,12 @@ The following is not tested by the bench:
   its port while 12 lookups are parked ("Ameiva-XCC context cache:
   specification", section 2.2), so its fetch follows the release of the
   other four fills;
+* that an OPEN arbitrated after its login's LOGOUT or flush is not answered
+  EXISTS: the model accepts EXISTS for an OPEN of a flushed exchange from
+  the flush until the exchange's abort record (section 3), which the
+  outcome of an OPEN that missed before the LOGOUT needs ("Ameiva-XCC
+  context cache: interface", section 3.6), so an OPEN answered EXISTS where
+  it should get ABORTED passes;
 * in ``victim_refetch``, a victim looked up after the installing entry has
   retired, where a kept victim key would change nothing at the ports, and
   an entry that goes back to its head after the evict. A replay goes back
